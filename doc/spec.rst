@@ -1,0 +1,367 @@
+Bluster-GSOB specification
+==========================
+
+Bluster-GSOB is the geometry-shader output buffer of the GPU. Eight shader
+cores write the variable output of their geometry-shader waves into it, and it
+streams the rows back out, compacted and in dispatch order, to the primitive
+assembler. The design has two levels: `gsob_slice`, a hardened partition that
+is placed eight times, and `gsob_top`, which holds the slices and the shared
+logic. It runs at 1.0 GHz at the SS corner (0.63 V, 100 C) on ASAP7 with the
+automotive grade applied by script.
+
+The ports and registers are specified in the interface document. This
+document covers how the block works inside, the pipeline timing that the
+ports rely on, the clocks, the floorplan and the budgets.
+
+Terms
+-----
+
+A *wave* is the output of one 32-lane geometry-shader wave. Each lane writes
+0 to 8 *rows* of 128 bits. A wave occupies one *slot* of its core's slice
+from its first row until it is retired. Its *count word* gives the row count
+of each lane. A wave whose counts are all zero is *empty*.
+
+The dispatcher sends an *order token* `{slice, slot}` for every wave, in
+dispatch order. The output stream carries the rows of the non-empty waves in
+token order. Within a wave, rows leave lane by lane from lane 0 up, and within
+a lane from row 0 up, so the non-empty lanes arrive packed. The row's *index*
+is its position within the wave's output, from 0 to the wave total minus one.
+
+Sizes
+-----
+
+=========================  ===============================================
+Parameter                  Value
+=========================  ===============================================
+`WAVE_SLOTS`               8 (legal 6 to 12); slot tags are
+                           `$clog2(WAVE_SLOTS)` bits wide
+Lanes per wave             32
+Rows per lane              0 to 8
+Row width                  128 bits
+Rows per wave              0 to 256 (9-bit totals and indexes)
+Order queue                8 x `WAVE_SLOTS` tokens
+SRAM per slot              one 256 x 128 single-port SRAM (`sram_256x128`)
+=========================  ===============================================
+
+The SRAM address of a row is `{lane, row}`.
+
+Life of a slot
+--------------
+
+A slot moves through four states in its slice.
+
+=============  ==========================================================
+State          Meaning
+=============  ==========================================================
+free           no wave; a write makes it *writing*, a count word makes it
+               *counted*
+writing        rows are being written
+counted        the count word has arrived; the rows are read out in order
+retired        the top has retired the wave and the release is pending
+=============  ==========================================================
+
+Only the top retires a wave. A non-empty wave is retired when the pull of its
+last row reaches the slice. An empty wave is retired when a skip for it
+reaches the slice. A retired slot is released on `rel_` and is free again in
+the cycle after its release pulse. Because the release never comes before the
+top has dropped the token, at most one token per slot is ever outstanding, and
+a reused slot can never overwrite a wave that the top still holds.
+
+Writes and count words follow these rules.
+
+* A write to a free or writing slot stores the row. A write to a counted or
+  retired slot is dropped and raises a write error.
+* A count word for a free or writing slot makes it counted. A count word for
+  a counted or retired slot is dropped and raises a count error.
+* A lane count above 8 is taken as 8 and raises a count error; the rest of the
+  word is used.
+* A write and a count word for the same slot in the same cycle are taken in
+  that order: the row is stored and the slot becomes counted.
+* A row that is counted but never written reads back undefined data. A row
+  that is written but not counted is never read.
+
+The slice
+---------
+
+Each slice holds `WAVE_SLOTS` waves. Its units are listed in the order that a
+row passes them.
+
+=======================  ====================================================
+Unit                     Function
+=======================  ====================================================
+`slice_ingress`          write port register, slot decode and SRAM write,
+                         committed one cycle after the handshake
+`slice_count_store`      count port register, counts in flops (clock-gated per
+                         slot), slot states, wave totals and empty flags
+`slice_order`            this slice's slots in dispatch order, pushed by the
+                         top over `ord_`, and the `wave_` reports
+`slice_prefix_sum`       exclusive prefix sums across the lanes of the row
+                         counts (9 bits) and of the empty-lane flags (5 bits),
+                         two stages
+`slice_compactor`        five layers of 32 two-input selectors, one stage
+`slice_schedule`         queue of compacted lane lists
+`slice_drain`            walks the head list, one SRAM read per cycle
+`slice_bank_select`      read select across the SRAMs, in two stages
+`slice_out_fifo`         rows waiting for `drn_pull`, and the retirement and
+                         release logic
+`slice_clock_ctrl`       always-on wake logic and the root clock gate
+=======================  ====================================================
+
+Order and reports
+~~~~~~~~~~~~~~~~~
+
+The top pushes each token of this slice over `ord_` in dispatch order, so the
+slice keeps its own slots in the same order. The slice reports its waves on
+`wave_` in that order. One report covers a run of counted empty waves and the
+non-empty wave that follows them:
+
+* `wave_skips` is the number of counted empty waves at the front of the
+  unreported list.
+* `wave_rows` is the total of the next wave after them, when that wave is
+  counted and non-empty; otherwise it is zero.
+
+A report never has both fields zero. A run of empty waves is reported with
+the non-empty wave behind it whenever that wave is counted when the run
+enters the pipeline, and alone otherwise. Every report passes through the same
+three-stage pipeline, so reports leave in order.
+
+The pipeline
+~~~~~~~~~~~~
+
+Edges are counted from the edge that accepts the count word of a slot that is
+next in this slice's order, with the pipeline free.
+
+======  ======================================================================
+Edge    Event
+======  ======================================================================
+0       count word registered, counts stored
+1       prefix sums, first stage (the next non-empty slot is chosen; counted
+        empty slots ahead of it are counted into the report)
+2       prefix sums, second stage
+3       compacted lane list registered; the `wave_` report leaves; the drain
+        loads the first read address
+4       the SRAM samples the address
+5       the row is registered by the bank select, which is the output FIFO's
+        write stage
+======  ======================================================================
+
+The read address and enable go from the drain's registers to the SRAM pins
+through buffers only, so that the first row is in the FIFO two edges after
+its report leaves.
+
+The slice makes this promise to the top: the row with index k of a wave
+reported at edge r is in the output FIFO no later than edge r + 2 + k, or one
+edge after the previous row of this slice entered the FIFO, whichever is
+later, provided every earlier row was pulled no earlier than this rule
+allows. The top therefore never pulls row k of that wave before edge r + 3 + k
+as seen at the slice, and a pull never meets an empty FIFO. An assertion in
+the slice checks this.
+
+The compactor
+~~~~~~~~~~~~~
+
+The compactor packs the non-empty lanes of a wave to the low positions. Let
+`e[p]` be the number of empty lanes below lane p (the exclusive prefix sum of
+the empty flags). Lane p must move down by `e[p]` positions. The network has
+five layers of 32 two-input selectors, the distance-1 layer first. In layer
+k, position p takes the entry of position p + 2^k when that entry is valid and
+bit k of its own `e` value is set, and otherwise keeps its own entry (which
+becomes invalid if it moved away). Each entry carries its valid bit, lane
+number, row count and first index, and its `e` value, so the steering bits
+travel with the lane. A formal proof shows that the network equals a plain
+reference compaction for every one of the 2^32 lane patterns.
+
+Retirement and release
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice keeps its reported waves in order until they are retired.
+
+* `drn_pull` pops the head row of the output FIFO onto `drn_`. A row with
+  `drn_last` set retires its wave.
+* `drn_skip` = n retires the next n waves in this slice's order, which are
+  all empty.
+* When both arrive in one cycle, the pulled wave comes first in the order,
+  then the skipped waves.
+
+Up to `WAVE_SLOTS` slots can retire in one cycle. Each retired slot sets a
+pending-release bit. The slice sends one release per cycle on `rel_`, lowest
+slot number first, and the slot is free in the next cycle. The root clock
+gate stays open while any bit is pending.
+
+Output FIFO
+~~~~~~~~~~~
+
+The output FIFO holds four rows. The drain reads only when the FIFO has room
+for every row already in the read pipeline. After a full FIFO is pulled, the
+next read reaches the FIFO two edges later, and the three rows left in the
+FIFO cover those two pulls.
+
+Clock gating
+~~~~~~~~~~~~
+
+The slice's whole clock passes one root gate in `slice_clock_ctrl`. Its enable
+is `rst`, `scan_en`, any incoming request (`wr_valid`, `cnt_valid`,
+`ord_valid`, `drn_pull`, a non-zero `drn_skip`), or any state that is not idle
+(a counted or written wave, an unreported or unretired wave, the read
+pipeline, the output FIFO, a pending release, and every registered output
+pulse). An always-on counter keeps the gate open for four cycles after the
+last activity. Finer gates follow the register enables (the counts of each
+slot, the pipeline stages and the FIFO entries). Every gate's test enable is
+`scan_en`.
+
+The top
+-------
+
+========================  ====================================================
+Unit                      Function
+========================  ====================================================
+`top_order_queue`         dispatch-order tokens, 8 x `WAVE_SLOTS` entries;
+                          pushes each token to its slice over the shared
+                          `ord_slot` bus with one strobe per slice; refuses a
+                          duplicate token
+`top_wave_status`         per queue entry: counted, empty and row total; per
+                          slice, the queue positions of its unreported tokens
+                          in order, which each report updates
+`top_scout`               the next non-empty token after the head, found with
+                          a find-first over the queue, and the run of counted
+                          empty tokens before it
+`top_drain_select`        one cycle: the head wave's row count, the last-row
+                          compare, the queue pop, the skips and the next pull,
+                          issued only against output credits
+`top_merge`               four registered merge stages, one per column, in the
+                          centre channel
+`top_vertex_offset`       the running vertex offset
+`top_out_stage`           output FIFO and the `out_` port
+`top_axi_regs`            AXI4-Lite slave and the registers
+`top_clock_reset`         reset synchronizers, the slices' reset registers and
+                          the top clock gates
+========================  ====================================================
+
+Reports and the scout
+~~~~~~~~~~~~~~~~~~~~~
+
+A report from slice s with `wave_skips` = n and `wave_rows` = R marks the
+slice's next n unreported tokens counted and empty, and the token after them
+counted with R rows when R is not zero. The scout keeps the next wave, the
+first token after the head that is not counted and empty, one step ahead of
+the drain, with a bypass from the report registers when nothing waits. When
+the head wave's last row is pulled, the drain select pops the head and every
+counted empty token up to the next wave in the same cycle, so any run of
+empty waves costs no output cycle. Counted empty tokens at the head with no
+wave being drained are popped the same way.
+
+Pulls and skips
+~~~~~~~~~~~~~~~
+
+The drain select issues at most one pull per cycle. Slices of column c (slice
+c and slice c + 4, column 0 westmost) receive their pulls and skips delayed by
+c cycles, and their rows then pass 4 - c merge stages. Every row therefore
+takes the same time from its pull to the output, and rows of back-to-back
+waves from different slices never collide or reorder. A skip count is the
+number of that slice's tokens popped as empty in that cycle.
+
+Merge and output
+~~~~~~~~~~~~~~~~
+
+A merge stage takes the row of its own column when it is valid, and the row
+from the west otherwise. At most one row is valid per column and cycle. The
+east stage feeds the output stage, which adds the vertex offset and writes the
+output FIFO, with a bypass to the `out_` registers when the FIFO is empty.
+`out_` leaves from ungated registers.
+
+The credit loop is eight cycles: a pull registered at edge P reaches the
+`out_` register at P + 6, the credit returns at P + 7 and the next pull that
+uses it is registered at P + 8. The output FIFO holds eight rows, counting
+the `out_` register, so the stream keeps one row per cycle while `out_ready`
+is high. The drain select issues a pull only while the rows in flight and in
+the FIFO leave room for it.
+
+Vertex offset
+~~~~~~~~~~~~~
+
+Every row leaves with `out_vertex` equal to the vertex base of its wave plus
+its index. The base grows by the wave's total when its last row enters the
+output stage, modulo 2^32. A write to `VERTEX_BASE` sets the base of the next
+wave to enter the output stage. When that write and a last row meet in one
+cycle, the written value wins and the total of the finished wave is not
+added.
+
+Latency
+~~~~~~~
+
+With the wave at the head of the queue, its slot next in its slice's order
+and every output credit free, the count-word-to-first-row timing is:
+
+======  =====================================================================
+Edge    Event
+======  =====================================================================
+0       count word accepted
+3       `wave_` report leaves the slice
+4       report captured by the top
+5       pull registered in the top
+5 + c   pull reaches a column c slice
+6 + c   row on the slice's `drn_` register
+10      row leaves the east merge stage
+11      row on `out_`
+======  =====================================================================
+
+The requirement is at most 12 edges, so one edge remains. Back to back
+non-empty waves leave with no idle cycle between them, whichever slices hold
+them and however many empty waves lie between them, once their reports have
+arrived.
+
+Clocks, resets and test
+-----------------------
+
+==============  =========================  ==================================
+Clock           Period                     Use
+==============  =========================  ==================================
+`clk`           1.0 ns (`func`),           core domain: slices and the top's
+                10 ns (`shift`)            drain logic
+`s_axi_aclk`    2.0 ns (`func`),           AXI4-Lite slave; divided by two
+                10 ns (`shift`)            from the core clock's source
+                                           outside, rising edges aligned
+==============  =========================  ==================================
+
+The two clocks come from one source and are timed together, so no
+synchronizer sits between them. Counters and sticky error bits live in the
+core domain and are read by the AXI domain as levels over timed paths.
+Control writes cross as a toggle, which the core turns into a one-cycle
+pulse, and the data beside the toggle is held until the next write. The core
+keeps its own copy of the control fields.
+
+Each reset has a two-flop synchronizer in its own domain, asserted
+asynchronously and released synchronously. Every other flop takes its
+domain's synchronized reset synchronously. The slices get their `rst` from a
+register in the top, held for eight cycles with the clock running after the
+synchronized core reset ends.
+
+* A reset of the core domain alone discards every wave, empties the queue,
+  frees every slot without release pulses, clears the counters and sticky
+  error bits, and sets the vertex base to zero. The AXI registers keep their
+  values, and after the reset the core reloads its control copy from the last
+  value written over AXI.
+* A reset of the AXI domain alone discards any AXI transfer in progress and
+  clears the AXI side's copy of `CTRL`. The core keeps its programmed control
+  and goes on working.
+* While either domain is in reset, the core's copy of the toggle follows the
+  AXI toggle without making a pulse, so a reset never makes or replays a
+  control write.
+* Every valid and ready output of a domain is held low from the moment its
+  reset input is asserted until its logic is out of reset, so no port
+  accepts or offers a transfer while the logic behind it is in reset.
+
+The modes are `func` and `shift`. In `shift`, `scan_en` is high and both
+clocks run at 100 MHz. Each slice has two scan chains and the top two more,
+18 in all. Scan flops are swapped in after the floorplan and stitched by
+location; no chain ends on a synchronizer's first stage.
+
+Verification
+------------
+
+The reference model in `model/gsob_model.sv` implements this specification at
+the ports: it takes every handshake and predicts the output stream, the
+releases, the error bits and the registers. The top testbench scores the
+design against it. The ordering protocol is model-checked in Murphi at two
+slices and two slots (`make model`), and the compactor is proved equal to a
+reference compaction (`make prove`).
