@@ -1,0 +1,71 @@
+# gsob_top functional mode
+
+# Clocks
+# The AXI clock is the core clock's source divided by two outside the block,
+# with rising edges aligned, so both clocks start at 0 and are timed together.
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name s_axi_aclk -period 2000 -waveform {0 1000} [get_ports s_axi_aclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Functional mode never shifts, so the shift enable is held low.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source constraints/grade.tcl
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set axi_clock [at_mean_arrival s_axi_aclk]
+
+# Shader core ports
+set core_inputs [get_ports -filter {direction == input} core*]
+set core_outputs [get_ports -filter {direction == output} core*]
+set_input_delay {*}$core_clock -max 400 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 400 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# Order tokens
+set_input_delay {*}$core_clock -max 500 [get_ports {ord_valid ord_slice* ord_slot*}]
+set_input_delay {*}$core_clock -min 0 [get_ports {ord_valid ord_slice* ord_slot*}]
+set_output_delay {*}$core_clock -max 500 [get_ports ord_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports ord_ready]
+
+# Output stream
+set out_outputs [get_ports -filter {direction == output} out_*]
+set_output_delay {*}$core_clock -max 500 $out_outputs
+set_output_delay {*}$core_clock -min 0 $out_outputs
+set_input_delay {*}$core_clock -max 500 [get_ports out_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports out_ready]
+
+# AXI4-Lite slave
+set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
+set axi_outputs [get_ports -filter {direction == output} s_axi_*]
+set_input_delay {*}$axi_clock -max 900 $axi_inputs
+set_input_delay {*}$axi_clock -min 0 $axi_inputs
+set_output_delay {*}$axi_clock -max 900 $axi_outputs
+set_output_delay {*}$axi_clock -min 0 $axi_outputs
+
+# Scan ports
+set_input_delay {*}$core_clock -max 500 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 500 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+
+# Resets
+# Both resets are asserted asynchronously into two-flop synchronizers and gate
+# the ready outputs at once, and they have no input delay. Each is bounded to
+# one cycle of its own domain instead.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# The AXI reset is bounded to one AXI cycle, for the reason above.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports s_axi_aresetn]
+# No clock edge relates the reset inputs to the registers, so hold is not checked.
+set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
