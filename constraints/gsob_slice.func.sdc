@@ -50,3 +50,9 @@ set_output_delay {*}$core_clock -min 0 $channel_outputs
 set drain_outputs [get_ports {drn_valid drn_data* drn_lane* drn_index* drn_last}]
 set_output_delay {*}$core_clock -max 250 $drain_outputs
 set_output_delay {*}$core_clock -min 0 $drain_outputs
+
+# Shift enable
+# The case analysis above holds it low for timing, but the layout flow frees
+# it so that shift paths get hold repair, and then it needs a budget.
+set_input_delay {*}$core_clock -max 550 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]

@@ -62,10 +62,17 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # Resets
 # Both resets are asserted asynchronously into two-flop synchronizers and gate
-# the ready outputs at once, and they have no input delay. Each is bounded to
-# one cycle of its own domain instead.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-# The AXI reset is bounded to one AXI cycle, for the reason above.
+# the ready outputs at once, and they have no input delay. The core reset is
+# bounded to the 1.5 ns within which the interface promises the ready outputs
+# low, since its path crosses the die to the east and edge ports.
+set_max_delay 1500 -ignore_clock_latency -from [get_ports rst_n]
+# The AXI reset is bounded to one AXI cycle, its own promise.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports s_axi_aresetn]
 # No clock edge relates the reset inputs to the registers, so hold is not checked.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# Shift enable
+# The case analysis above holds it low for timing, but the layout flow frees
+# it so that shift paths get hold repair, and then it needs a budget.
+set_input_delay {*}$core_clock -max 500 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]

@@ -1,0 +1,45 @@
+# Slice placement
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set stage $::env(FLOW_STAGE)
+flow_read_stage pdn
+set unmatched [flow_read_constraints $::env(FLOW_SDC) $scan_enable]
+flow_set_wire_rc
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Keep the weakest cells, scan flops and clock gates out of the repairs
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+flow_step "global placement"
+global_placement -timing_driven -density $place_density
+
+if {$stage eq "gpl"} {
+  source [file join $flow_root flow lib gpl_checks.tcl]
+  flow_save gpl
+  exit [expr {$faults > 0}]
+}
+
+flow_step "repairing slew, load and fanout"
+estimate_parasitics -placement
+repair_design
+
+flow_step "detailed placement"
+detailed_placement
+check_placement -verbose
+
+# Repair setup on the legal placement, with ideal clocks, and legalize again
+flow_step "repairing setup"
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Stop on a cell that the rails do not reach
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+estimate_parasitics -placement
+flow_report_placement place
+flow_save place

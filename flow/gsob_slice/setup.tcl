@@ -1,0 +1,68 @@
+# Slice settings
+
+source [file join [file dirname [info script]] .. lib common.tcl]
+source [file join [file dirname [info script]] .. lib scan.tcl]
+
+set design gsob_slice
+set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef]
+set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x128.lib]
+
+# Floorplan. The core is sized for the utilization after placement, whose
+# repairs were seen to add a third to the cell area of the scan netlist.
+set utilization 0.52
+set repair_growth 0.33
+set site_step 0.432
+set row_height 0.27
+set core_margin_x 1.08
+set core_margin_y 2.16
+set sram_strip 6.48
+set pair_channel 19.44
+set middle_min 19.44
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 14
+
+# Registers placed by data flow: name patterns, core edge and cell density.
+# Only the wide port registers are fenced. The slot states, which the drain
+# side also updates, stay free.
+set unit_bands {
+  outer {{*u_ingress.write_data* *u_count_store.slot_counts*} top 0.5}
+  inner {{*u_out_fifo.entry_* *u_out_fifo.drn_*} bottom 0.5}
+}
+
+# Pins
+set outer_ports {wr_* cnt_* rel_*}
+set inner_ports {
+  ord_* drn_pull drn_skip* rst scan_en scan_in* clk scan_out*
+  wave_* err_* drn_valid drn_last drn_lane* drn_index* drn_data*
+}
+set pin_layer M5
+set pin_pitch_tracks 4
+set pin_strap_clearance 0.1
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap5_width 0.12
+set strap5_spacing 0.072
+set strap5_pitch 5.4
+set strap5_offset 1.5
+set strap6_width 0.288
+set strap6_spacing 0.096
+set strap6_pitch 5.4
+set strap6_offset 1.5
+
+# Routing
+set min_layer M1
+set max_layer M6
+set signal_layers M2-M6
+set macro_blocked_layers {M1 M2 M3 M4}
+
+# Scan
+set scan_enable scan_en
+set scan_keep {}
+
+# Placement
+set place_density 0.60

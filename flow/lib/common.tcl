@@ -1,0 +1,483 @@
+# Layout flow library
+
+set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
+set platform_dir $::env(FLOW_PLATFORM)
+set build_dir $::env(FLOW_BUILD)
+
+set_thread_count $::env(FLOW_THREADS)
+
+# Print a progress line
+proc flow_step {text} {
+  puts "\[flow\] $text"
+}
+
+# Convert microns to database units and back
+proc flow_um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc flow_to_um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Read the kit and the macros at the slow corner
+proc flow_read_kit {} {
+  global platform_dir
+  flow_step "reading the kit at the slow corner"
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  foreach vt {RVT LVT SLVT} {
+    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+      read_liberty $lib
+    }
+  }
+  foreach lib $::macro_libs {
+    read_liberty $lib
+  }
+}
+
+# Read the kit and the database of an earlier stage
+proc flow_read_stage {stage} {
+  global build_dir design
+  flow_read_kit
+  flow_step "reading $build_dir/$stage/$design.odb"
+  read_db $build_dir/$stage/$design.odb
+}
+
+# Write the stage's database, and a DEF beside it for the open tools
+proc flow_save {stage} {
+  global build_dir design
+  file mkdir $build_dir/$stage
+  write_db $build_dir/$stage/$design.odb
+  write_def $build_dir/$stage/$design.def
+  flow_step "saved $build_dir/$stage/$design.odb and $design.def"
+}
+
+# Read the constraints, counting every object query that matches nothing
+proc flow_read_constraints {sdc {free_ports {}}} {
+  set ::flow_unmatched {}
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$command ::flow_plain_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set result [::flow_plain_COMMAND {*}$args]
+      if {[llength $result] == 0 && "-quiet" ni $args} {
+        lappend ::flow_unmatched "COMMAND $args"
+      }
+      return $result
+    }]
+  }
+  flow_step "reading $sdc"
+  read_sdc $sdc
+
+  # Apply the grade unless the constraints already do
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set grade $::env(FLOW_GRADE)
+  if {[string first [file tail $grade] $text] < 0} {
+    flow_step "applying the grade from $grade"
+    source $grade
+  }
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$command {}
+    rename ::flow_plain_$command ::$command
+  }
+  foreach query $::flow_unmatched {
+    puts "\[flow\] constraint matches nothing: $query"
+  }
+
+  # Leave the scan enable free, so that shift paths are timed and repaired too
+  foreach port $free_ports {
+    unset_case_analysis [get_ports $port]
+    flow_step "left $port free of case analysis"
+  }
+  return [llength $::flow_unmatched]
+}
+
+# Take the kit's wire resistance and capacitance
+proc flow_set_wire_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}
+
+# List the instances of block masters, in name order
+proc flow_macros {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $macros] {lindex $pair 1}]
+}
+
+# Tell whether a name matches one of the patterns, ignoring the escapes of
+# hierarchical names
+proc flow_matches {name patterns} {
+  set name [string map {\\ {}} $name]
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Sum the area of the standard cells whose names match
+proc flow_cell_area {{patterns {*}}} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[flow_matches [$inst getName] $patterns]} {
+      set area [expr {$area + [flow_to_um [$master getWidth]] * [flow_to_um [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+# List the standard cells whose names match
+proc flow_insts_matching {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[flow_matches [$inst getName] $patterns]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Add a routing obstruction over each macro on the layers that its LEF leaves open
+proc flow_cover_macros {layers} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  foreach inst [flow_macros] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    foreach layer_name $layers {
+      set layer [$tech findLayer $layer_name]
+      set covered 0
+      foreach obstruction [$master getObstructions] {
+        if {[$obstruction getTechLayer] eq $layer
+            && [$obstruction xMin] <= 0 && [$obstruction yMin] <= 0
+            && [$obstruction xMax] >= [$master getWidth]
+            && [$obstruction yMax] >= [$master getHeight]} {
+          set covered 1
+        }
+      }
+      if {$covered} {
+        continue
+      }
+      odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      flow_step "blocked $layer_name over [$inst getName]"
+    }
+  }
+}
+
+# Place ports in the order given along one die edge, one pin every pitch
+# tracks, skipping the keep-out intervals (in microns)
+proc flow_place_pin_row {ports edge layer_name start pitch_tracks {keepouts {}}} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set die [$block getDieArea]
+  set vertical [expr {$edge in {top bottom}}]
+  set tracks [$block findTrackGrid $layer]
+  if {$vertical} {
+    set grid [$tracks getGridX]
+  } else {
+    set grid [$tracks getGridY]
+  }
+  set grid [lsort -integer $grid]
+  set index 0
+  while {$index < [llength $grid] && [lindex $grid $index] < [flow_um $start]} {
+    incr index
+  }
+  set width [flow_to_um [$layer getWidth]]
+  set length [expr {max(2 * $width, 0.25)}]
+  set placed {}
+  foreach port $ports {
+    while 1 {
+      if {$index >= [llength $grid]} {
+        error "edge $edge ran out of $layer_name tracks at port $port"
+      }
+      set position [flow_to_um [lindex $grid $index]]
+      set blocked 0
+      foreach interval $keepouts {
+        if {$position >= [lindex $interval 0] && $position <= [lindex $interval 1]} {
+          set blocked 1
+          break
+        }
+      }
+      if {!$blocked} {
+        break
+      }
+      incr index
+    }
+    switch $edge {
+      top {set location [list $position [expr {[flow_to_um [$die yMax]] - $length / 2}]]}
+      bottom {set location [list $position [expr {[flow_to_um [$die yMin]] + $length / 2}]]}
+      left {set location [list [expr {[flow_to_um [$die xMin]] + $length / 2}] $position]}
+      right {set location [list [expr {[flow_to_um [$die xMax]] - $length / 2}] $position]}
+    }
+    if {$vertical} {
+      set size [list $width $length]
+    } else {
+      set size [list $length $width]
+    }
+    place_pin -pin_name $port -layer $layer_name -location $location -pin_size $size
+    lappend placed $position
+    incr index $pitch_tracks
+  }
+  return $placed
+}
+
+# List the signal ports that match, in bit order
+proc flow_ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name] && [$bterm getSigType] ni {POWER GROUND} && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Fence the cells matching the patterns into part of an outer box (microns).
+# The fence grows from one side of the box (top, bottom, or across its
+# middle in y or x) until its rows hold the cells at the given density, so
+# the rest of the box stays open to other cells.
+proc flow_fence {name patterns outer side density} {
+  set block [ord::get_db_block]
+  set members [flow_insts_matching $patterns]
+  if {[llength $members] == 0} {
+    puts "\[flow\] warning: region $name has no cells matching $patterns"
+    return 0
+  }
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set twin [flow_scan_twin [$master getName]]
+    if {$twin ne ""} {
+      set master [[ord::get_db] findMaster $twin]
+    }
+    set area [expr {$area + [flow_to_um [$master getWidth]] * [flow_to_um [$master getHeight]]}]
+  }
+  lassign $outer x0 y0 x1 y1
+  set step 0.54
+  for {set size $step} {1} {set size [expr {$size + $step}]} {
+    switch $side {
+      top {set box [list $x0 [expr {max($y0, $y1 - $size)}] $x1 $y1]}
+      bottom {set box [list $x0 $y0 $x1 [expr {min($y1, $y0 + $size)}]]}
+      middle_y {
+        set centre [expr {($y0 + $y1) / 2}]
+        set box [list $x0 [expr {max($y0, $centre - $size / 2)}] $x1 [expr {min($y1, $centre + $size / 2)}]]
+      }
+      middle_x {
+        set centre [expr {($x0 + $x1) / 2}]
+        set box [list [expr {max($x0, $centre - $size / 2)}] $y0 [expr {min($x1, $centre + $size / 2)}] $y1]
+      }
+    }
+    if {[flow_row_area $box] * $density >= $area || $size > max($x1 - $x0, $y1 - $y0)} {
+      break
+    }
+  }
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [flow_um $x0] [flow_um $y0] [flow_um $x1] [flow_um $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  flow_step [format "region %s holds %d cells (%.1f um2) in %.2f %.2f %.2f %.2f" \
+    $name [llength $members] $area $x0 $y0 $x1 $y1]
+  return [llength $members]
+}
+
+# Sum the row area inside a box, in square microns
+proc flow_row_area {box} {
+  lassign $box x0 y0 x1 y1
+  set area 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set bounds [$row getBBox]
+    set width [expr {min($x1, [flow_to_um [$bounds xMax]]) - max($x0, [flow_to_um [$bounds xMin]])}]
+    set height [expr {min($y1, [flow_to_um [$bounds yMax]]) - max($y0, [flow_to_um [$bounds yMin]])}]
+    if {$width > 0 && $height > 0} {
+      set area [expr {$area + $width * $height}]
+    }
+  }
+  return $area
+}
+
+# Count instances and area by kind: cells (no fill, taps or macros), taps
+# and macros
+proc flow_count_instances {} {
+  set cells 0
+  set taps 0
+  set macros 0
+  set cell_area 0.0
+  set tap_area 0.0
+  set macro_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[flow_to_um [$master getWidth]] * [flow_to_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      incr macros
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      incr taps
+      set tap_area [expr {$tap_area + $area}]
+    } elseif {[$master isFiller] || [$master getType] eq "CORE_SPACER"} {
+      continue
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set core_area [expr {[flow_to_um [$core dx]] * [flow_to_um [$core dy]]}]
+  return [dict create cells $cells taps $taps macros $macros cell_area $cell_area \
+    tap_area $tap_area macro_area $macro_area core_area $core_area \
+    utilization [expr {($cell_area + $tap_area + $macro_area) / $core_area}]]
+}
+
+# Count supply pins that are not on a supply net of their kind
+proc flow_check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq "" || [$net getSigType] ne $type} {
+        incr open
+        if {$open <= 20} {
+          puts "\[flow\] supply pin not connected: [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  return $open
+}
+
+# Count macros that are loose, outside the die, off the manufacturing grid
+# or on top of one another
+proc flow_check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  if {$grid <= 0} {
+    set grid 1
+  }
+  set faults 0
+  set macros [flow_macros]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "\[flow\] macro $name is not fixed ([$inst getPlacementStatus])"
+      incr faults
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+        || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      puts "\[flow\] macro $name lies outside the die"
+      incr faults
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      puts "\[flow\] macro $name is off the manufacturing grid"
+      incr faults
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]
+          && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        puts "\[flow\] macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+        incr faults
+      }
+    }
+  }
+  return $faults
+}
+
+# Count endpoints without a constraint. A scan flop's SI that drives from
+# no net waits for the chain stitch and is counted apart.
+proc flow_unconstrained_endpoints {report} {
+  check_setup -unconstrained_endpoints -verbose > $report
+  set count 0
+  set open_scan_inputs 0
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s+(\S+)$} $line -> pin_name]} {
+      continue
+    }
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    if {$iterm ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [$iterm getNet] eq "NULL"} {
+      incr open_scan_inputs
+    } else {
+      incr count
+    }
+  }
+  close $file
+  if {$open_scan_inputs} {
+    flow_step "not counted: $open_scan_inputs open scan inputs wait for the chain stitch"
+  }
+  return $count
+}
+
+# Report timing and size of a placed level beside its database
+proc flow_report_placement {stage} {
+  global build_dir
+  set dir $build_dir/$stage
+  file mkdir $dir
+  set wns [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  set counts [flow_count_instances]
+  set thresholds [dict create RVT 0 LVT 0 SLVT 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    switch -glob -- [[$inst getMaster] getName] {
+      TAPCELL* {}
+      *_ASAP7_75t_SL {dict incr thresholds SLVT}
+      *_ASAP7_75t_L {dict incr thresholds LVT}
+      *_ASAP7_75t_R {dict incr thresholds RVT}
+    }
+  }
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $dir/timing.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.rpt
+  report_design_area > $dir/area.rpt
+  report_cell_usage -verbose > $dir/cells.rpt
+  set summary [open $dir/summary.rpt w]
+  puts $summary [format "%-22s %s" stage $stage]
+  puts $summary [format "%-22s %.1f ps" wns [expr {min($wns, 0.0)}]]
+  puts $summary [format "%-22s %.1f ps" worst_slack $wns]
+  puts $summary [format "%-22s %.1f ps" tns $tns]
+  puts $summary [format "%-22s %d" placed_instances [dict get $counts cells]]
+  puts $summary [format "%-22s %d" taps [dict get $counts taps]]
+  puts $summary [format "%-22s %d" macros [dict get $counts macros]]
+  foreach vt {RVT LVT SLVT} {
+    puts $summary [format "%-22s %.1f %%" ${vt}_share [expr {100.0 * [dict get $thresholds $vt] / max(1, [dict get $counts cells])}]]
+  }
+  puts $summary [format "%-22s %.1f um2" cell_area [dict get $counts cell_area]]
+  puts $summary [format "%-22s %.1f um2" core_area [dict get $counts core_area]]
+  puts $summary [format "%-22s %.1f %%" utilization [expr {100 * [dict get $counts utilization]}]]
+  close $summary
+  set file [open $dir/summary.rpt]
+  puts [read $file]
+  close $file
+}
