@@ -22,8 +22,10 @@ Port               Dir    Description
 `s_axi_aresetn`    in     AXI reset, active low, asserted asynchronously
 =================  =====  ====================================================
 
-Both resets may be released at any time relative to the clocks. The ready
-outputs of a domain are low from the moment its reset is asserted. They rise
+Both resets may be asserted and released at any time relative to the clocks.
+The valid and ready outputs of a domain are forced low by its reset input
+through logic alone, within 1.5 ns of the assertion of `rst_n` and 2 ns of
+the assertion of `s_axi_aresetn`, whether the clock runs or not. They rise
 no later than 16 `clk` cycles (core) or 4 `s_axi_aclk` cycles (AXI) after the
 reset input rises, and a transfer offered in the first cycle that ready is
 high is accepted. What each reset alone does is given in the specification

@@ -347,8 +347,9 @@ synchronized core reset ends.
 * While either domain is in reset, the core's copy of the toggle follows the
   AXI toggle without making a pulse, so a reset never makes or replays a
   control write.
-* Every valid and ready output of a domain is held low from the moment its
-  reset input is asserted until its logic is out of reset, so no port
+* Every valid and ready output of a domain is forced low by its reset input
+  through logic alone (within 1.5 ns for `rst_n` and 2 ns for
+  `s_axi_aresetn`) and stays low until its logic is out of reset, so no port
   accepts or offers a transfer while the logic behind it is in reset.
 
 The modes are `func` and `shift`. In `shift`, `scan_en` is high and both

@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each row gives the case
+that failed on the plan, its severity, what the specification does about it,
+and the test or run that covers it. Rows R1 to R10 come from the first
+review, rows S1 to S3 from a second reading of the plan. Run names are those
+of the top testbench (`+test=...`), described in the verification guide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Order X (slice 1, not counted) then A (slice 0, slot 0, one row). A's
+       slot is released when its row is read, core 0 reuses it for A2 with
+       three rows, and A2's report overwrites A's status. When X completes,
+       the top pulls three rows for A and the stream hangs at A2.
+     - serious
+     - Only the top retires a wave (last-row pull or skip); the release
+       leaves at retirement; reports carry no slot; the queue holds
+       8 x `WAVE_SLOTS` tokens.
+     - run `r1_trace`; assertion in `gsob_top` that a released slot has no
+       token; Murphi protocol model with the early release switched on
+   * - R2
+     - Lane 0 empty, lanes 1 and 2 one row each: a layer of two-input swaps
+       cannot move lane 2 to position 1, and steering by the non-empty
+       prefix moves lane 31 to 30 when lanes 0 and 31 are the only rows.
+     - serious
+     - Five layers of 32 selectors, distance 1 first, steered by bit k of
+       the empty-lane prefix sum carried with each lane.
+     - `make prove` over all 2^32 patterns; run `compaction`
+   * - R3
+     - With an input register beside each SRAM pair the first row reaches
+       the slice FIFO at edge 6, and a pull to a column 0 slice pops an
+       empty FIFO at edge 6.
+     - serious
+     - Read address and enable go to the SRAM through buffers only; the
+       bank-select register is the FIFO write stage; the slice promises row
+       k at edge r + 2 + k after its report at edge r.
+     - assertion in `gsob_slice`; run `back_to_back` (columns 0 and 3,
+       `count_to_row_cycles`)
+   * - R4
+     - A one-cycle core event launched on an AXI edge is never sampled at
+       500 MHz; a write-1-to-clear of two core cycles erases an error that
+       arrives in its first cycle.
+     - serious
+     - Counters and sticky bits in the core domain, read as levels; control
+       writes cross as toggles made into one-cycle pulses; set wins over
+       clear.
+     - run `errors_axi`
+   * - R5
+     - From power-up the slot state can decode as idle, so the root gate
+       stays shut through reset; later the gate can shut while
+       `rel_valid` is high and repeat the release.
+     - serious
+     - Gate enable includes `rst`, `scan_en`, every request and every
+       non-idle state and output pulse, held four cycles by an always-on
+       counter; reset held eight cycles with the clock running.
+     - release checks in every run; assertion in `gsob_slice`; the
+       four-state and random-start gate-level runs are not written yet
+   * - R6
+     - An asynchronous reset of one domain clears control flops 30 ps before
+       the other domain samples them; a core reset tears an AXI read.
+     - serious
+     - Each reset has its own synchronizer, every other flop resets
+       synchronously, the core keeps its own control copy.
+     - run `resets`; the crossing check runs with the full sign-off, not yet
+   * - R7
+     - Sixteen empty waves between two one-row waves cost four cycles in a
+       scout that retires four per cycle, and one empty wave costs a cycle
+       in the slice's prefix stage.
+     - serious
+     - The scout finds the next non-empty token with a find-first over the
+       whole queue; the slice's prefix stage skips counted empty slots.
+     - run `empty_runs` (`stream_idle_cycles`)
+   * - R8
+     - A six-entry output FIFO against an eight-cycle credit loop gives 0.75
+       rows per cycle with `out_ready` high.
+     - moderate
+     - Output FIFO of eight rows counting the `out_` register; the loop is
+       stated in the specification.
+     - run `workload` (`stream_idle_cycles` = 0)
+   * - R9
+     - The centre channel east of column 3 carries about 350 nets against
+       437 free tracks before the clock trunk and power vias.
+     - moderate
+     - Slot-free reports, a shared `ord_slot` bus and a wire table per
+       channel segment held under 70% of the free M2, M4 and M6 tracks.
+     - wire table in the specification; global-route congestion of the top
+   * - R10
+     - The `out_` output delay taken from the clock pin leaves 380 ps of
+       insertion delay and fails input hold at the port registers.
+     - serious as stated, partly rejected
+     - Port budgets count from the mean clock arrival; registers on port
+       paths within 50 ps of their domain's mean; east and west columns fed
+       to match the slices.
+     - insertion and skew script on the routed top, sign-off port skew; not
+       run yet (no clock tree)
+   * - S1
+     - Slots 1 to 3 of slice 0 hold adjacent empty waves. The scout retires
+       all three in one cycle, but a one-wire skip retires one slot, and one
+       release per cycle cannot name three.
+     - serious
+     - `drn_skip` is a count per slice, applied to that slice's oldest
+       unretired waves; each retired slot sets a pending-release bit, one
+       release leaves per cycle, and the root gate stays open while any bit
+       is pending.
+     - run `empty_runs`; release checks in every run
+   * - S2
+     - After one control write the AXI toggle is 1. An AXI reset alone
+       clears it, the core sees a change and loads the reset value; a core
+       reset alone replays the last write when the toggle is 1 and not
+       when it is 0.
+     - serious
+     - While either domain is in reset the core's toggle copy follows
+       without a pulse; after a core reset the core reloads its control copy
+       from the AXI side.
+     - run `resets`, with the toggle at 0 and at 1
+   * - S3
+     - Slice order W0 (one row), W1 to W6 empty, W7 (one row), with W0
+       counted last. Reports one per cycle put six idle cycles between W0 and
+       W7 on `out_`.
+     - serious
+     - A report carries the number of counted empty waves ahead of the wave
+       it reports, so the top marks the whole run in one cycle.
+     - run `empty_runs`; Murphi pipeline model
