@@ -1,0 +1,238 @@
+Verification
+============
+
+The top-level testbench drives `gsob_top` at its ports alone and scores it
+against a reference model that was written from the Bluster-GSOB
+specification and the Bluster-GSOB interface, not from the RTL. The design is
+instanced once as `dut`, with its parameters at their defaults. The bench
+never reaches inside it.
+
+The bench is made of these files:
+
+============================  ================================================
+File                          Content
+============================  ================================================
+`tb/gsob_tb.sv`               top module `gsob_tb`: clocks, resets, the
+                              drivers of the shader cores, the dispatcher, the
+                              primitive assembler and the AXI host, and the
+                              runs
+`tb/gsob_port_checks.sv`      protocol and reset checks on every port
+`model/gsob_model.sv`         reference model: it takes every handshake and
+                              predicts the stream, the releases, the error
+                              bits, the counters and the register reads
+`tests/cases/compaction.hex`  count words of the compaction cases, read with
+                              `$readmemh`
+============================  ================================================
+
+The model scores by content and order. It predicts cycle timing only where
+the specification fixes it: the count-to-row latency, the stream without idle
+cycles, the ready bounds after reset and the value of a counter at the edge
+that accepts its read.
+
+Running the bench
+-----------------
+
+You build and run every run in Verilator from the project root with::
+
+    make bench
+
+Each run writes its log to `build/bench/`, and `make bench` prints one line
+per run with its verdict, its time and its two stream figures. It fails when
+any run does not end with `BENCH PASS`. You can run one case by hand with the
+plusargs of the table below, for example::
+
+    build/bench/obj/Vgsob_tb +test=random +seed=2 +period_ns=1
+
+Add `+trace` to print every count word, token, row and release with its cycle.
+This is the first thing to look at when a run reports an idle cycle.
+
+`make bench-four-state` runs the workload in the four-state simulator, whose
+command line is kept with the other tool settings in the tools folder.
+
+The bench reads `+period_ns` (the sign-off adds it as the last plusarg) and
+drives `clk` at that period and `s_axi_aclk` at twice it, with the rising
+edges aligned. Both resets are asserted at time zero. A watchdog ends a run
+with `BENCH FAIL` after 400,000 cycles. The last line of every run is
+`BENCH PASS` or `BENCH FAIL`.
+
+Runs
+----
+
+==========================  ==================================================
+Plusargs                    What the run does
+==========================  ==================================================
+`+test=workload`            A wave at the head of an empty queue in every
+                            slice, to measure the latency. Then a sustained
+                            stream from all eight cores with `out_ready`
+                            high, tokens in dispatch order and reads of the
+                            counters while they count. Then 2.2 us with no
+                            wave resident.
+`+test=random +seed=N`      Random traffic from all cores with back-pressure
+                            on `out_ready`, gaps on every port, tokens before
+                            and after their count words, rows written in any
+                            order, rewrites, uncounted rows, counted rows
+                            never written, interleaved waves and a count
+                            word in the cycle of the last row. The AXI host
+                            polls the registers, clears `DRAIN_EN` for a
+                            while and writes `VERTEX_BASE` while the block
+                            is quiet. Seeds 1 to 4 are run.
+`+test=core_reset +seed=N`  Three core resets alone in mid-traffic, of 2 to
+                            13 cycles at different phases. A write, a count
+                            word and a token are offered through each reset
+                            and must be taken at the first edge with ready
+                            high. `CTRL` and `VERTEX_BASE` are written during
+                            the first reset. Seeds 1 and 2 are run.
+`+test=axi_reset`           Three AXI resets alone while the cores stream,
+                            each with a read response waiting. A read is
+                            offered from the first edge after each reset.
+                            One reset comes with `DRAIN_EN` cleared, which
+                            the core must keep.
+`+test=empty`               Sixteen empty waves across slices between two
+                            one-row waves, runs of empty waves inside slices
+                            0, 3 and 6, the order W0 to W7 of every slice
+                            with W1 to W6 empty and W0 counted last, a stream
+                            of empty waves only and a stream of mostly empty
+                            waves.
+`+test=single`              One-row waves at the head of the queue in every
+                            slice, back to back inside every slice,
+                            back to back across slices alternating columns 0
+                            and 3, and a sustained stream of one-row waves.
+`+test=errors`              Writes and count words to counted slots on odd
+                            and even cycles, lane counts above 8, a duplicate
+                            token, an `ERR` clear swept across a new error,
+                            `VERTEX_BASE` written while one-row waves stream,
+                            counters read while they count, `DRAIN_EN`
+                            cleared with waves waiting, writes to read-only
+                            and unmapped addresses and partial strobes.
+`+test=directed`            The slot-reuse trace behind an uncounted wave,
+                            the compaction cases of
+                            `tests/cases/compaction.hex`, and waves with
+                            rewrites, uncounted rows and a count word in the
+                            cycle of the last row.
+==========================  ==================================================
+
+The slot-reuse trace queues X (slice 1, not counted), then A (slice 0, slot
+0, one row). A is counted. Core 0 must not see slot 0 released while X is not
+counted. When X is counted the release follows, A2 (slot 0, three rows) is
+written into the slot, and the stream must be X, then A with `out_last`, then
+A2, with vertices that run on.
+
+All runs take about 10 s together in Verilator.
+
+Checks
+------
+
+The model and the port checks apply in every run. A mismatch prints a line
+that starts with `MODEL ERROR` or `PORT ERROR` and gives the cycle, and the
+run ends with `BENCH FAIL`.
+
+Stream
+~~~~~~
+
+* Every row on `out_` has the lane, data, `out_last` and `out_vertex` that the
+  model predicts for the next wave in token order. Data is compared for every
+  row that was written before its wave was counted.
+* The vertex base of each wave is the previous base plus the previous total,
+  or the value last written to `VERTEX_BASE`. A wave counted after that
+  write's response must take the written value. A wave that meets the write
+  may take either, but never the written value plus a total.
+* `out_` holds its row while `out_ready` is low.
+
+Releases
+~~~~~~~~
+
+* A release names a slot whose wave is counted and has a token. Every token
+  before it is counted, and at most 8 rows of it and the waves before it have
+  not yet left on `out_`, which is the output credit of the specification.
+* A slot is never released in two cycles in a row, and the run ends only when
+  every wave has been released.
+
+Registers
+~~~~~~~~~
+
+========================  ====================================================
+Register                  Check at the edge that accepts the read
+========================  ====================================================
+`ID`                      exact
+`CTRL`                    exact, once the write's response has come
+`VERTEX_BASE`             exact while the block is quiet
+`STATUS`                  exact while quiet, else the token count between
+                          the tokens that cannot have left and those not yet
+                          known to have left
+`ERR`                     a bit must be set 16 cycles after an error that
+                          came after the last clear's response, and clear
+                          when every error came 16 cycles or more before the
+                          clear was accepted
+`ROWS_OUT`, `WAVES_OUT`   exact: the transfers on `out_` before the edge
+unmapped                  zero
+========================  ====================================================
+
+The block is quiet when `out_valid` and every core, token and stream
+handshake have been low for 16 cycles and no counted wave can be pulled.
+Every response is OKAY.
+
+After `DRAIN_EN` is cleared, at most 8 rows may leave. The `ERR` sweep in the
+errors run also checks that the outcome is monotonic in the distance between
+the error and the clear, and prints it.
+
+Ports and resets
+~~~~~~~~~~~~~~~~
+
+* Every valid and ready output of a domain is low 10 ps after its reset input
+  falls and at every edge while it is low, and no transfer is accepted then.
+* Core readies rise within 16 `clk` cycles of `rst_n` rising. `wr_ready` and
+  `cnt_ready` then stay high. `ord_ready` may be low only while the queue can
+  hold 64 tokens.
+* The first AXI transfer offered after `s_axi_aresetn` rises is accepted
+  within 4 `s_axi_aclk` cycles.
+* `s_axi_awready` equals `s_axi_wready` and is high only while both valids
+  are high and no write response waits. `s_axi_arready` is low while a read
+  response waits. Responses hold until taken.
+* Valid and ready outputs are never unknown after reset.
+
+Figures
+-------
+
+Every run prints these lines. The sign-off takes them from the workload.
+
+========================  ====================================================
+Figure                    Meaning
+========================  ====================================================
+`stream_idle_cycles`      cycles with `out_ready` high and no row on `out_`
+                          while a non-empty wave is next, its count word and
+                          those of the empty waves before it arrived 12 or
+                          more cycles before the cycle, and their tokens 16
+                          or more. Goal 0, and each one is an error.
+`count_to_row_cycles`     largest number of cycles from a count word to its
+                          first row on `out_`, over waves whose token was
+                          queued and whose earlier waves had all left when
+                          the count word came. Goal at most 12, and a larger
+                          one is an error.
+`count_to_row_waves`      number of waves in that figure
+`full_start_ns`,          the window of sustained full load (workload only)
+`full_end_ns`
+`idle_start_ns`,          2.2 us after every wave has left and been
+`idle_end_ns`             released, with both clocks running and no AXI
+                          traffic (workload only)
+`cycles`                  length of the run
+========================  ====================================================
+
+The token lead of 16 cycles is the bench's own choice. The specification
+bounds the time from a count word to the first row with the token already
+queued, but not the time from a late token to the first row.
+
+What is not covered
+-------------------
+
+* The cycle in which an `ERR` clear meets a new error, and the cycle in which
+  a `VERTEX_BASE` write meets a last row, cannot be seen at the ports,
+  because the specification gives no latency from a port to those registers.
+  The bench sweeps both events across each other and checks the outcomes
+  that the ports can tell apart.
+* `VERTEX_BASE` is not written in the middle of a wave of more than one row.
+* A reset of one domain while a write of the other is in flight, and a core
+  reset after an AXI reset with no `CTRL` write between them, are not run.
+* A write, count word or token for a slot in the cycle of its release pulse
+  is not run.
+* `scan_en` is low in every run, and `scan_out` is not looked at.
+* Slot tags of `WAVE_SLOTS` or above cannot occur with 8 slots.

@@ -1,0 +1,54 @@
+# Testbench runs
+
+.PHONY: bench bench-build bench-four-state
+
+BENCH_DIR = build/bench
+BENCH_THREADS ?= 4
+BENCH_TOP = gsob_tb
+BENCH_PERIOD_NS ?= 1
+BENCH_SOURCES = tb/gsob_tb.sv tb/gsob_port_checks.sv model/gsob_model.sv \
+	$(sort $(wildcard rtl/*.sv)) sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv
+BENCH_DATA = tests/cases/compaction.hex
+
+# One word per run, its plusargs joined by commas
+BENCH_RUNS ?= test=workload test=random,seed=1 test=random,seed=2 test=random,seed=3 \
+	test=random,seed=4 test=core_reset,seed=1 test=core_reset,seed=2 test=axi_reset \
+	test=empty test=single test=errors test=directed
+
+bench-build: $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+$(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)
+	@echo "bench: building $(BENCH_TOP) in $(BENCH_DIR)/obj"
+	@verilator --binary --timing -Wno-fatal -j $(BENCH_THREADS) --top-module $(BENCH_TOP) \
+		-Mdir $(BENCH_DIR)/obj $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+		|| { grep -E '%Error' $(BENCH_DIR)/build.log | head -20; exit 1; }
+
+# Run every run from the project root, as the sign-off does, and pass only
+# when each run ends with BENCH PASS. The simulator's own closing lines start
+# with a dash and are skipped.
+bench: $(BENCH_DIR)/obj/V$(BENCH_TOP) $(BENCH_DATA)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		args="$$(echo $$run | sed -e 's/^/+/' -e 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
+		log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
+		start=$$(date +%s.%N); \
+		$(BENCH_DIR)/obj/V$(BENCH_TOP) $$args > $$log 2>&1; \
+		seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+		verdict=$$(grep -v '^- ' $$log | tail -1); \
+		[ "$$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL$$' $$log || failed=1; \
+		printf 'bench: %-24s %-11s %5.1f s  %s\n' "$$run" "$${verdict:-no verdict}" $$seconds \
+			"$$(grep -E '^FIGURE (stream_idle|count_to_row)_cycles' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
+	done; \
+	exit $$failed
+
+# The workload in the four-state simulator
+bench-four-state: $(BENCH_SOURCES) $(BENCH_DATA)
+	@mkdir -p $(BENCH_DIR)
+	@echo "bench-four-state: running the workload in the four-state simulator"
+	@$(call run_four_state,$(BENCH_TOP),$(BENCH_SOURCES),+test=workload +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/four-state-workload.log); \
+	status=$$?; \
+	grep -E '^(FIGURE|BENCH [0-9])' $(BENCH_DIR)/four-state-workload.log; \
+	grep -E '^BENCH (PASS|FAIL)$$' $(BENCH_DIR)/four-state-workload.log | tail -1; \
+	[ $$status -eq 0 ] && [ "$$(grep -c '^BENCH FAIL$$' $(BENCH_DIR)/four-state-workload.log)" = "0" ] \
+		&& grep -q '^BENCH PASS$$' $(BENCH_DIR)/four-state-workload.log

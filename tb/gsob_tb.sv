@@ -1,0 +1,1728 @@
+// Top-level testbench of the output buffer
+
+`timescale 1ns/1ps
+
+module gsob_tb;
+
+    localparam int CORES      = 8;
+    localparam int SLOTS      = 8;
+    localparam int WAVE_RING  = 4096;
+    localparam int NEVER      = 32'h3fff_ffff;
+
+    localparam logic [11:0] ADDR_ID          = 12'h000;
+    localparam logic [11:0] ADDR_CTRL        = 12'h004;
+    localparam logic [11:0] ADDR_VERTEX_BASE = 12'h008;
+    localparam logic [11:0] ADDR_STATUS      = 12'h00c;
+    localparam logic [11:0] ADDR_ERR         = 12'h010;
+    localparam logic [11:0] ADDR_ROWS_OUT    = 12'h014;
+    localparam logic [11:0] ADDR_WAVES_OUT   = 12'h018;
+
+    typedef struct packed {
+        logic [2:0]   slot;
+        logic [4:0]   lane;
+        logic [2:0]   row;
+        logic [127:0] data;
+        int           wave;
+        int           hold;
+    } beat_t;
+
+    typedef struct packed {
+        logic [2:0]   slot;
+        logic [127:0] data;
+        int           wave;
+        bit           with_last;
+    } count_t;
+
+    typedef struct packed {
+        logic [2:0]   slice;
+        logic [2:0]   slot;
+        int           after_wave;
+        int           hold;
+    } token_t;
+
+    typedef struct packed {
+        bit           write;
+        logic [11:0]  addr;
+        logic [31:0]  data;
+        logic [3:0]   strb;
+        int           w_delay;
+        int           hold;
+    } axi_op_t;
+
+    // Ports
+    logic                clk;
+    logic                rst_n;
+    logic                s_axi_aclk;
+    logic                s_axi_aresetn;
+
+    logic [7:0]          wr_valid;
+    wire  [7:0]          wr_ready;
+    logic [7:0][2:0]     wr_slot;
+    logic [7:0][4:0]     wr_lane;
+    logic [7:0][2:0]     wr_row;
+    logic [7:0][127:0]   wr_data;
+    logic [7:0]          cnt_valid;
+    wire  [7:0]          cnt_ready;
+    logic [7:0][2:0]     cnt_slot;
+    logic [7:0][127:0]   cnt_data;
+    wire  [7:0]          rel_valid;
+    wire  [7:0][2:0]     rel_slot;
+
+    logic                ord_valid;
+    wire                 ord_ready;
+    logic [2:0]          ord_slice;
+    logic [2:0]          ord_slot;
+
+    wire                 out_valid;
+    logic                out_ready;
+    wire  [127:0]        out_data;
+    wire  [4:0]          out_lane;
+    wire                 out_last;
+    wire  [31:0]         out_vertex;
+
+    logic                s_axi_awvalid;
+    wire                 s_axi_awready;
+    logic [11:0]         s_axi_awaddr;
+    logic                s_axi_wvalid;
+    wire                 s_axi_wready;
+    logic [31:0]         s_axi_wdata;
+    logic [3:0]          s_axi_wstrb;
+    wire                 s_axi_bvalid;
+    logic                s_axi_bready;
+    wire  [1:0]          s_axi_bresp;
+    logic                s_axi_arvalid;
+    wire                 s_axi_arready;
+    logic [11:0]         s_axi_araddr;
+    wire                 s_axi_rvalid;
+    logic                s_axi_rready;
+    wire  [31:0]         s_axi_rdata;
+    wire  [1:0]          s_axi_rresp;
+
+    logic                scan_en;
+    logic [17:0]         scan_in;
+    wire  [17:0]         scan_out;
+
+    gsob_top dut (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .s_axi_aclk      (s_axi_aclk),
+        .s_axi_aresetn   (s_axi_aresetn),
+        .core0_wr_valid  (wr_valid[0]),
+        .core0_wr_ready  (wr_ready[0]),
+        .core0_wr_slot   (wr_slot[0]),
+        .core0_wr_lane   (wr_lane[0]),
+        .core0_wr_row    (wr_row[0]),
+        .core0_wr_data   (wr_data[0]),
+        .core0_cnt_valid (cnt_valid[0]),
+        .core0_cnt_ready (cnt_ready[0]),
+        .core0_cnt_slot  (cnt_slot[0]),
+        .core0_cnt_data  (cnt_data[0]),
+        .core0_rel_valid (rel_valid[0]),
+        .core0_rel_slot  (rel_slot[0]),
+        .core1_wr_valid  (wr_valid[1]),
+        .core1_wr_ready  (wr_ready[1]),
+        .core1_wr_slot   (wr_slot[1]),
+        .core1_wr_lane   (wr_lane[1]),
+        .core1_wr_row    (wr_row[1]),
+        .core1_wr_data   (wr_data[1]),
+        .core1_cnt_valid (cnt_valid[1]),
+        .core1_cnt_ready (cnt_ready[1]),
+        .core1_cnt_slot  (cnt_slot[1]),
+        .core1_cnt_data  (cnt_data[1]),
+        .core1_rel_valid (rel_valid[1]),
+        .core1_rel_slot  (rel_slot[1]),
+        .core2_wr_valid  (wr_valid[2]),
+        .core2_wr_ready  (wr_ready[2]),
+        .core2_wr_slot   (wr_slot[2]),
+        .core2_wr_lane   (wr_lane[2]),
+        .core2_wr_row    (wr_row[2]),
+        .core2_wr_data   (wr_data[2]),
+        .core2_cnt_valid (cnt_valid[2]),
+        .core2_cnt_ready (cnt_ready[2]),
+        .core2_cnt_slot  (cnt_slot[2]),
+        .core2_cnt_data  (cnt_data[2]),
+        .core2_rel_valid (rel_valid[2]),
+        .core2_rel_slot  (rel_slot[2]),
+        .core3_wr_valid  (wr_valid[3]),
+        .core3_wr_ready  (wr_ready[3]),
+        .core3_wr_slot   (wr_slot[3]),
+        .core3_wr_lane   (wr_lane[3]),
+        .core3_wr_row    (wr_row[3]),
+        .core3_wr_data   (wr_data[3]),
+        .core3_cnt_valid (cnt_valid[3]),
+        .core3_cnt_ready (cnt_ready[3]),
+        .core3_cnt_slot  (cnt_slot[3]),
+        .core3_cnt_data  (cnt_data[3]),
+        .core3_rel_valid (rel_valid[3]),
+        .core3_rel_slot  (rel_slot[3]),
+        .core4_wr_valid  (wr_valid[4]),
+        .core4_wr_ready  (wr_ready[4]),
+        .core4_wr_slot   (wr_slot[4]),
+        .core4_wr_lane   (wr_lane[4]),
+        .core4_wr_row    (wr_row[4]),
+        .core4_wr_data   (wr_data[4]),
+        .core4_cnt_valid (cnt_valid[4]),
+        .core4_cnt_ready (cnt_ready[4]),
+        .core4_cnt_slot  (cnt_slot[4]),
+        .core4_cnt_data  (cnt_data[4]),
+        .core4_rel_valid (rel_valid[4]),
+        .core4_rel_slot  (rel_slot[4]),
+        .core5_wr_valid  (wr_valid[5]),
+        .core5_wr_ready  (wr_ready[5]),
+        .core5_wr_slot   (wr_slot[5]),
+        .core5_wr_lane   (wr_lane[5]),
+        .core5_wr_row    (wr_row[5]),
+        .core5_wr_data   (wr_data[5]),
+        .core5_cnt_valid (cnt_valid[5]),
+        .core5_cnt_ready (cnt_ready[5]),
+        .core5_cnt_slot  (cnt_slot[5]),
+        .core5_cnt_data  (cnt_data[5]),
+        .core5_rel_valid (rel_valid[5]),
+        .core5_rel_slot  (rel_slot[5]),
+        .core6_wr_valid  (wr_valid[6]),
+        .core6_wr_ready  (wr_ready[6]),
+        .core6_wr_slot   (wr_slot[6]),
+        .core6_wr_lane   (wr_lane[6]),
+        .core6_wr_row    (wr_row[6]),
+        .core6_wr_data   (wr_data[6]),
+        .core6_cnt_valid (cnt_valid[6]),
+        .core6_cnt_ready (cnt_ready[6]),
+        .core6_cnt_slot  (cnt_slot[6]),
+        .core6_cnt_data  (cnt_data[6]),
+        .core6_rel_valid (rel_valid[6]),
+        .core6_rel_slot  (rel_slot[6]),
+        .core7_wr_valid  (wr_valid[7]),
+        .core7_wr_ready  (wr_ready[7]),
+        .core7_wr_slot   (wr_slot[7]),
+        .core7_wr_lane   (wr_lane[7]),
+        .core7_wr_row    (wr_row[7]),
+        .core7_wr_data   (wr_data[7]),
+        .core7_cnt_valid (cnt_valid[7]),
+        .core7_cnt_ready (cnt_ready[7]),
+        .core7_cnt_slot  (cnt_slot[7]),
+        .core7_cnt_data  (cnt_data[7]),
+        .core7_rel_valid (rel_valid[7]),
+        .core7_rel_slot  (rel_slot[7]),
+        .ord_valid       (ord_valid),
+        .ord_ready       (ord_ready),
+        .ord_slice       (ord_slice),
+        .ord_slot        (ord_slot),
+        .out_valid       (out_valid),
+        .out_ready       (out_ready),
+        .out_data        (out_data),
+        .out_lane        (out_lane),
+        .out_last        (out_last),
+        .out_vertex      (out_vertex),
+        .s_axi_awvalid   (s_axi_awvalid),
+        .s_axi_awready   (s_axi_awready),
+        .s_axi_awaddr    (s_axi_awaddr),
+        .s_axi_wvalid    (s_axi_wvalid),
+        .s_axi_wready    (s_axi_wready),
+        .s_axi_wdata     (s_axi_wdata),
+        .s_axi_wstrb     (s_axi_wstrb),
+        .s_axi_bvalid    (s_axi_bvalid),
+        .s_axi_bready    (s_axi_bready),
+        .s_axi_bresp     (s_axi_bresp),
+        .s_axi_arvalid   (s_axi_arvalid),
+        .s_axi_arready   (s_axi_arready),
+        .s_axi_araddr    (s_axi_araddr),
+        .s_axi_rvalid    (s_axi_rvalid),
+        .s_axi_rready    (s_axi_rready),
+        .s_axi_rdata     (s_axi_rdata),
+        .s_axi_rresp     (s_axi_rresp),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in),
+        .scan_out        (scan_out)
+    );
+
+    // Reference model and port checks
+    int  model_errors;
+    int  model_open_tokens;
+    int  model_open_rows;
+    int  model_idle_cycles;
+    int  model_max_latency;
+    int  model_latency_waves;
+    int  model_rows;
+    int  model_waves;
+    int  model_error_events;
+    int  model_reads;
+    bit  model_quiet;
+    int  port_errors;
+    int  core_ready_edges;
+    int  axi_ready_edges;
+
+    gsob_model model (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .s_axi_aclk     (s_axi_aclk),
+        .s_axi_aresetn  (s_axi_aresetn),
+        .wr_valid       (wr_valid),
+        .wr_ready       (wr_ready),
+        .wr_slot        (wr_slot),
+        .wr_lane        (wr_lane),
+        .wr_row         (wr_row),
+        .wr_data        (wr_data),
+        .cnt_valid      (cnt_valid),
+        .cnt_ready      (cnt_ready),
+        .cnt_slot       (cnt_slot),
+        .cnt_data       (cnt_data),
+        .rel_valid      (rel_valid),
+        .rel_slot       (rel_slot),
+        .ord_valid      (ord_valid),
+        .ord_ready      (ord_ready),
+        .ord_slice      (ord_slice),
+        .ord_slot       (ord_slot),
+        .out_valid      (out_valid),
+        .out_ready      (out_ready),
+        .out_data       (out_data),
+        .out_lane       (out_lane),
+        .out_last       (out_last),
+        .out_vertex     (out_vertex),
+        .s_axi_awvalid  (s_axi_awvalid),
+        .s_axi_awready  (s_axi_awready),
+        .s_axi_awaddr   (s_axi_awaddr),
+        .s_axi_wvalid   (s_axi_wvalid),
+        .s_axi_wready   (s_axi_wready),
+        .s_axi_wdata    (s_axi_wdata),
+        .s_axi_wstrb    (s_axi_wstrb),
+        .s_axi_bvalid   (s_axi_bvalid),
+        .s_axi_bready   (s_axi_bready),
+        .s_axi_bresp    (s_axi_bresp),
+        .s_axi_arvalid  (s_axi_arvalid),
+        .s_axi_arready  (s_axi_arready),
+        .s_axi_araddr   (s_axi_araddr),
+        .s_axi_rvalid   (s_axi_rvalid),
+        .s_axi_rready   (s_axi_rready),
+        .s_axi_rdata    (s_axi_rdata),
+        .s_axi_rresp    (s_axi_rresp),
+        .errors         (model_errors),
+        .open_tokens    (model_open_tokens),
+        .open_rows      (model_open_rows),
+        .idle_cycles    (model_idle_cycles),
+        .max_latency    (model_max_latency),
+        .latency_waves  (model_latency_waves),
+        .rows_seen      (model_rows),
+        .waves_seen     (model_waves),
+        .error_events   (model_error_events),
+        .reads_checked  (model_reads),
+        .quiet          (model_quiet)
+    );
+
+    gsob_port_checks checks (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .s_axi_aclk       (s_axi_aclk),
+        .s_axi_aresetn    (s_axi_aresetn),
+        .wr_valid         (wr_valid),
+        .wr_ready         (wr_ready),
+        .cnt_valid        (cnt_valid),
+        .cnt_ready        (cnt_ready),
+        .rel_valid        (rel_valid),
+        .rel_slot         (rel_slot),
+        .ord_valid        (ord_valid),
+        .ord_ready        (ord_ready),
+        .out_valid        (out_valid),
+        .out_ready        (out_ready),
+        .out_data         (out_data),
+        .out_lane         (out_lane),
+        .out_last         (out_last),
+        .out_vertex       (out_vertex),
+        .s_axi_awvalid    (s_axi_awvalid),
+        .s_axi_awready    (s_axi_awready),
+        .s_axi_wvalid     (s_axi_wvalid),
+        .s_axi_wready     (s_axi_wready),
+        .s_axi_bvalid     (s_axi_bvalid),
+        .s_axi_bready     (s_axi_bready),
+        .s_axi_bresp      (s_axi_bresp),
+        .s_axi_arvalid    (s_axi_arvalid),
+        .s_axi_arready    (s_axi_arready),
+        .s_axi_rvalid     (s_axi_rvalid),
+        .s_axi_rready     (s_axi_rready),
+        .s_axi_rdata      (s_axi_rdata),
+        .s_axi_rresp      (s_axi_rresp),
+        .errors           (port_errors),
+        .core_ready_edges (core_ready_edges),
+        .axi_ready_edges  (axi_ready_edges)
+    );
+
+    // Run settings
+    real   period_ns;
+    string test_name;
+    int    seed;
+    int    bench_errors;
+    int    cycle;
+    int unsigned rng;
+
+    // Traffic knobs, in percent
+    bit       traffic_on;
+    bit [7:0] traffic_cores;
+    int       traffic_budget;
+    int       backlog_limit;
+    int       pct_dispatch;
+    int       pct_write;
+    int       pct_token;
+    int       pct_ready;
+    int       ready_burst;
+    int       pct_empty_wave;
+    int       pct_one_row;
+    int       pct_full_wave;
+    int       pct_empty_lane;
+    int       max_lane_rows;
+    int       pct_token_late;
+    int       pct_shuffle;
+    int       pct_rewrite;
+    int       pct_extra;
+    int       pct_holes;
+    int       pct_same_cycle;
+    int       pct_interleave;
+    int       pct_bready;
+    int       pct_rready;
+    bit       axi_poll;
+
+    // Queues of the drivers
+    beat_t    write_q [CORES][$];
+    count_t   count_q [CORES][$];
+    token_t   token_q [$];
+    axi_op_t  axi_q [$];
+
+    int       writes_left [WAVE_RING];
+    int       count_hold  [WAVE_RING];
+    bit       counted     [WAVE_RING];
+    int       count_cycle [WAVE_RING];
+    int       next_wave;
+    bit       slot_busy   [CORES][SLOTS];
+    bit       slot_parked [CORES][SLOTS];
+    int       release_cycle [CORES][SLOTS];
+    int       waves_queued;
+    int       releases_seen;
+
+    // Loop bounds kept in variables so that the simulator does not unroll them
+    int       lane_total = 32;
+    int       row_total  = 8;
+    int       core_total = CORES;
+    int       slot_total = SLOTS;
+
+    // AXI driver state
+    int          axi_state;
+    axi_op_t     axi_current;
+    int          axi_w_wait;
+    bit          axi_aw_done;
+    bit          axi_w_done;
+    int          axi_issued;
+    int          axi_done;
+    int          axi_aborted;
+    logic [31:0] axi_last_rdata;
+    int          axi_accept_cycle;
+    bit          core_flushed;
+    int          count_pick [CORES];
+    int          ready_run;
+
+    // Power windows
+    real full_start_ns;
+    real full_end_ns;
+    real idle_start_ns;
+    real idle_end_ns;
+
+    logic [127:0] case_counts [0:63];
+
+    // Drive the clocks, s_axi_aclk rising with every second edge of clk
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 1.0;
+        clk = 0;
+        s_axi_aclk = 0;
+        forever begin
+            #(period_ns / 2.0);
+            s_axi_aclk = ~s_axi_aclk;
+            clk = 1;
+            #(period_ns / 2.0);
+            clk = 0;
+        end
+    end
+
+    // Draw random numbers, the same in every simulator
+    function automatic int unsigned rand32();
+        rng = rng ^ (rng << 13);
+        rng = rng ^ (rng >> 17);
+        rng = rng ^ (rng << 5);
+        return rng;
+    endfunction
+
+    function automatic int below(input int n);
+        return (n <= 1) ? 0 : int'(rand32() % n);
+    endfunction
+
+    function automatic bit chance(input int percent);
+        return int'(rand32() % 100) < percent;
+    endfunction
+
+    function automatic logic [127:0] random_row();
+        return {rand32(), rand32(), rand32(), rand32()};
+    endfunction
+
+    function automatic void bench_fail(input string text);
+        bench_errors = bench_errors + 1;
+        if (bench_errors <= 40)
+            $display("BENCH ERROR at %0.1f ns: %s", $realtime, text);
+    endfunction
+
+    // Draw wave shapes
+    function automatic logic [127:0] one_row_counts(input int lane);
+        logic [127:0] counts;
+        counts = '0;
+        counts[4 * lane +: 4] = 4'd1;
+        return counts;
+    endfunction
+
+    function automatic logic [127:0] random_counts();
+        logic [127:0] counts;
+        counts = '0;
+        if (chance(pct_empty_wave))
+            return counts;
+        if (chance(pct_one_row))
+            return one_row_counts(below(32));
+        if (chance(pct_full_wave)) begin
+            for (int lane = 0; lane < lane_total; lane++)
+                counts[4 * lane +: 4] = 4'd8;
+            return counts;
+        end
+        for (int lane = 0; lane < lane_total; lane++)
+            if (!chance(pct_empty_lane))
+                counts[4 * lane +: 4] = 4'(1 + below(max_lane_rows));
+        return counts;
+    endfunction
+
+    // Queue the rows, count word and token of one wave
+    function automatic int queue_wave(input int core, input int slot, input logic [127:0] counts,
+                                      input int token_mode, input int hold_count = 0,
+                                      input bit shuffle = 0, input bit rewrite = 0, input bit extra = 0,
+                                      input bit holes = 0, input bit with_last = 0, input bit interleave = 0);
+        int id;
+        int rows;
+        int pick;
+        int at;
+        beat_t beats[$];
+        beat_t beat;
+        count_t count;
+        token_t token;
+
+        id = next_wave % WAVE_RING;
+        next_wave = next_wave + 1;
+
+        // List the rows, row by row across the lanes as a shader emits them
+        for (int row = 0; row < row_total; row++)
+            for (int lane = 0; lane < lane_total; lane++) begin
+                rows = counts[4 * lane +: 4];
+                if (row < rows && !(holes && chance(4))) begin
+                    beat.slot = 3'(slot);
+                    beat.lane = 5'(lane);
+                    beat.row  = 3'(row);
+                    beat.data = random_row();
+                    beat.wave = id;
+                    beat.hold = 0;
+                    beats.push_back(beat);
+                end
+            end
+        if (shuffle)
+            for (int i = beats.size() - 1; i > 0; i--) begin
+                pick = below(i + 1);
+                beat = beats[i];
+                beats[i] = beats[pick];
+                beats[pick] = beat;
+            end
+        if (extra) begin
+            pick = below(32);
+            if (counts[4 * pick +: 4] < 8) begin
+                beat.slot = 3'(slot);
+                beat.lane = 5'(pick);
+                beat.row  = 3'(counts[4 * pick +: 4]);
+                beat.data = random_row();
+                beat.wave = id;
+                beat.hold = 0;
+                beats.push_back(beat);
+            end
+        end
+        if (rewrite && beats.size() > 0) begin
+            beat = beats[below(beats.size())];
+            beat.data = random_row();
+            beats.push_back(beat);
+        end
+
+        // Interleave with the rows already waiting on this core
+        writes_left[id] = beats.size();
+        foreach (beats[i]) begin
+            if (interleave && write_q[core].size() > 1) begin
+                at = 1 + below(write_q[core].size());
+                write_q[core].insert(at, beats[i]);
+            end else begin
+                write_q[core].push_back(beats[i]);
+            end
+        end
+
+        count.slot      = 3'(slot);
+        count.data      = counts;
+        count.wave      = id;
+        count.with_last = with_last;
+        count_hold[id]  = hold_count;
+        counted[id]     = 0;
+        count_cycle[id] = NEVER;
+        count_q[core].push_back(count);
+        slot_busy[core][slot] = 1;
+        waves_queued = waves_queued + 1;
+
+        if (token_mode != 0) begin
+            token.slice      = 3'(core);
+            token.slot       = 3'(slot);
+            token.after_wave = (token_mode == 2) ? id : -1;
+            token.hold       = 0;
+            token_q.push_back(token);
+        end
+        return id;
+    endfunction
+
+    function automatic void queue_token(input int core, input int slot, input int hold = 0);
+        token_t token;
+        token.slice      = 3'(core);
+        token.slot       = 3'(slot);
+        token.after_wave = -1;
+        token.hold       = hold;
+        token_q.push_back(token);
+    endfunction
+
+    function automatic int free_slot(input int core);
+        int start;
+        start = below(SLOTS);
+        for (int i = 0; i < slot_total; i++)
+            if (!slot_busy[core][(start + i) % SLOTS])
+                return (start + i) % SLOTS;
+        return -1;
+    endfunction
+
+    // Dispatch waves to the cores with free slots
+    function automatic void dispatch();
+        int start;
+        int core;
+        int slot;
+        start = below(CORES);
+        for (int i = 0; i < core_total; i++) begin
+            core = (start + i) % CORES;
+            if (traffic_budget <= 0 || !traffic_cores[core] || write_q[core].size() >= backlog_limit)
+                continue;
+            if (!chance(pct_dispatch))
+                continue;
+            slot = free_slot(core);
+            if (slot < 0)
+                continue;
+            void'(queue_wave(core, slot, random_counts(), chance(pct_token_late) ? 2 : 1, 0,
+                             chance(pct_shuffle), chance(pct_rewrite), chance(pct_extra), chance(pct_holes),
+                             chance(pct_same_cycle), chance(pct_interleave)));
+            traffic_budget = traffic_budget - 1;
+        end
+    endfunction
+
+    // Drop every wave at a core reset
+    function automatic void flush_core();
+        for (int c = 0; c < core_total; c++) begin
+            write_q[c].delete();
+            count_q[c].delete();
+            for (int s = 0; s < slot_total; s++) begin
+                slot_busy[c][s] = 0;
+                slot_parked[c][s] = 0;
+            end
+        end
+        token_q.delete();
+    endfunction
+
+    // Drive the ports and follow the transfers
+    always @(posedge clk) begin
+        bit axi_edge;
+        bit flushed;
+        bit hold;
+        int offered_wave [CORES];
+        beat_t beat;
+        count_t count;
+        token_t token;
+        bit ok;
+
+        cycle = cycle + 1;
+        axi_edge = s_axi_aclk;
+        flushed = 0;
+
+        if (!rst_n) begin
+            if (!core_flushed) begin
+                flush_core();
+                flushed = 1;
+            end
+            core_flushed = 1;
+        end else begin
+            core_flushed = 0;
+
+            // Follow the transfers of this edge
+            for (int c = 0; c < core_total; c++) begin
+                if (wr_valid[c] && wr_ready[c] && write_q[c].size() > 0) begin
+                    beat = write_q[c].pop_front();
+                    if (beat.wave >= 0)
+                        writes_left[beat.wave] = writes_left[beat.wave] - 1;
+                end
+                if (cnt_valid[c] && cnt_ready[c] && count_pick[c] < count_q[c].size()) begin
+                    count = count_q[c][count_pick[c]];
+                    count_q[c].delete(count_pick[c]);
+                    counted[count.wave] = 1;
+                    count_cycle[count.wave] = cycle;
+                end
+                if (rel_valid[c]) begin
+                    slot_busy[c][rel_slot[c]] = 0;
+                    release_cycle[c][rel_slot[c]] = cycle;
+                    releases_seen = releases_seen + 1;
+                end
+            end
+            if (ord_valid && ord_ready && token_q.size() > 0)
+                void'(token_q.pop_front());
+
+            if (traffic_on)
+                dispatch();
+        end
+
+        // Offer writes and count words
+        for (int c = 0; c < core_total; c++) begin
+            hold = wr_valid[c] && !(wr_ready[c] && rst_n) && !flushed;
+            offered_wave[c] = -1;
+            if (hold) begin
+                offered_wave[c] = write_q[c][0].wave;
+            end else if (write_q[c].size() > 0 && cycle + 1 >= write_q[c][0].hold && chance(pct_write)) begin
+                beat = write_q[c][0];
+                wr_valid[c] <= 1;
+                wr_slot[c]  <= beat.slot;
+                wr_lane[c]  <= beat.lane;
+                wr_row[c]   <= beat.row;
+                wr_data[c]  <= beat.data;
+                offered_wave[c] = beat.wave;
+            end else begin
+                wr_valid[c] <= 0;
+            end
+
+            // Offer the first count word whose rows are written
+            hold = cnt_valid[c] && !(cnt_ready[c] && rst_n) && !flushed;
+            if (!hold) begin
+                ok = 0;
+                for (int i = 0; i < count_q[c].size() && !ok; i++) begin
+                    count = count_q[c][i];
+                    ok = cycle + 1 >= count_hold[count.wave]
+                         && (writes_left[count.wave] == 0
+                             || (count.with_last && writes_left[count.wave] == 1 && offered_wave[c] == count.wave));
+                    if (ok)
+                        count_pick[c] = i;
+                end
+                if (ok) begin
+                    cnt_valid[c] <= 1;
+                    cnt_slot[c]  <= count.slot;
+                    cnt_data[c]  <= count.data;
+                end else begin
+                    cnt_valid[c] <= 0;
+                end
+            end
+        end
+
+        // Offer order tokens
+        hold = ord_valid && !(ord_ready && rst_n) && !flushed;
+        if (!hold) begin
+            ok = 0;
+            if (token_q.size() > 0) begin
+                token = token_q[0];
+                ok = cycle + 1 >= token.hold && (token.after_wave < 0 || counted[token.after_wave]) && chance(pct_token);
+            end
+            if (ok) begin
+                ord_valid <= 1;
+                ord_slice <= token.slice;
+                ord_slot  <= token.slot;
+            end else begin
+                ord_valid <= 0;
+            end
+        end
+
+        // Apply back-pressure on the stream
+        if (ready_run > 0) begin
+            ready_run = ready_run - 1;
+        end else begin
+            out_ready <= chance(pct_ready);
+            ready_run = below(ready_burst);
+        end
+
+        if (axi_edge)
+            axi_step();
+    end
+
+    // Drive the AXI master, one transfer at a time
+    task automatic axi_step();
+        if (!s_axi_aresetn) begin
+            if (axi_state != 0) begin
+                axi_done    = axi_done + 1;
+                axi_aborted = axi_aborted + 1;
+            end
+            axi_state = 0;
+            s_axi_awvalid <= 0;
+            s_axi_wvalid  <= 0;
+            s_axi_arvalid <= 0;
+            return;
+        end
+
+        case (axi_state)
+            1: begin
+                if (s_axi_awvalid && s_axi_awready) begin
+                    axi_aw_done = 1;
+                    axi_accept_cycle = cycle;
+                    s_axi_awvalid <= 0;
+                end
+                if (s_axi_wvalid && s_axi_wready) begin
+                    axi_w_done = 1;
+                    s_axi_wvalid <= 0;
+                end
+                if (axi_aw_done && axi_w_done) begin
+                    axi_state = 2;
+                end else if (!axi_w_done && !s_axi_wvalid) begin
+                    if (axi_w_wait > 0)
+                        axi_w_wait = axi_w_wait - 1;
+                    else
+                        s_axi_wvalid <= 1;
+                end
+            end
+            2: begin
+                if (s_axi_bvalid && s_axi_bready) begin
+                    axi_state = 0;
+                    axi_done  = axi_done + 1;
+                end
+            end
+            3: begin
+                if (s_axi_arvalid && s_axi_arready) begin
+                    axi_accept_cycle = cycle;
+                    s_axi_arvalid <= 0;
+                    axi_state = 4;
+                end
+            end
+            4: begin
+                if (s_axi_rvalid && s_axi_rready) begin
+                    axi_last_rdata = s_axi_rdata;
+                    axi_state = 0;
+                    axi_done  = axi_done + 1;
+                end
+            end
+            default: ;
+        endcase
+
+        if (axi_state == 0 && axi_q.size() > 0 && cycle + 2 >= axi_q[0].hold) begin
+            axi_current = axi_q.pop_front();
+            if (axi_current.write) begin
+                s_axi_awvalid <= 1;
+                s_axi_awaddr  <= axi_current.addr;
+                s_axi_wdata   <= axi_current.data;
+                s_axi_wstrb   <= axi_current.strb;
+                s_axi_wvalid  <= (axi_current.w_delay == 0);
+                axi_w_wait  = axi_current.w_delay - 1;
+                axi_aw_done = 0;
+                axi_w_done  = 0;
+                axi_state = 1;
+            end else begin
+                s_axi_arvalid <= 1;
+                s_axi_araddr  <= axi_current.addr;
+                axi_state = 3;
+            end
+        end else if (axi_state == 0 && axi_poll) begin
+            axi_current.write = 0;
+            case (below(6))
+                0: axi_current.addr = ADDR_ROWS_OUT;
+                1: axi_current.addr = ADDR_WAVES_OUT;
+                2: axi_current.addr = ADDR_STATUS;
+                3: axi_current.addr = ADDR_ERR;
+                4: axi_current.addr = ADDR_CTRL;
+                default: axi_current.addr = ADDR_ID;
+            endcase
+            s_axi_arvalid <= 1;
+            s_axi_araddr  <= axi_current.addr;
+            axi_issued = axi_issued + 1;
+            axi_state = 3;
+        end
+
+        s_axi_bready <= chance(pct_bready);
+        s_axi_rready <= chance(pct_rready);
+    endtask
+
+    // Test steps
+    task automatic wait_cycles(input int n);
+        repeat (n) @(negedge clk);
+    endtask
+
+    task automatic axi_wait(input int target);
+        int limit;
+        limit = 0;
+        while (axi_done < target && limit < 2000) begin
+            @(negedge clk);
+            limit = limit + 1;
+        end
+        if (axi_done < target)
+            bench_fail("AXI transfer not completed within 2000 cycles");
+    endtask
+
+    task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hf,
+                             input int w_delay = 0, input int hold = 0);
+        axi_op_t op;
+        op.write   = 1;
+        op.addr    = addr;
+        op.data    = data;
+        op.strb    = strb;
+        op.w_delay = w_delay;
+        op.hold    = hold;
+        axi_q.push_back(op);
+        axi_issued = axi_issued + 1;
+        axi_wait(axi_issued);
+    endtask
+
+    task automatic axi_read(input logic [11:0] addr, output logic [31:0] data);
+        axi_op_t op;
+        op.write   = 0;
+        op.addr    = addr;
+        op.data    = '0;
+        op.strb    = '0;
+        op.w_delay = 0;
+        op.hold    = 0;
+        axi_q.push_back(op);
+        axi_issued = axi_issued + 1;
+        axi_wait(axi_issued);
+        data = axi_last_rdata;
+    endtask
+
+    task automatic read_all();
+        logic [31:0] data;
+        axi_read(ADDR_ID, data);
+        axi_read(ADDR_CTRL, data);
+        axi_read(ADDR_VERTEX_BASE, data);
+        axi_read(ADDR_STATUS, data);
+        axi_read(ADDR_ERR, data);
+        axi_read(ADDR_ROWS_OUT, data);
+        axi_read(ADDR_WAVES_OUT, data);
+    endtask
+
+    task automatic stop_polling();
+        axi_poll = 0;
+        axi_wait(axi_issued);
+    endtask
+
+    function automatic bit bench_idle();
+        for (int c = 0; c < core_total; c++) begin
+            if (write_q[c].size() > 0 || count_q[c].size() > 0)
+                return 0;
+            for (int s = 0; s < slot_total; s++)
+                if (slot_busy[c][s] && !slot_parked[c][s])
+                    return 0;
+        end
+        return token_q.size() == 0 && model_open_tokens == 0;
+    endfunction
+
+    // Wait until every queued wave has left and been released
+    task automatic wait_drained(input int limit = 20000);
+        int waited;
+        waited = 0;
+        while (!bench_idle() && waited < limit) begin
+            @(negedge clk);
+            waited = waited + 1;
+        end
+        if (!bench_idle()) begin
+            bench_fail($sformatf("traffic not drained after %0d cycles: %0d tokens and %0d rows open in the model, %0d tokens waiting",
+                                 limit, model_open_tokens, model_open_rows, token_q.size()));
+            for (int c = 0; c < core_total; c++)
+                for (int s = 0; s < slot_total; s++)
+                    if (slot_busy[c][s] && !slot_parked[c][s])
+                        $display("BENCH   core %0d slot %0d not released", c, s);
+        end
+        wait_cycles(20);
+    endtask
+
+    task automatic wait_slot(input int core, input int slot);
+        int waited;
+        waited = 0;
+        while (slot_busy[core][slot] && waited < 5000) begin
+            @(negedge clk);
+            waited = waited + 1;
+        end
+        if (slot_busy[core][slot])
+            bench_fail($sformatf("core %0d slot %0d never released", core, slot));
+    endtask
+
+    task automatic wait_counted(input int wave);
+        int waited;
+        waited = 0;
+        while (!counted[wave] && waited < 5000) begin
+            @(negedge clk);
+            waited = waited + 1;
+        end
+        if (!counted[wave])
+            bench_fail($sformatf("count word of wave %0d never accepted", wave));
+    endtask
+
+    // Assert and release the resets between clock edges
+    task automatic reset_both(input int cycles);
+        repeat (cycles) @(posedge clk);
+        #(period_ns * 0.37);
+        s_axi_aresetn = 1;
+        #(period_ns * 0.3);
+        rst_n = 1;
+        wait_cycles(20);
+    endtask
+
+    task automatic assert_core_reset(input real offset);
+        @(negedge clk);
+        #(period_ns * offset);
+        rst_n = 0;
+        $display("BENCH core reset at %0.1f ns", $realtime);
+        @(posedge clk);
+        @(negedge clk);
+    endtask
+
+    task automatic release_core_reset(input int cycles, input real offset);
+        repeat (cycles) @(posedge clk);
+        #(period_ns * offset);
+        rst_n = 1;
+        $display("BENCH core reset released at %0.1f ns", $realtime);
+    endtask
+
+    task automatic assert_axi_reset(input real offset);
+        @(negedge clk);
+        #(period_ns * offset);
+        s_axi_aresetn = 0;
+        $display("BENCH AXI reset at %0.1f ns", $realtime);
+        repeat (4) @(posedge clk);
+        @(negedge clk);
+    endtask
+
+    task automatic release_axi_reset(input int cycles, input real offset);
+        repeat (2 * cycles) @(posedge clk);
+        #(period_ns * offset);
+        s_axi_aresetn = 1;
+        $display("BENCH AXI reset released at %0.1f ns", $realtime);
+    endtask
+
+    // Knob sets
+    task automatic knobs_plain();
+        traffic_on      = 0;
+        traffic_cores   = 8'hff;
+        traffic_budget  = 0;
+        backlog_limit   = 64;
+        pct_dispatch    = 100;
+        pct_write       = 100;
+        pct_token       = 100;
+        pct_ready       = 100;
+        ready_burst     = 1;
+        pct_empty_wave  = 0;
+        pct_one_row     = 0;
+        pct_full_wave   = 0;
+        pct_empty_lane  = 25;
+        max_lane_rows   = 4;
+        pct_token_late  = 0;
+        pct_shuffle     = 0;
+        pct_rewrite     = 0;
+        pct_extra       = 0;
+        pct_holes       = 0;
+        pct_same_cycle  = 0;
+        pct_interleave  = 0;
+        pct_bready      = 100;
+        pct_rready      = 100;
+        axi_poll        = 0;
+    endtask
+
+    task automatic knobs_random();
+        knobs_plain();
+        traffic_cores   = 8'hff;
+        backlog_limit   = 16 + below(64);
+        pct_dispatch    = 5 + below(40);
+        pct_write       = 40 + below(61);
+        pct_token       = 50 + below(51);
+        pct_ready       = 30 + below(61);
+        ready_burst     = 1 + below(12);
+        pct_empty_wave  = 5 + below(20);
+        pct_one_row     = 5 + below(20);
+        pct_full_wave   = below(4);
+        pct_empty_lane  = below(80);
+        max_lane_rows   = 1 + below(8);
+        pct_token_late  = below(40);
+        pct_shuffle     = 50;
+        pct_rewrite     = 15;
+        pct_extra       = 15;
+        pct_holes       = 10;
+        pct_same_cycle  = 30;
+        pct_interleave  = 30;
+        pct_bready      = 30 + below(71);
+        pct_rready      = 30 + below(71);
+        axi_poll        = 1;
+    endtask
+
+    task automatic start_traffic(input int waves);
+        traffic_budget = waves;
+        traffic_on = 1;
+    endtask
+
+    task automatic finish_traffic(input int limit = 40000);
+        int waited;
+        waited = 0;
+        while (traffic_budget > 0 && waited < limit) begin
+            @(negedge clk);
+            waited = waited + 1;
+        end
+        traffic_on = 0;
+        wait_drained();
+    endtask
+
+    // One wave at the head of an empty queue, counted last
+    task automatic head_wave(input int core, input int slot, input logic [127:0] counts);
+        int id;
+        id = queue_wave(core, slot, counts, 1, NEVER);
+        wait_cycles(40);
+        count_hold[id] = 0;
+        wait_drained();
+    endtask
+
+    // Queue several waves, count every one but the first, then the first
+    task automatic burst(input int cores[$], input int slots[$], input logic [127:0] counts[$], input int gap = 30);
+        int ids[$];
+        foreach (cores[i])
+            ids.push_back(queue_wave(cores[i], slots[i], counts[i], 1, (i == 0) ? NEVER : 0));
+        for (int i = 1; i < ids.size(); i++)
+            wait_counted(ids[i]);
+        wait_cycles(gap);
+        count_hold[ids[0]] = 0;
+        wait_drained();
+    endtask
+
+    //
+    // Runs
+    //
+
+    task automatic run_workload();
+        logic [31:0] data;
+        knobs_plain();
+
+        // Measure the latency from every slice at the head
+        $display("BENCH latency probes");
+        for (int s = 0; s < CORES; s++)
+            head_wave(s, s, random_counts());
+        for (int s = 0; s < CORES; s++)
+            head_wave(s, 7 - s, one_row_counts(31 - s));
+
+        // Stream from all eight cores
+        $display("BENCH full load");
+        pct_empty_wave = 5;
+        pct_one_row    = 5;
+        pct_empty_lane = 20;
+        max_lane_rows  = 4;
+        backlog_limit  = 96;
+        start_traffic(260);
+        wait_cycles(400);
+        full_start_ns = $realtime;
+        for (int i = 0; i < 8; i++) begin
+            wait_cycles(900);
+            axi_read(ADDR_ROWS_OUT, data);
+            axi_read(ADDR_WAVES_OUT, data);
+        end
+        while (traffic_budget > 0)
+            @(negedge clk);
+        full_end_ns = $realtime;
+        traffic_on = 0;
+        wait_drained();
+        $display("BENCH %0d rows, %0d waves out", model_rows, model_waves);
+        read_all();
+
+        // Idle with no wave resident and both clocks running
+        wait_cycles(100);
+        idle_start_ns = $realtime;
+        wait_cycles(int'(2200.0 / period_ns));
+        idle_end_ns = $realtime;
+    endtask
+
+    task automatic run_random();
+        logic [31:0] data;
+        knobs_random();
+        $display("BENCH random traffic: ready %0d%%, dispatch %0d%%, write %0d%%, empty waves %0d%%, late tokens %0d%%",
+                 pct_ready, pct_dispatch, pct_write, pct_empty_wave, pct_token_late);
+        start_traffic(250);
+        for (int phase = 0; phase < 4; phase++) begin
+            wait_cycles(300 + below(600));
+            case (below(3))
+                0: begin
+                    $display("BENCH drain disabled");
+                    axi_write(ADDR_CTRL, 32'h0);
+                    wait_cycles(100 + below(300));
+                    axi_write(ADDR_CTRL, 32'h1);
+                end
+                1: begin
+                    $display("BENCH vertex base written while quiet");
+                    traffic_on = 0;
+                    wait_drained();
+                    axi_write(ADDR_VERTEX_BASE, rand32(), (below(3) == 0) ? 4'(rand32()) : 4'hf);
+                    axi_read(ADDR_VERTEX_BASE, data);
+                    traffic_on = 1;
+                end
+                default: begin
+                    axi_write(ADDR_ERR, 32'h1ffff, 4'hf, below(3));
+                end
+            endcase
+        end
+        finish_traffic();
+        stop_polling();
+        read_all();
+    endtask
+
+    task automatic run_core_reset();
+        int id;
+        logic [31:0] data;
+        real offsets [3] = '{0.3, 0.71, 0.45};
+        int lengths [3] = '{2, 6, 13};
+        knobs_random();
+        pct_ready = 80;
+        axi_write(ADDR_VERTEX_BASE, 32'h0010_0000);
+
+        for (int i = 0; i < 3; i++) begin
+            $display("BENCH traffic before core reset %0d", i);
+            knobs_random();
+            start_traffic(1000);
+            wait_cycles(400 + below(400));
+            traffic_on = 0;
+            pct_write = 100;
+            pct_token = 100;
+
+            assert_core_reset(offsets[i]);
+
+            // Program the registers during the reset
+            if (i == 0) begin
+                stop_polling();
+                axi_write(ADDR_CTRL, 32'h0);
+                axi_write(ADDR_VERTEX_BASE, 32'h5555_0000);
+            end
+
+            // Offer a wave through the reset, to be taken at the first ready edge
+            id = queue_wave(3, i, one_row_counts(9 + i), 1, 0, 0, 0, 0, 0, 1);
+            void'(queue_wave(0, 0, random_counts(), 1));
+            release_core_reset(lengths[i], offsets[2 - i]);
+            wait_cycles(20);
+            if (!counted[id] || count_cycle[id] > cycle - 20 + 17)
+                bench_fail("wave offered through the core reset not taken in time");
+            if (i == 0) begin
+                wait_cycles(100);
+                read_all();
+                axi_write(ADDR_CTRL, 32'h1);
+            end
+            wait_drained();
+            axi_poll = 0;
+            stop_polling();
+            read_all();
+        end
+    endtask
+
+    task automatic run_axi_reset();
+        logic [31:0] data;
+        knobs_random();
+        pct_ready = 90;
+        axi_write(ADDR_VERTEX_BASE, 32'h1000_0000);
+        start_traffic(1000);
+
+        // Hit a waiting read response with the reset
+        for (int i = 0; i < 3; i++) begin
+            wait_cycles(300 + below(300));
+            axi_poll = 0;
+            stop_polling();
+            if (i == 2) begin
+                axi_write(ADDR_CTRL, 32'h0);
+                wait_cycles(40);
+            end
+            pct_rready = 0;
+            axi_q.push_back('{write: 0, addr: ADDR_ROWS_OUT, data: 0, strb: 0, w_delay: 0, hold: 0});
+            axi_issued = axi_issued + 1;
+            wait_cycles(12);
+            assert_axi_reset(0.3 + 0.17 * i);
+            axi_wait(axi_issued);
+            pct_rready = 100;
+
+            // Offer a read from the first edge after the reset
+            axi_q.push_back('{write: 0, addr: (i == 2) ? ADDR_CTRL : ADDR_WAVES_OUT, data: 0, strb: 0, w_delay: 0, hold: 0});
+            axi_issued = axi_issued + 1;
+            release_axi_reset(2 + i, 0.55 - 0.1 * i);
+            axi_wait(axi_issued);
+            read_all();
+            if (i == 2) begin
+                wait_cycles(200);
+                axi_read(ADDR_CTRL, data);
+                axi_write(ADDR_CTRL, 32'h1);
+            end
+            axi_poll = 1;
+        end
+        finish_traffic();
+        stop_polling();
+        read_all();
+    endtask
+
+    task automatic run_empty();
+        int cores[$];
+        int slots[$];
+        logic [127:0] counts[$];
+        knobs_plain();
+
+        // Place sixteen empty waves across slices between two one-row waves
+        $display("BENCH empty waves across slices");
+        cores = '{0}; slots = '{0}; counts = '{one_row_counts(4)};
+        for (int i = 0; i < 16; i++) begin
+            cores.push_back(1 + i % 7);
+            slots.push_back(1 + i / 7);
+            counts.push_back('0);
+        end
+        cores.push_back(3); slots.push_back(0); counts.push_back(one_row_counts(20));
+        burst(cores, slots, counts);
+
+        // Place empty waves between non-empty waves in one slice
+        for (int s = 0; s < CORES; s += 3) begin
+            $display("BENCH empty waves in slice %0d", s);
+            cores = '{s, s, s, s, s, (s + 4) % 8, (s + 4) % 8, (s + 4) % 8, s};
+            slots = '{0, 1, 2, 3, 4, 0, 1, 2, 5};
+            counts = '{one_row_counts(0), '0, '0, '0, random_counts(), '0, '0, one_row_counts(31), one_row_counts(7)};
+            burst(cores, slots, counts);
+        end
+
+        // Count W0 last, with W1 to W6 empty and W7 one row
+        for (int s = 0; s < CORES; s++) begin
+            $display("BENCH slice %0d order W0 to W7, W0 counted last", s);
+            cores.delete(); slots.delete(); counts.delete();
+            for (int w = 0; w < 8; w++) begin
+                cores.push_back(s);
+                slots.push_back(w);
+                counts.push_back((w == 0 || w == 7) ? one_row_counts(w * 4) : '0);
+            end
+            burst(cores, slots, counts);
+        end
+
+        // Stream empty waves only
+        $display("BENCH all waves empty");
+        pct_empty_wave = 100;
+        pct_dispatch = 50;
+        start_traffic(400);
+        finish_traffic();
+
+        // Stream mostly empty waves
+        $display("BENCH mostly empty waves");
+        pct_empty_wave = 70;
+        pct_one_row = 50;
+        pct_dispatch = 30;
+        start_traffic(400);
+        finish_traffic();
+        read_all();
+    endtask
+
+    task automatic run_single();
+        int cores[$];
+        int slots[$];
+        logic [127:0] counts[$];
+        int order[8] = '{0, 4, 3, 7, 1, 5, 2, 6};
+        knobs_plain();
+
+        // Measure the latency at the head for each slice
+        $display("BENCH one-row latency per slice");
+        for (int s = 0; s < CORES; s++)
+            head_wave(s, 0, one_row_counts(s == 3 ? 31 : 0));
+        head_wave(0, 1, one_row_counts(31));
+        head_wave(3, 1, random_counts());
+        head_wave(4, 1, random_counts());
+        head_wave(7, 1, one_row_counts(0));
+
+        // Stream one-row waves back to back in one slice
+        foreach (order[k]) begin
+            int s;
+            s = order[k];
+            $display("BENCH one-row waves back to back in slice %0d", s);
+            cores.delete(); slots.delete(); counts.delete();
+            for (int w = 0; w < 8; w++) begin
+                cores.push_back(s);
+                slots.push_back(w);
+                counts.push_back(one_row_counts(below(32)));
+            end
+            burst(cores, slots, counts);
+        end
+
+        // Stream them across slices, alternating columns 0 and 3
+        $display("BENCH one-row waves back to back across slices");
+        for (int round = 0; round < 2; round++) begin
+            cores.delete(); slots.delete(); counts.delete();
+            for (int w = 0; w < 32; w++) begin
+                cores.push_back(round == 0 ? order[w % 8] : order[7 - w % 8]);
+                slots.push_back(w / 8);
+                counts.push_back(one_row_counts(w));
+            end
+            burst(cores, slots, counts);
+        end
+
+        // Sustain a stream of one-row waves
+        $display("BENCH sustained one-row waves");
+        pct_one_row = 100;
+        start_traffic(600);
+        finish_traffic();
+        read_all();
+    endtask
+
+    task automatic run_errors();
+        int held [CORES];
+        int id;
+        int base;
+        logic [31:0] data;
+        int outcome [$];
+        int offset [$];
+        knobs_plain();
+
+        // Hold slot 7 of every core with a wave counted without a token
+        for (int c = 0; c < CORES; c++) begin
+            held[c] = queue_wave(c, 7, one_row_counts(c), 0);
+            slot_parked[c][7] = 1;
+        end
+        for (int c = 0; c < CORES; c++)
+            wait_counted(held[c]);
+        axi_read(ADDR_ERR, data);
+
+        // Write to counted slots, on odd and even cycles
+        $display("BENCH writes and count words to counted slots");
+        base = cycle + 20;
+        for (int c = 0; c < CORES; c++)
+            write_q[c].push_back('{slot: 7, lane: 5'(c), row: 0, data: random_row(), wave: -1, hold: base + c});
+        wait_cycles(60);
+        axi_read(ADDR_ERR, data);
+        axi_write(ADDR_ERR, 32'h0000_00ff);
+        axi_read(ADDR_ERR, data);
+
+        // Send count words for counted slots
+        base = cycle + 20;
+        for (int c = 0; c < CORES; c++) begin
+            id = next_wave % WAVE_RING;
+            next_wave = next_wave + 1;
+            writes_left[id] = 0;
+            count_hold[id] = base + c;
+            count_q[c].push_back('{slot: 7, data: one_row_counts(9), wave: id, with_last: 0});
+        end
+        wait_cycles(60);
+        axi_read(ADDR_ERR, data);
+        axi_write(ADDR_ERR, 32'h1ffff);
+        axi_read(ADDR_ERR, data);
+
+        // Send lane counts above 8
+        $display("BENCH lane counts above 8");
+        begin
+            logic [127:0] counts;
+            counts = one_row_counts(0);
+            counts[4 * 3 +: 4] = 4'd12;
+            counts[4 * 7 +: 4] = 4'd15;
+            counts[4 * 31 +: 4] = 4'd9;
+            void'(queue_wave(5, 0, counts, 1));
+        end
+        wait_drained();
+        axi_read(ADDR_ERR, data);
+
+        // Send a duplicate token
+        $display("BENCH duplicate token");
+        id = queue_wave(1, 3, one_row_counts(2), 1, NEVER);
+        queue_token(1, 3);
+        wait_cycles(40);
+        axi_read(ADDR_ERR, data);
+        axi_read(ADDR_STATUS, data);
+        count_hold[id] = 0;
+        wait_drained();
+        axi_read(ADDR_ERR, data);
+        axi_write(ADDR_ERR, 32'hffff_ffff);
+        axi_read(ADDR_ERR, data);
+
+        // Sweep a clear across the cycles around a new error
+        $display("BENCH ERR clear against new errors");
+        for (int d = -8; d <= 8; d++) begin
+            base = cycle + 30;
+            base = base + (base % 2);
+            axi_q.push_back('{write: 1, addr: ADDR_ERR, data: 32'h1, strb: 4'hf, w_delay: 0, hold: base});
+            axi_issued = axi_issued + 1;
+            write_q[0].push_back('{slot: 7, lane: 0, row: 0, data: random_row(), wave: -1, hold: base + 3 + d});
+            axi_wait(axi_issued);
+            offset.push_back(base + 3 + d - axi_accept_cycle);
+            wait_cycles(40);
+            axi_read(ADDR_ERR, data);
+            outcome.push_back(data[0]);
+            axi_write(ADDR_ERR, 32'h1);
+            wait_cycles(30);
+        end
+        for (int i = 1; i < outcome.size(); i++)
+            if (outcome[i] < outcome[i - 1])
+                bench_fail($sformatf("error %0d cycles after the clear was lost, one %0d cycles after was kept",
+                                     offset[i], offset[i - 1]));
+        $write("BENCH ERR bit 0 after a clear, by error cycle minus clear cycle:");
+        foreach (outcome[i])
+            $write(" %0d:%0d", offset[i], outcome[i]);
+        $display("");
+
+        // Release the held waves
+        for (int c = 0; c < CORES; c++) begin
+            queue_token(c, 7);
+            slot_parked[c][7] = 0;
+        end
+        wait_drained();
+        axi_write(ADDR_ERR, 32'h1ffff);
+
+        // Write the vertex base while one-row waves stream
+        $display("BENCH vertex base written while last rows update it");
+        for (int i = 0; i < 12; i++) begin
+            int cores[$];
+            int slots[$];
+            logic [127:0] counts[$];
+            int ids[$];
+            for (int w = 0; w < 40; w++)
+                ids.push_back(queue_wave(w % 8, w / 8, one_row_counts(w % 32), 1, (w == 0) ? NEVER : 0));
+            for (int w = 1; w < 40; w++)
+                wait_counted(ids[w]);
+            wait_cycles(20);
+            count_hold[ids[0]] = 0;
+            base = cycle + 2;
+            axi_q.push_back('{write: 1, addr: ADDR_VERTEX_BASE, data: 32'h8000_0000 + 32'(i * 4096), strb: 4'hf,
+                              w_delay: 0, hold: base + 8 + 2 * i});
+            axi_issued = axi_issued + 1;
+            axi_wait(axi_issued);
+            axi_read(ADDR_ROWS_OUT, data);
+            axi_read(ADDR_WAVES_OUT, data);
+            axi_read(ADDR_ROWS_OUT, data);
+            wait_drained();
+            axi_read(ADDR_VERTEX_BASE, data);
+        end
+
+        // Disable the drain with waves waiting
+        $display("BENCH drain disabled and enabled");
+        pct_full_wave = 100;
+        start_traffic(6);
+        wait_cycles(150);
+        axi_write(ADDR_CTRL, 32'h0);
+        wait_cycles(300);
+        axi_read(ADDR_STATUS, data);
+        axi_read(ADDR_CTRL, data);
+        axi_read(ADDR_ROWS_OUT, data);
+        axi_write(ADDR_CTRL, 32'h1);
+        finish_traffic();
+        pct_full_wave = 0;
+
+        // Write read-only and unmapped addresses, and partial strobes
+        $display("BENCH read-only, unmapped and partial writes");
+        axi_write(ADDR_ID, 32'h0);
+        axi_write(ADDR_STATUS, 32'hffff_ffff);
+        axi_write(ADDR_ROWS_OUT, 32'h0);
+        axi_write(ADDR_WAVES_OUT, 32'h0);
+        axi_write(12'h01c, 32'hffff_ffff);
+        axi_write(12'hffc, 32'hffff_ffff);
+        axi_write(ADDR_CTRL, 32'h0, 4'he);
+        axi_write(ADDR_VERTEX_BASE, 32'h1234_5678, 4'b0101, 3);
+        read_all();
+        axi_read(12'h01c, data);
+        axi_read(12'h100, data);
+        axi_read(12'hffc, data);
+        head_wave(2, 2, random_counts());
+        axi_read(ADDR_VERTEX_BASE, data);
+        for (int c = 0; c < 3; c++)
+            void'(queue_wave(c, 0, one_row_counts(c), 1));
+        wait_cycles(2);
+        for (int c = 0; c < 3; c++)
+            write_q[c].push_back('{slot: 0, lane: 5'(c), row: 0, data: random_row(), wave: -1, hold: 0});
+        wait_drained();
+        axi_write(ADDR_ERR, 32'hffff_ffff, 4'b0001);
+        axi_read(ADDR_ERR, data);
+        axi_write(ADDR_ERR, 32'hffff_ffff, 4'b0110, 2);
+        axi_read(ADDR_ERR, data);
+        read_all();
+    endtask
+
+    task automatic run_directed();
+        int x;
+        int a;
+        int a2;
+        int waited;
+        int cases;
+        logic [31:0] data;
+        knobs_plain();
+
+        // Hold the slot of a finished wave until its row has left
+        $display("BENCH slot reuse behind an uncounted wave");
+        x = queue_wave(1, 0, one_row_counts(0) | one_row_counts(1) | one_row_counts(2), 1, NEVER);
+        a = queue_wave(0, 0, one_row_counts(5), 1);
+        wait_counted(a);
+        wait_cycles(80);
+        axi_read(ADDR_STATUS, data);
+        if (!slot_busy[0][0])
+            bench_fail("core 0 slot 0 released while the earlier wave is not counted");
+        count_hold[x] = 0;
+        wait_counted(x);
+        wait_slot(0, 0);
+        if (release_cycle[0][0] <= count_cycle[x])
+            bench_fail("core 0 slot 0 released before the earlier wave was counted");
+        a2 = queue_wave(0, 0, 128'h3, 1);
+        wait_drained();
+        read_all();
+
+        // Repeat with the slot reused at once
+        x = queue_wave(2, 4, random_counts(), 1, NEVER);
+        a = queue_wave(0, 1, one_row_counts(17), 1);
+        wait_counted(a);
+        wait_cycles(40);
+        count_hold[x] = 0;
+        wait_slot(0, 1);
+        a2 = queue_wave(0, 1, 128'h3, 1);
+        wait_drained();
+
+        // Run the compaction cases
+        $display("BENCH compaction cases");
+        for (int i = 0; i < 64; i++)
+            case_counts[i] = '1;
+        $readmemh("tests/cases/compaction.hex", case_counts);
+        cases = 0;
+        for (int i = 0; i < 64 && case_counts[i] !== '1 && !$isunknown(case_counts[i]); i++) begin
+            void'(queue_wave(i % CORES, (i / CORES) % SLOTS, case_counts[i], 1, 0, i % 3 == 1, 0, 0, 0, i % 2));
+            cases = cases + 1;
+        end
+        if (cases == 0)
+            bench_fail("no compaction case read from tests/cases/compaction.hex");
+        wait_drained();
+        for (int i = 0; i < cases; i++)
+            head_wave(i % CORES, 7, case_counts[i]);
+
+        // Mix same-cycle count words, rewrites and rows never counted or written
+        $display("BENCH write and count in one cycle, rewrites, uncounted rows");
+        for (int i = 0; i < 24; i++)
+            void'(queue_wave(i % CORES, i / CORES, random_counts(), 1, 0, 1, 1, 1, i % 4 == 0, 1));
+        wait_drained();
+        read_all();
+    endtask
+
+    // Run the selected test
+    initial begin
+        logic [31:0] data;
+        bench_errors  = 0;
+        cycle         = 0;
+        next_wave     = 0;
+        waves_queued  = 0;
+        releases_seen = 0;
+        axi_state     = 0;
+        axi_issued    = 0;
+        axi_done      = 0;
+        axi_aborted   = 0;
+        axi_last_rdata = '0;
+        axi_accept_cycle = 0;
+        axi_w_wait    = 0;
+        axi_aw_done   = 0;
+        axi_w_done    = 0;
+        core_flushed  = 0;
+        ready_run     = 0;
+        full_start_ns = 0;
+        full_end_ns   = 0;
+        idle_start_ns = 0;
+        idle_end_ns   = 0;
+        for (int i = 0; i < WAVE_RING; i++) begin
+            writes_left[i] = 0;
+            count_hold[i]  = 0;
+            counted[i]     = 0;
+            count_cycle[i] = NEVER;
+        end
+        for (int c = 0; c < CORES; c++) begin
+            count_pick[c] = 0;
+            for (int s = 0; s < SLOTS; s++) begin
+                slot_busy[c][s] = 0;
+                slot_parked[c][s] = 0;
+                release_cycle[c][s] = 0;
+            end
+        end
+        knobs_plain();
+
+        rst_n         = 0;
+        s_axi_aresetn = 0;
+        wr_valid      = '0;
+        wr_slot       = '0;
+        wr_lane       = '0;
+        wr_row        = '0;
+        wr_data       = '0;
+        cnt_valid     = '0;
+        cnt_slot      = '0;
+        cnt_data      = '0;
+        ord_valid     = 0;
+        ord_slice     = '0;
+        ord_slot      = '0;
+        out_ready     = 0;
+        s_axi_awvalid = 0;
+        s_axi_awaddr  = '0;
+        s_axi_wvalid  = 0;
+        s_axi_wdata   = '0;
+        s_axi_wstrb   = '0;
+        s_axi_bready  = 0;
+        s_axi_arvalid = 0;
+        s_axi_araddr  = '0;
+        s_axi_rready  = 0;
+        scan_en       = 0;
+        scan_in       = '0;
+
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        rng = 32'h9e37_79b9 ^ (32'(seed) * 32'h85eb_ca6b);
+        for (int i = 0; i < test_name.len(); i++)
+            rng = (rng ^ 32'(test_name[i])) * 32'h0100_0193 + 1;
+        if (rng == 0)
+            rng = 1;
+        $display("BENCH test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+        reset_both(12);
+        axi_read(ADDR_ID, data);
+        read_all();
+
+        case (test_name)
+            "workload":   run_workload();
+            "random":     run_random();
+            "core_reset": run_core_reset();
+            "axi_reset":  run_axi_reset();
+            "empty":      run_empty();
+            "single":     run_single();
+            "errors":     run_errors();
+            "directed":   run_directed();
+            default:      bench_fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        finish_run();
+    end
+
+    task automatic finish_run();
+        int total;
+        wait_cycles(10);
+        $display("BENCH %0d waves queued, %0d releases, %0d rows out, %0d register reads checked, %0d error events",
+                 waves_queued, releases_seen, model_rows, model_reads, model_error_events);
+        $display("BENCH core ready rose %0d cycles after rst_n, AXI ready %0d cycles after s_axi_aresetn, %0d AXI transfers cut by a reset",
+                 core_ready_edges, axi_ready_edges, axi_aborted);
+        $display("FIGURE cycles %0d", cycle);
+        $display("FIGURE stream_idle_cycles %0d", model_idle_cycles);
+        $display("FIGURE count_to_row_cycles %0d", model_max_latency);
+        $display("FIGURE count_to_row_waves %0d", model_latency_waves);
+        if (test_name == "workload") begin
+            $display("FIGURE full_start_ns %0d", int'(full_start_ns));
+            $display("FIGURE full_end_ns %0d", int'(full_end_ns));
+            $display("FIGURE idle_start_ns %0d", int'(idle_start_ns));
+            $display("FIGURE idle_end_ns %0d", int'(idle_end_ns));
+        end
+        total = model_errors + port_errors + bench_errors;
+        $display("BENCH %0d model errors, %0d port errors, %0d bench errors", model_errors, port_errors, bench_errors);
+        if (total == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    endtask
+
+    // Stop a run that hangs
+    initial begin
+        int limit;
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 1.0;
+        limit = 400000;
+        #(period_ns * limit);
+        $display("BENCH watchdog: run not finished after %0d cycles", limit);
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule
