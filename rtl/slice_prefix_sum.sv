@@ -1,0 +1,127 @@
+// Slice prefix sums
+
+module slice_prefix_sum #(
+    parameter int WAVE_SLOTS = 8
+) (
+    input  logic                         clk,
+    input  logic [WAVE_SLOTS-1:0]        select_slot,
+    input  logic [WAVE_SLOTS-1:0][127:0] slot_counts,
+    input  logic                         load_first,
+    input  logic                         load_second,
+    output logic [31:0]                  lane_valid,
+    output logic [31:0][3:0]             lane_count,
+    output logic [31:0][8:0]             lane_first,
+    output logic [31:0][4:0]             lane_empties,
+    output logic [8:0]                   wave_total
+);
+
+    localparam int GROUPS = 8;
+    localparam int GROUP_LANES = 32 / GROUPS;
+
+    logic [127:0]             selected;
+    logic [31:0][4:0]         local_rows;
+    logic [31:0][1:0]         local_empties;
+    logic [GROUPS-1:0][5:0]   group_rows;
+    logic [GROUPS-1:0][2:0]   group_empties;
+
+    logic [31:0][3:0]         first_count;
+    logic [31:0][4:0]         first_local_rows;
+    logic [31:0][1:0]         first_local_empties;
+    logic [GROUPS-1:0][5:0]   first_group_rows;
+    logic [GROUPS-1:0][2:0]   first_group_empties;
+
+    logic [GROUPS-1:0][8:0]   rows_before;
+    logic [GROUPS-1:0][4:0]   empties_before;
+    logic [GROUPS-1:0][8:0]   rows_span1;
+    logic [GROUPS-1:0][8:0]   rows_span2;
+    logic [GROUPS-1:0][8:0]   rows_span4;
+    logic [GROUPS-1:0][4:0]   empties_span1;
+    logic [GROUPS-1:0][4:0]   empties_span2;
+    logic [GROUPS-1:0][4:0]   empties_span4;
+
+    // Select the counts of the chosen slot
+    always_comb begin
+        selected = '0;
+        for (int s = 0; s < WAVE_SLOTS; s++)
+            selected = selected | (slot_counts[s] & {128{select_slot[s]}});
+    end
+
+    // Sum within groups of four lanes
+    always_comb begin
+        for (int g = 0; g < GROUPS; g++) begin
+            logic [5:0] rows_sum;
+            logic [2:0] empties_sum;
+            rows_sum = '0;
+            empties_sum = '0;
+            for (int i = 0; i < GROUP_LANES; i++) begin
+                local_rows[GROUP_LANES*g+i] = rows_sum[4:0];
+                local_empties[GROUP_LANES*g+i] = empties_sum[1:0];
+                rows_sum = rows_sum + 6'(selected[4*(GROUP_LANES*g+i)+:4]);
+                empties_sum = empties_sum + 3'(selected[4*(GROUP_LANES*g+i)+:4] == 4'd0);
+            end
+            group_rows[g] = rows_sum;
+            group_empties[g] = empties_sum;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load_first) begin
+            first_count <= selected;
+            first_local_rows <= local_rows;
+            first_local_empties <= local_empties;
+            first_group_rows <= group_rows;
+            first_group_empties <= group_empties;
+        end
+    end
+
+    // Prefix the group sums in three spans
+    always_comb begin
+        for (int g = 0; g < GROUPS; g++) begin
+            rows_span1[g] = 9'(first_group_rows[g]);
+            empties_span1[g] = 5'(first_group_empties[g]);
+            if (g >= 1) begin
+                rows_span1[g] = rows_span1[g] + 9'(first_group_rows[g-1]);
+                empties_span1[g] = empties_span1[g] + 5'(first_group_empties[g-1]);
+            end
+        end
+        for (int g = 0; g < GROUPS; g++) begin
+            rows_span2[g] = rows_span1[g];
+            empties_span2[g] = empties_span1[g];
+            if (g >= 2) begin
+                rows_span2[g] = rows_span2[g] + rows_span1[g-2];
+                empties_span2[g] = empties_span2[g] + empties_span1[g-2];
+            end
+        end
+        for (int g = 0; g < GROUPS; g++) begin
+            rows_span4[g] = rows_span2[g];
+            empties_span4[g] = empties_span2[g];
+            if (g >= 4) begin
+                rows_span4[g] = rows_span4[g] + rows_span2[g-4];
+                empties_span4[g] = empties_span4[g] + empties_span2[g-4];
+            end
+        end
+        for (int g = 0; g < GROUPS; g++) begin
+            if (g == 0) begin
+                rows_before[g] = '0;
+                empties_before[g] = '0;
+            end else begin
+                rows_before[g] = rows_span4[g-1];
+                empties_before[g] = empties_span4[g-1];
+            end
+        end
+    end
+
+    // Add the group offsets to each lane
+    always_ff @(posedge clk) begin
+        if (load_second) begin
+            for (int lane = 0; lane < 32; lane++) begin
+                lane_valid[lane] <= first_count[lane] != 4'd0;
+                lane_count[lane] <= first_count[lane];
+                lane_first[lane] <= rows_before[lane/GROUP_LANES] + 9'(first_local_rows[lane]);
+                lane_empties[lane] <= empties_before[lane/GROUP_LANES] + 5'(first_local_empties[lane]);
+            end
+            wave_total <= rows_span4[GROUPS-1];
+        end
+    end
+
+endmodule
