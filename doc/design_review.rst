@@ -26,7 +26,7 @@ of the top testbench (`+test=...`), described in the verification guide.
      - Only the top retires a wave (last-row pull or skip); the release
        leaves at retirement; reports carry no slot; the queue holds
        8 x `WAVE_SLOTS` tokens.
-     - run `r1_trace`; assertion in `gsob_top` that a released slot has no
+     - run `directed`; assertion in `gsob_top` that a released slot has no
        token; Murphi protocol model with the early release switched on
    * - R2
      - Lane 0 empty, lanes 1 and 2 one row each: a layer of two-input swaps
@@ -35,7 +35,7 @@ of the top testbench (`+test=...`), described in the verification guide.
      - serious
      - Five layers of 32 selectors, distance 1 first, steered by bit k of
        the empty-lane prefix sum carried with each lane.
-     - `make prove` over all 2^32 patterns; run `compaction`
+     - `make prove` over all 2^32 patterns; run `directed`
    * - R3
      - With an input register beside each SRAM pair the first row reaches
        the slice FIFO at edge 6, and a pull to a column 0 slice pops an
@@ -44,7 +44,7 @@ of the top testbench (`+test=...`), described in the verification guide.
      - Read address and enable go to the SRAM through buffers only; the
        bank-select register is the FIFO write stage; the slice promises row
        k at edge r + 2 + k after its report at edge r.
-     - assertion in `gsob_slice`; run `back_to_back` (columns 0 and 3,
+     - assertion in `gsob_slice`; run `single` (columns 0 and 3,
        `count_to_row_cycles`)
    * - R4
      - A one-cycle core event launched on an AXI edge is never sampled at
@@ -54,7 +54,7 @@ of the top testbench (`+test=...`), described in the verification guide.
      - Counters and sticky bits in the core domain, read as levels; control
        writes cross as toggles made into one-cycle pulses; set wins over
        clear.
-     - run `errors_axi`
+     - run `errors`
    * - R5
      - From power-up the slot state can decode as idle, so the root gate
        stays shut through reset; later the gate can shut while
@@ -71,7 +71,8 @@ of the top testbench (`+test=...`), described in the verification guide.
      - serious
      - Each reset has its own synchronizer, every other flop resets
        synchronously, the core keeps its own control copy.
-     - run `resets`; the crossing check runs with the full sign-off, not yet
+     - runs `core_reset` and `axi_reset`; the crossing check runs with the
+       full sign-off, not yet
    * - R7
      - Sixteen empty waves between two one-row waves cost four cycles in a
        scout that retires four per cycle, and one empty wave costs a cycle
@@ -79,7 +80,7 @@ of the top testbench (`+test=...`), described in the verification guide.
      - serious
      - The scout finds the next non-empty token with a find-first over the
        whole queue; the slice's prefix stage skips counted empty slots.
-     - run `empty_runs` (`stream_idle_cycles`)
+     - run `empty` (`stream_idle_cycles`)
    * - R8
      - A six-entry output FIFO against an eight-cycle credit loop gives 0.75
        rows per cycle with `out_ready` high.
@@ -112,7 +113,7 @@ of the top testbench (`+test=...`), described in the verification guide.
        unretired waves; each retired slot sets a pending-release bit, one
        release leaves per cycle, and the root gate stays open while any bit
        is pending.
-     - run `empty_runs`; release checks in every run
+     - run `empty`; release checks in every run
    * - S2
      - After one control write the AXI toggle is 1. An AXI reset alone
        clears it, the core sees a change and loads the reset value; a core
@@ -122,7 +123,8 @@ of the top testbench (`+test=...`), described in the verification guide.
      - While either domain is in reset the core's toggle copy follows
        without a pulse; after a core reset the core reloads its control copy
        from the AXI side.
-     - run `resets`, with the toggle at 0 and at 1
+     - runs `core_reset` and `axi_reset`; a run that sets the toggle to each
+       value before the reset is not written yet
    * - S3
      - Slice order W0 (one row), W1 to W6 empty, W7 (one row), with W0
        counted last. Reports one per cycle put six idle cycles between W0 and
@@ -130,4 +132,4 @@ of the top testbench (`+test=...`), described in the verification guide.
      - serious
      - A report carries the number of counted empty waves ahead of the wave
        it reports, so the top marks the whole run in one cycle.
-     - run `empty_runs`; Murphi pipeline model
+     - run `empty`; Murphi pipeline model

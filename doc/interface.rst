@@ -136,7 +136,8 @@ data, in the `s_axi_aclk` domain: `s_axi_awvalid`, `s_axi_awready`,
   response is always OKAY.
 * `s_axi_arready` rises only while no read response is waiting. The response
   is always OKAY, and an unmapped address reads zero.
-* A write to an unmapped or read-only address is accepted and ignored.
+* A write to an unmapped or read-only address is accepted and ignored. An
+  address whose two low bits are not zero is unmapped.
 * Bytes whose strobe is low are left as they are.
 * A read and a write of the same register that overlap in time may return
   the old or the new value; a read accepted after the write's response
@@ -189,7 +190,9 @@ error events on any core cycle, odd or even         each one is seen
 reset                                               after the reset
 AXI reset alone                                     the core keeps `CTRL` and
                                                     `VERTEX_BASE`; no write
-                                                    is made or replayed
+                                                    is made or replayed; the
+                                                    AXI side's copy of `CTRL`
+                                                    returns to 0x1
 core reset alone                                    counters, `ERR` and the
                                                     base clear; `CTRL` is
                                                     reloaded from the last AXI

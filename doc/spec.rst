@@ -121,8 +121,9 @@ non-empty wave that follows them:
   counted and non-empty; otherwise it is zero.
 
 A report never has both fields zero. A run of empty waves is reported with
-the non-empty wave behind it whenever that wave is counted when the run
-enters the pipeline, and alone otherwise. Every report passes through the same
+the non-empty wave behind it whenever that wave can enter the pipeline in the
+same cycle, and alone otherwise, so that a run of empty waves never waits for
+the drain. Every report passes through the same
 three-stage pipeline, so reports leave in order.
 
 The pipeline
@@ -180,8 +181,16 @@ The slice keeps its reported waves in order until they are retired.
   `drn_last` set retires its wave.
 * `drn_skip` = n retires the next n waves in this slice's order, which are
   all empty.
-* When both arrive in one cycle, the pulled wave comes first in the order,
-  then the skipped waves.
+* When both arrive in one cycle, the slice retires the pulled wave and the
+  skipped waves together, as the next group of its order. The skipped waves
+  may lie on either side of the pulled one, because the slice of the next
+  wave gets its skips with that wave's first pull.
+
+A token for a reused slot can reach the slice before the slot's old wave has
+retired there, because pulls and skips are delayed by the column. The
+slice's order list therefore holds two tokens per slot, and a token is
+matched to a count word only once the slot's previous wave has been
+reported.
 
 Up to `WAVE_SLOTS` slots can retire in one cycle. Each retired slot sets a
 pending-release bit. The slice sends one release per cycle on `rel_`, lowest
@@ -257,8 +266,14 @@ The drain select issues at most one pull per cycle. Slices of column c (slice
 c and slice c + 4, column 0 westmost) receive their pulls and skips delayed by
 c cycles, and their rows then pass 4 - c merge stages. Every row therefore
 takes the same time from its pull to the output, and rows of back-to-back
-waves from different slices never collide or reorder. A skip count is the
-number of that slice's tokens popped as empty in that cycle.
+waves from different slices never collide or reorder.
+
+A skip count is the number of that slice's tokens popped as empty in one
+cycle. The slice of the next wave gets its count in the cycle of the pop, in
+step with that wave's first pull. Every other slice gets its count one cycle
+later, which keeps the find-first out of the skip path. Skips of one slice
+still arrive in its own order, and only the release of those empty slots
+moves by a cycle.
 
 Merge and output
 ~~~~~~~~~~~~~~~~
@@ -282,9 +297,11 @@ Vertex offset
 Every row leaves with `out_vertex` equal to the vertex base of its wave plus
 its index. The base grows by the wave's total when its last row enters the
 output stage, modulo 2^32. A write to `VERTEX_BASE` sets the base of the next
-wave to enter the output stage. When that write and a last row meet in one
-cycle, the written value wins and the total of the finished wave is not
-added.
+wave to enter the output stage. A write that arrives while a wave's rows are
+passing the output stage is held until that wave's last row, so the wave keeps
+its own base. When the write and a last row meet in one cycle, the written
+value wins and the total of the finished wave is not added. A read returns
+the held value once the write's response has come.
 
 Latency
 ~~~~~~~

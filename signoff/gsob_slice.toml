@@ -1,0 +1,61 @@
+include = "signoff/gsob_slice.limits.toml"
+design = "designs/gsob_slice.json"
+
+[files]
+synth = "build/slice/synth/gsob_slice.v"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gsob_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gsob_slice.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout flow"
+
+# Port budgets derived from the top's, in the slice's constraints
+[[timing.port]]
+name = ["wr_*", "cnt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["rel_*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["rst", "ord_*", "drn_pull", "drn_skip*", "scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["wave_*", "err_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["drn_valid", "drn_data*", "drn_lane*", "drn_index*", "drn_last"]
+modes = ["func"]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
