@@ -18,11 +18,11 @@ FLOW_KIT_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(FLOW_PLATFORM)/lef/fakeram_256x128.lef
 
-.PHONY: floorplan-slice gpl-slice place-slice abstract-slice floorplan-top place-top
+.PHONY: floorplan-slice gpl-slice place-slice abstract-slice floorplan-top place-top eqcheck-gpl-slice
 .PHONY: pictures check-floorplan-slice check-floorplan-top check-floorplan-selftest flow-inputs
 
 floorplan-slice: $(FLOW_SLICE_DIR)/floorplan/gsob_slice.odb
-gpl-slice: $(FLOW_SLICE_DIR)/gpl/gsob_slice.odb
+gpl-slice: $(FLOW_SLICE_DIR)/gpl/gsob_slice.odb $(FLOW_SLICE_DIR)/gpl/gsob_slice.v
 place-slice: $(FLOW_SLICE_DIR)/place/gsob_slice.odb
 abstract-slice: $(FLOW_SLICE_VIEWS)
 floorplan-top: $(FLOW_TOP_DIR)/floorplan/gsob_top.odb
@@ -72,6 +72,14 @@ $(FLOW_SLICE_DIR)/gpl/inputs.sha256: $(FLOW_LIB) flow/lib/gpl_checks.tcl flow/gs
 $(FLOW_SLICE_DIR)/gpl/gsob_slice.odb: $(FLOW_SLICE_DIR)/gpl/inputs.sha256
 	$(call flow_run,gsob_slice,$(FLOW_SLICE_DIR),place,gpl,FLOW_STAGE=gpl FLOW_SDC=$(SLICE_SDC))
 
+# The stage writes its netlist beside its database
+$(FLOW_SLICE_DIR)/gpl/gsob_slice.v: $(FLOW_SLICE_DIR)/gpl/gsob_slice.odb
+	@test -f $@ || { echo "flow: $@ is missing"; exit 1; }
+
+# Prove the netlist after global placement equal to the RTL
+eqcheck-gpl-slice: $(FLOW_SLICE_DIR)/gpl/gsob_slice.v
+	@$(MAKE) --no-print-directory eqcheck-slice SLICE_EQUIVALENCE_NETLIST=$<
+
 $(FLOW_SLICE_DIR)/place/gsob_slice.odb: $(FLOW_SLICE_DIR)/place/inputs.sha256
 	$(call flow_run,gsob_slice,$(FLOW_SLICE_DIR),place,place,FLOW_STAGE=place FLOW_SDC=$(SLICE_SDC))
 
@@ -106,20 +114,26 @@ $(FLOW_TOP_DIR)/place/inputs.sha256: $(FLOW_LIB) flow/gsob_top/setup.tcl flow/gs
 $(FLOW_TOP_DIR)/place/gsob_top.odb: $(FLOW_TOP_DIR)/place/inputs.sha256
 	$(call flow_run,gsob_top,$(FLOW_TOP_DIR),place,place,$(FLOW_TOP_ENV) FLOW_STAGE=place FLOW_SDC=$(TOP_SDC))
 
-# Pictures, drawn by OpenROAD from the placed DEF
+# Pictures of the placed levels, drawn by KLayout with each unit in a colour
+# of its own
+SLICE_PICTURE_UNITS = u_ingress u_count_store u_order u_prefix_sum u_compactor u_schedule u_drain \
+  u_bank_select u_out_fifo
+TOP_PICTURE_UNITS = u_order_queue u_wave_status u_scout u_drain_select u_merge u_vertex_offset u_out_stage \
+  u_axi_regs u_clock_reset
+
 define flow_picture
 	@mkdir -p $(@D) $(FLOW_OUT)/pictures
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_LEFS="$(2)" FLOW_PICTURE_DEF=$(1) FLOW_PICTURE_PNG=$@ \
-	  openroad -no_splash -exit flow/lib/picture.tcl > $(FLOW_OUT)/pictures/$(notdir $@).log 2>&1 \
+	  FLOW_PICTURE_UNITS="$(3)" klayout -zz -r flow/lib/picture.py > $(FLOW_OUT)/pictures/$(notdir $@).log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/pictures/$(notdir $@).log; exit 1; }
 	@echo "flow: drew $@"
 endef
 
-doc/images/gsob_slice.png: $(FLOW_SLICE_DIR)/place/gsob_slice.odb flow/lib/picture.tcl
-	$(call flow_picture,$(FLOW_SLICE_DIR)/place/gsob_slice.def,$(FLOW_KIT_LEFS))
+doc/images/gsob_slice.png: $(FLOW_SLICE_DIR)/place/gsob_slice.odb flow/lib/picture.py
+	$(call flow_picture,$(FLOW_SLICE_DIR)/place/gsob_slice.def,$(FLOW_KIT_LEFS),$(SLICE_PICTURE_UNITS))
 
-doc/images/gsob_top.png: $(FLOW_TOP_DIR)/place/gsob_top.odb flow/lib/picture.tcl
-	$(call flow_picture,$(FLOW_TOP_DIR)/place/gsob_top.def,$(FLOW_KIT_LEFS) $(FLOW_SLICE_DIR)/abstract/gsob_slice.lef)
+doc/images/gsob_top.png: $(FLOW_TOP_DIR)/place/gsob_top.odb flow/lib/picture.py
+	$(call flow_picture,$(FLOW_TOP_DIR)/place/gsob_top.def,$(FLOW_KIT_LEFS) $(FLOW_SLICE_DIR)/abstract/gsob_slice.lef,$(TOP_PICTURE_UNITS))
 
 # Floorplan and scan checks on the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef "$(FLOW_KIT_LEFS)"

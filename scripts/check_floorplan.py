@@ -21,6 +21,7 @@ TARGETS = {
 }
 UTILIZATION_TOLERANCE = 0.015
 SLICE_MASTER = "gsob_slice"
+CLOCK_GATE_PREFIX = "ICG"
 
 
 class Checker:
@@ -479,12 +480,70 @@ def check_scan(checker, settings, design, masters):
     loose = [name for name in scan if source_port(design, masters, pin_nets, (name, "SE")) != enable]
     checker.result("scan flops", not loose, f"{len(scan) - len(loose)} of {len(scan)} scan enables reach {enable}"
                    + (f", first loose {unescape(loose[0])}" if loose else ""))
+    gate_pin = settings.get("gate_test_pin", "SE")
+    gates = [name for name, component in design["components"].items()
+             if component["master"].startswith(CLOCK_GATE_PREFIX)]
+    tied = [name for name in gates if source_port(design, masters, pin_nets, (name, gate_pin)) != enable]
+    checker.result("clock gates", gates and not tied,
+                   f"{len(gates) - len(tied)} of {len(gates)} clock gate test enables reach {enable}"
+                   + (f", first tied off {unescape(tied[0])}" if tied else ""))
     stitched = [name for name in scan if (name, "SI") in pin_nets]
     if not stitched:
         checker.skip("scan chains", f"not stitched yet: the {len(scan)} scan inputs are open")
         return
     checker.result("scan chains", len(stitched) == len(scan),
                    f"{len(stitched)} of {len(scan)} scan inputs are on a chain")
+    chains = [tcl_words(chain) for chain in tcl_words(settings.get("scan_chains", ""))]
+    on_chains = 0
+    for in_port, out_port in chains:
+        length, end = walk_chain(design, masters, pin_nets, in_port, out_port)
+        on_chains += length
+        checker.result("scan chains", end == out_port,
+                       f"{in_port} shifts through {length} flops to {end or 'no port'}, expected {out_port}")
+    checker.result("scan chains", on_chains == len(scan),
+                   f"{len(chains)} chains hold {on_chains} of {len(scan)} scan flops")
+
+
+def sinks(design, masters, pin_nets, net):
+    """Pins that a net reaches through buffers and inverters."""
+    found = []
+    queue = [net]
+    seen = {net}
+    while queue:
+        for instance, name in design["nets"].get(queue.pop(), []):
+            component = design["components"].get(instance)
+            master = masters.get(component["master"]) if component else None
+            direction = master["pins"].get(name, {}).get("direction") if master else None
+            if instance != "PIN" and direction == "OUTPUT":
+                continue
+            if component and re.match(r"^(BUF|INV|HB)", component["master"]):
+                output = pin_nets.get((instance, "Y"))
+                if output is not None and output not in seen:
+                    seen.add(output)
+                    queue.append(output)
+                continue
+            found.append((instance, name))
+    return found
+
+
+def walk_chain(design, masters, pin_nets, in_port, out_port):
+    """Follow a chain from its scan input: its length and the output port it ends on."""
+    pin = design["pins"].get(in_port)
+    net = pin["net"] if pin else None
+    length = 0
+    visited = set()
+    while net is not None:
+        reached = sinks(design, masters, pin_nets, net)
+        flops = [instance for instance, name in reached if name == "SI" and instance not in visited]
+        if not flops:
+            ports = [unescape(name) for instance, name in reached if instance == "PIN"]
+            if out_port in ports:
+                return length, out_port
+            return length, ports[0] if ports else None
+        visited.add(flops[0])
+        length += 1
+        net = pin_nets.get((flops[0], "QN"))
+    return length, None
 
 
 def source_port(design, masters, pin_nets, pin):

@@ -155,9 +155,10 @@ if {[llength $unplaced]} {
   error "ports without a side: $unplaced"
 }
 
-# Swap in the scan flops
+# Swap in the scan flops and hand every clock gate the scan enable
 file mkdir $build_dir/floorplan
 flow_swap_scan $scan_enable $scan_keep $build_dir/floorplan/scan_flops.txt
+flow_connect_gate_enables $scan_enable $gate_test_pin
 
 # Record the floorplan's sizes
 set counts [flow_count_instances]

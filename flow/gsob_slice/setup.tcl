@@ -63,6 +63,11 @@ set macro_blocked_layers {M1 M2 M3 M4}
 # Scan
 set scan_enable scan_en
 set scan_keep {}
+set gate_test_pin SE
+set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+set scan_split x
+set scan_column 10.0
+set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Placement
 set place_density 0.60

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set stage $::env(FLOW_STAGE)
 flow_read_stage pdn
-set unmatched [flow_read_constraints $::env(FLOW_SDC) $scan_enable]
+set unmatched [flow_read_constraints $::env(FLOW_SDC)]
 flow_set_wire_rc
 
 # Give M8 and M9 the resistance of the extraction rules. The kit leaves them
@@ -34,15 +34,20 @@ foreach region [$block getRegions] {
 flow_step "timing-driven global placement from there"
 global_placement -timing_driven -density $place_density -incremental
 
+flow_step "stitching the scan chains by location"
+flow_stitch_scan $scan_chains $scan_split $scan_column $scan_out_buffer $build_dir/$stage/scan_chains.txt
+
 if {$stage eq "gpl"} {
   source [file join $flow_root flow lib gpl_checks.tcl]
   flow_save gpl
+  flow_write_netlist gpl
   exit [expr {$faults > 0}]
 }
 
+# Buffer the scan enable too, which the functional constraints hold low
 flow_step "repairing slew, load and fanout"
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 
 flow_step "detailed placement"
 detailed_placement
@@ -60,6 +65,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+flow_save place
+flow_write_netlist place
 estimate_parasitics -placement
 flow_report_placement place
-flow_save place

@@ -18,7 +18,11 @@ set slice_channel 11.664
 set column_min 21.6
 set column_density 0.5
 set column_logic_factor 2.5
-set column_span 90
+
+# The edge units are packed into a 60 um span of their column, which makes the
+# east column about 80 um wide. At 90 um it was 53 um wide, its logic spilled
+# into the mouth of the centre channel, and global routing overflowed there.
+set column_span 60
 set macro_halo_x 0.54
 set macro_halo_y 1.08
 set tap_master TAPCELL_ASAP7_75t_R
@@ -75,6 +79,11 @@ set macro_blocked_layers {M1 M2 M3 M4 M5 M6}
 # Scan
 set scan_enable scan_en
 set scan_keep {}
+set gate_test_pin SE
+set scan_chains {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]}}
+set scan_split y
+set scan_column 20.0
+set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Placement
 set place_density 0.60

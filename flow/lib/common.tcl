@@ -58,8 +58,24 @@ proc flow_save {stage} {
   flow_step "saved $build_dir/$stage/$design.odb and $design.def"
 }
 
+# Write the stage's netlist without supplies, taps or fill, for the
+# equivalence check
+proc flow_write_netlist {stage} {
+  global build_dir design
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} || [$master isFiller]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $build_dir/$stage/$design.v
+  flow_step "saved $build_dir/$stage/$design.v"
+}
+
 # Read the constraints, counting every object query that matches nothing
-proc flow_read_constraints {sdc {free_ports {}}} {
+proc flow_read_constraints {sdc} {
   set ::flow_unmatched {}
   foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename ::$command ::flow_plain_$command
@@ -90,13 +106,19 @@ proc flow_read_constraints {sdc {free_ports {}}} {
   foreach query $::flow_unmatched {
     puts "\[flow\] constraint matches nothing: $query"
   }
-
-  # Leave the scan enable free, so that shift paths are timed and repaired too
-  foreach port $free_ports {
-    unset_case_analysis [get_ports $port]
-    flow_step "left $port free of case analysis"
-  }
   return [llength $::flow_unmatched]
+}
+
+# Free the scan enable of the case analysis that holds it low, so that the
+# shift paths are timed too, and hold it low again
+proc flow_free_scan_enable {port} {
+  unset_case_analysis [get_ports $port]
+  flow_step "freed $port of case analysis"
+}
+
+proc flow_hold_scan_enable {port} {
+  set_case_analysis 0 [get_ports $port]
+  flow_step "held $port low again"
 }
 
 # Take the kit's wire resistance and capacitance
@@ -416,29 +438,50 @@ proc flow_check_macros {} {
   return $faults
 }
 
-# Count endpoints without a constraint. A scan flop's SI that drives from
-# no net waits for the chain stitch and is counted apart.
+# Count endpoints without a constraint
 proc flow_unconstrained_endpoints {report} {
   check_setup -unconstrained_endpoints -verbose > $report
   set count 0
-  set open_scan_inputs 0
   set file [open $report]
   foreach line [split [read $file] \n] {
-    if {![regexp {^\s+(\S+)$} $line -> pin_name]} {
-      continue
-    }
-    set iterm [[ord::get_db_block] findITerm $pin_name]
-    if {$iterm ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [$iterm getNet] eq "NULL"} {
-      incr open_scan_inputs
-    } else {
+    if {[regexp {^\s+(\S+)$} $line]} {
       incr count
     }
   }
   close $file
-  if {$open_scan_inputs} {
-    flow_step "not counted: $open_scan_inputs open scan inputs wait for the chain stitch"
-  }
   return $count
+}
+
+# Count the flops and how many of them a clock gate drives, through the
+# buffers and inverters of the clock network
+proc flow_count_gated_flops {} {
+  set gate_masters [lmap cell [get_lib_cells -filter "is_clock_gate == 1" */*] {get_name $cell}]
+  set flops 0
+  set gated 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(DFF|SDF)} [$master getName]]} {
+      continue
+    }
+    incr flops
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set driver_master [[$driver getInst] getMaster]
+      if {[$driver_master getName] in $gate_masters} {
+        incr gated
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} [$driver_master getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  return [list $flops $gated]
 }
 
 # Report timing and size of a placed level beside its database
@@ -449,6 +492,7 @@ proc flow_report_placement {stage} {
   set wns [sta::worst_slack -max]
   set tns [sta::total_negative_slack -max]
   set counts [flow_count_instances]
+  set cells [dict get $counts cells]
   set thresholds [dict create RVT 0 LVT 0 SLVT 0]
   foreach inst [[ord::get_db_block] getInsts] {
     switch -glob -- [[$inst getMaster] getName] {
@@ -458,26 +502,37 @@ proc flow_report_placement {stage} {
       *_ASAP7_75t_R {dict incr thresholds RVT}
     }
   }
+  lassign [flow_count_gated_flops] flops gated
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $dir/timing.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.rpt
   report_design_area > $dir/area.rpt
   report_cell_usage -verbose > $dir/cells.rpt
-  set summary [open $dir/summary.rpt w]
-  puts $summary [format "%-22s %s" stage $stage]
-  puts $summary [format "%-22s %.1f ps" wns [expr {min($wns, 0.0)}]]
-  puts $summary [format "%-22s %.1f ps" worst_slack $wns]
-  puts $summary [format "%-22s %.1f ps" tns $tns]
-  puts $summary [format "%-22s %d" placed_instances [dict get $counts cells]]
-  puts $summary [format "%-22s %d" taps [dict get $counts taps]]
-  puts $summary [format "%-22s %d" macros [dict get $counts macros]]
+
+  set lines [list \
+    [format "%-22s %s" stage $stage] \
+    [format "%-22s %d" instances $cells] \
+    [format "%-22s %d" taps [dict get $counts taps]] \
+    [format "%-22s %d" instances_and_taps [expr {$cells + [dict get $counts taps]}]] \
+    [format "%-22s %d" macros [dict get $counts macros]] \
+    [format "%-22s %.1f ps" wns [expr {min($wns, 0.0)}]] \
+    [format "%-22s %.1f ps" worst_slack $wns] \
+    [format "%-22s %.1f ps" tns $tns] \
+    [format "%-22s %.1f um2" cell_area [dict get $counts cell_area]] \
+    [format "%-22s %.1f um2" tap_area [dict get $counts tap_area]] \
+    [format "%-22s %.1f um2" macro_area [dict get $counts macro_area]] \
+    [format "%-22s %.1f um2" core_area [dict get $counts core_area]] \
+    [format "%-22s %.2f %%" utilization [expr {100 * [dict get $counts utilization]}]]]
   foreach vt {RVT LVT SLVT} {
-    puts $summary [format "%-22s %.1f %%" ${vt}_share [expr {100.0 * [dict get $thresholds $vt] / max(1, [dict get $counts cells])}]]
+    lappend lines [format "%-22s %.1f %%" ${vt}_share [expr {100.0 * [dict get $thresholds $vt] / max(1, $cells)}]]
   }
-  puts $summary [format "%-22s %.1f um2" cell_area [dict get $counts cell_area]]
-  puts $summary [format "%-22s %.1f um2" core_area [dict get $counts core_area]]
-  puts $summary [format "%-22s %.1f %%" utilization [expr {100 * [dict get $counts utilization]}]]
-  close $summary
-  set file [open $dir/summary.rpt]
-  puts [read $file]
+  lappend lines [format "%-22s %d" flops $flops]
+  lappend lines [format "%-22s %d" gated_flops $gated]
+  lappend lines [format "%-22s %.1f %%" gated_flops_share [expr {100.0 * $gated / max(1, $flops)}]]
+  set file [open $dir/counts.txt w]
+  puts $file [join $lines \n]
   close $file
+  flow_step "counts of the $stage stage, also in $dir/counts.txt"
+  foreach line $lines {
+    puts "  $line"
+  }
 }

@@ -3,8 +3,11 @@
 file mkdir $build_dir/gpl
 set faults 0
 
-# Count endpoints without a constraint
+# Count endpoints without a constraint, with the scan enable free so that
+# the shift paths count too
+flow_free_scan_enable $scan_enable
 set count [flow_unconstrained_endpoints $build_dir/gpl/unconstrained.rpt]
+flow_hold_scan_enable $scan_enable
 flow_step "unconstrained endpoints: $count"
 if {$count} {
   incr faults

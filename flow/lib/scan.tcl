@@ -119,3 +119,185 @@ proc flow_swap_scan {scan_enable keep_patterns report} {
   flow_step "swapped $swapped flops for scan flops ($inverted with an inverter), kept $kept"
   return $swapped
 }
+
+# Drive the test enable of every clock gate from the scan enable. Synthesis
+# ties the test enable of the gates it infers low, and a gate that stays shut
+# in shift stops the flops behind it from shifting.
+proc flow_connect_gate_enables {scan_enable test_pin} {
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set gate_masters [lmap cell [get_lib_cells -filter "is_clock_gate == 1" */*] {get_name $cell}]
+  set gates 0
+  set moved 0
+  set old_nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $gate_masters} {
+      continue
+    }
+    incr gates
+    set iterm [$inst findITerm $test_pin]
+    if {$iterm eq "NULL"} {
+      error "clock gate [$inst getName] has no $test_pin pin"
+    }
+    if {[$iterm getNet] eq $enable_net} {
+      continue
+    }
+    set old_net [$iterm getNet]
+    if {$old_net ne "NULL"} {
+      $iterm disconnect
+      if {$old_net ni $old_nets} {
+        lappend old_nets $old_net
+      }
+    }
+    $iterm connect $enable_net
+    incr moved
+  }
+
+  # Remove a tie cell that drove only test enables
+  foreach net $old_nets {
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      flow_step "removed [$driver getName], which drove only test enables"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  flow_step "connected $moved of $gates clock gate test enables to $scan_enable"
+  return $moved
+}
+
+# Stitch the scan flops into chains by location. The flops are split into as
+# many groups as there are chains, along x or y, and each group is walked in
+# columns, up one and down the next. The columns nearest the scan input are
+# walked on the way out and the others on the way back, so that a chain
+# starts and ends beside its ports. SI takes the QN of the flop before, so
+# every stage inverts. The last QN reaches the scan output through a buffer
+# in place of the tie that held the output low.
+proc flow_stitch_scan {chains split column_width buffer_master report} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  # Gather the scan flops with their places
+  set axis [expr {$split eq "x" ? 1 : 2}]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst [flow_to_um $x] [flow_to_um $y]]
+  }
+  set flops [lsort -real -index $axis $flops]
+  set chain_count [llength $chains]
+  set total [llength $flops]
+  if {$total < $chain_count} {
+    error "$total scan flops for $chain_count chains"
+  }
+
+  set list [open $report w]
+  puts $list "# chain scan_in scan_out length, then the flops in shift order"
+  set first 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [lindex $chains $chain] in_port out_port
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set group [lrange $flops $first $last]
+    set first [expr {$last + 1}]
+    lassign [[$block findBTerm $in_port] getFirstPinLocation] placed port_x port_y
+    set port_x [flow_to_um $port_x]
+    set port_y [flow_to_um $port_y]
+
+    # Sort the group into columns
+    set west [tcl::mathfunc::min {*}[lmap flop $group {lindex $flop 1}]]
+    set columns [dict create]
+    set y_sum 0.0
+    foreach flop $group {
+      lassign $flop inst x y
+      dict lappend columns [expr {int(($x - $west) / $column_width)}] [list $inst $y]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    set by_distance [lsort -real -index 1 [lmap column [lsort -integer [dict keys $columns]] {
+      list $column [expr {abs($west + ($column + 0.5) * $column_width - $port_x)}]
+    }]]
+    set outward {}
+    set backward {}
+    foreach pair $by_distance {
+      if {[llength $outward] == [llength $backward]} {
+        lappend outward [lindex $pair 0]
+      } else {
+        set backward [linsert $backward 0 [lindex $pair 0]]
+      }
+    }
+
+    # Walk the columns, the first one away from the port
+    set rising [expr {$port_y < $y_sum / [llength $group]}]
+    set ordered {}
+    foreach column [concat $outward $backward] {
+      set members [lsort -real -index 1 [dict get $columns $column]]
+      if {!$rising} {
+        set members [lreverse $members]
+      }
+      foreach member $members {
+        lappend ordered [lindex $member 0]
+      }
+      set rising [expr {!$rising}]
+    }
+
+    # Connect the scan input port to the first flop and each flop to the next
+    set in_net [[$block findBTerm $in_port] getNet]
+    if {$in_net eq "NULL"} {
+      error "scan input $in_port has no net"
+    }
+    set previous $in_net
+    foreach flop $ordered {
+      set scan_input [$flop findITerm SI]
+      if {[$scan_input getNet] ne "NULL"} {
+        $scan_input disconnect
+      }
+      $scan_input connect $previous
+      set output [$flop findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+        $output connect $previous
+      }
+    }
+
+    # Move the scan output off its tie onto a net of its own, driven from the
+    # last flop, and drop the tie if nothing else needs it
+    set out_term [$block findBTerm $out_port]
+    set tie_net [$out_term getNet]
+    set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    $out_term disconnect
+    $out_term connect $out_net
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+      set loads 0
+      foreach iterm [$tie_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach iterm [$tie_net getITerms] {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $tie_net
+      }
+    }
+    set last_flop [lindex $ordered end]
+    set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "scan_out_buffer_$chain"]
+    $buffer setLocation {*}[$last_flop getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+
+    puts $list "chain $chain $in_port $out_port [llength $ordered]"
+    foreach flop $ordered {
+      puts $list "  [$flop getName]"
+    }
+    flow_step "chain $chain: $in_port through [llength $ordered] flops to $out_port"
+  }
+  close $list
+
+  # Join the new buffers to the supplies
+  global_connect
+}
