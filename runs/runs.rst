@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run that decided something, with a record of its own in this
+folder. Slack is at SS in `func` with the grade applied, hold at FF, and the
+area is the die's. A dash means that the stage was not reached or the figure
+not taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `place-1 <place-1.rst>`_
+     - slice
+     - placement
+     - -18.4
+     - -172
+     - \-
+     - \-
+     - \-
+     - 30,130 die
+   * - `place-1 <place-1.rst>`_
+     - top
+     - placement
+     - -137.8
+     - -11,100
+     - \-
+     - 1,993 (scratch route)
+     - \-
+     - 294,210 die
+   * - `place-2 <place-2.rst>`_
+     - slice
+     - placement
+     - 0 (+20.3)
+     - 0
+     - \-
+     - 7 edges (scratch route)
+     - \-
+     - 30,130 die
+   * - `place-2 <place-2.rst>`_
+     - top
+     - placement
+     - -276.3
+     - -51,199
+     - \-
+     - 1 (scratch route)
+     - \-
+     - 305,110 die
+   * - `bench-1 <bench-1.rst>`_
+     - top
+     - RTL testbench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
