@@ -1,0 +1,27 @@
+# Continuous integration
+
+.PHONY: ci ci-signoff ci-layout ci-early
+
+# Sign-off groups that need only the sources
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+
+ci: ci-signoff prove ci-layout ci-early
+	@echo "ci: every step passed"
+
+ci-signoff:
+	@echo "ci: sign-off checks $(CI_SIGNOFF_CHECKS) of the slice"
+	signoff run signoff/gsob_slice.toml --only $(CI_SIGNOFF_CHECKS)
+	@echo "ci: sign-off checks $(CI_SIGNOFF_CHECKS) of the top"
+	signoff run signoff/gsob_top.toml --only $(CI_SIGNOFF_CHECKS)
+
+ci-layout:
+	@echo "ci: slice through global placement, its equivalence and floorplan checks"
+	$(MAKE) gpl-slice
+	$(MAKE) eqcheck-gpl-slice
+	$(MAKE) place-slice
+	$(MAKE) check-floorplan-slice
+	$(MAKE) check-floorplan-selftest
+
+ci-early:
+	@echo "ci: early sign-off of both levels"
+	$(MAKE) early
