@@ -71,24 +71,18 @@ module gsob_slice #(
 
     logic [31:0]                  lane_valid;
     logic [31:0][3:0]             lane_count;
-    logic [31:0][8:0]             lane_first;
     logic [31:0][4:0]             lane_empties;
     logic [8:0]                   wave_total;
+    logic [4:0]                   last_position;
 
-    logic [31:0]                  packed_valid;
     logic [31:0][4:0]             packed_lane;
     logic [31:0][3:0]             packed_count;
-    logic [31:0][8:0]             packed_first;
-    logic [31:0]                  list_valid;
-    logic [31:0][4:0]             list_lane;
-    logic [31:0][3:0]             list_count;
-    logic [31:0][8:0]             list_first;
 
     logic                         next_valid;
     logic [SLOT_BITS-1:0]         next_slot;
     logic [4:0]                   next_lane;
     logic [2:0]                   next_row;
-    logic [8:0]                   next_first;
+    logic [8:0]                   next_index;
     logic                         next_last;
     logic                         issue;
 
@@ -198,34 +192,39 @@ module gsob_slice #(
     slice_prefix_sum #(
         .WAVE_SLOTS (WAVE_SLOTS)
     ) u_prefix_sum (
-        .clk          (gated_clk),
-        .select_slot  (select_slot),
-        .slot_counts  (slot_counts),
-        .load_first   (load_first),
-        .load_second  (load_second),
-        .lane_valid   (lane_valid),
-        .lane_count   (lane_count),
-        .lane_first   (lane_first),
-        .lane_empties (lane_empties),
-        .wave_total   (wave_total)
+        .clk           (gated_clk),
+        .select_slot   (select_slot),
+        .slot_counts   (slot_counts),
+        .load_first    (load_first),
+        .load_second   (load_second),
+        .lane_valid    (lane_valid),
+        .lane_count    (lane_count),
+        .lane_empties  (lane_empties),
+        .wave_total    (wave_total),
+        .last_position (last_position)
     );
 
+    // Use the packed lanes and counts alone. The schedule stores the lists and counts
+    // the row indexes as it reads them, so the compactor's first indexes and its own
+    // list register are left unused.
+    /* verilator lint_off PINCONNECTEMPTY */
     slice_compactor u_compactor (
         .clk          (gated_clk),
-        .load         (list_push),
+        .load         (1'b0),
         .lane_valid   (lane_valid),
         .lane_count   (lane_count),
-        .lane_first   (lane_first),
+        .lane_first   ('0),
         .lane_empties (lane_empties),
-        .packed_valid (packed_valid),
+        .packed_valid (),
         .packed_lane  (packed_lane),
         .packed_count (packed_count),
-        .packed_first (packed_first),
-        .list_valid   (list_valid),
-        .list_lane    (list_lane),
-        .list_count   (list_count),
-        .list_first   (list_first)
+        .packed_first (),
+        .list_valid   (),
+        .list_lane    (),
+        .list_count   (),
+        .list_first   ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     slice_schedule #(
         .WAVE_SLOTS (WAVE_SLOTS)
@@ -234,20 +233,15 @@ module gsob_slice #(
         .rst          (rst),
         .list_push    (list_push),
         .list_slot    (list_slot),
+        .list_last    (last_position),
         .list_accept  (list_accept),
-        .packed_valid (packed_valid),
         .packed_lane  (packed_lane),
         .packed_count (packed_count),
-        .packed_first (packed_first),
-        .list_valid   (list_valid),
-        .list_lane    (list_lane),
-        .list_count   (list_count),
-        .list_first   (list_first),
         .next_valid   (next_valid),
         .next_slot    (next_slot),
         .next_lane    (next_lane),
         .next_row     (next_row),
-        .next_first   (next_first),
+        .next_index   (next_index),
         .next_last    (next_last),
         .issue        (issue),
         .busy         (schedule_busy)
@@ -262,7 +256,7 @@ module gsob_slice #(
         .next_slot     (next_slot),
         .next_lane     (next_lane),
         .next_row      (next_row),
-        .next_first    (next_first),
+        .next_index    (next_index),
         .next_last     (next_last),
         .issue         (issue),
         .fifo_count    (fifo_count),

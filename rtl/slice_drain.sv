@@ -10,7 +10,7 @@ module slice_drain #(
     input  logic [SLOT_BITS-1:0]       next_slot,
     input  logic [4:0]                 next_lane,
     input  logic [2:0]                 next_row,
-    input  logic [8:0]                 next_first,
+    input  logic [8:0]                 next_index,
     input  logic                       next_last,
     output logic                       issue,
     input  logic [2:0]                 fifo_count,
@@ -31,8 +31,7 @@ module slice_drain #(
     logic                  access_valid;
     logic [WAVE_SLOTS-1:0] access_select;
     logic [4:0]            access_lane;
-    logic [2:0]            access_row;
-    logic [8:0]            access_first;
+    logic [8:0]            access_index;
     logic                  access_last;
 
     logic [2:0]            rows_held;
@@ -85,8 +84,7 @@ module slice_drain #(
         if (issue) begin
             access_select <= read_hit;
             access_lane <= next_lane;
-            access_row <= next_row;
-            access_first <= next_first;
+            access_index <= next_index;
             access_last <= next_last;
         end
     end
@@ -95,7 +93,7 @@ module slice_drain #(
         if (access_valid) begin
             read_select <= access_select;
             read_lane <= access_lane;
-            read_index <= access_first + 9'(access_row);
+            read_index <= access_index;
             read_last <= access_last;
         end
     end

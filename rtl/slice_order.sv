@@ -53,6 +53,7 @@ module slice_order #(
     logic                  stage1_open;
     logic                  stage1_moves;
     logic                  stage2_moves;
+    logic                  stage2_report;
     logic                  select_fire;
 
     logic                  stage1_valid;
@@ -137,6 +138,10 @@ module slice_order #(
     assign stage1_open = ~stage1_valid | stage1_moves;
     assign select_fire = stage1_open & ((|candidate) | (|leading_empty));
 
+    // Report the empty waves alone while their wave waits for room in the schedule, so
+    // that they never wait for the drain
+    assign stage2_report = stage2_valid & (stage2_moves | stage2_skips != '0);
+
     assign report_taken = select_fire ? (candidate | leading_empty) : '0;
     assign select_slot = candidate;
     assign load_first = stage1_open & (|candidate);
@@ -171,6 +176,8 @@ module slice_order #(
             stage2_has_wave <= stage1_has_wave;
             stage2_skips <= stage1_skips;
             stage2_slot <= stage1_slot;
+        end else if (stage2_report) begin
+            stage2_skips <= '0;
         end
     end
 
@@ -181,10 +188,10 @@ module slice_order #(
             wave_skips <= '0;
             wave_rows <= '0;
         end else begin
-            wave_valid <= stage2_moves;
-            if (stage2_moves) begin
+            wave_valid <= stage2_report;
+            if (stage2_report) begin
                 wave_skips <= stage2_skips;
-                wave_rows <= stage2_has_wave ? wave_total : 9'd0;
+                wave_rows <= list_push ? wave_total : 9'd0;
             end
         end
     end
@@ -219,6 +226,9 @@ module slice_order #(
     // Check that skips retire only empty waves, in either order beside a last pull
     assert property (@(posedge clk) disable iff (rst) retired_waves == SKIP_BITS'(retire_pull))
         else $error("skip retires a non-empty wave");
+
+    assert property (@(posedge clk) disable iff (rst) wave_valid |-> wave_skips != '0 || wave_rows != '0)
+        else $error("report with no wave and no skips");
 
     assert property (@(posedge clk) disable iff (rst) retire_total <= order_tail - order_head)
         else $error("retirement beyond the order");

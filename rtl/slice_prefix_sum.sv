@@ -10,27 +10,24 @@ module slice_prefix_sum #(
     input  logic                         load_second,
     output logic [31:0]                  lane_valid,
     output logic [31:0][3:0]             lane_count,
-    output logic [31:0][8:0]             lane_first,
     output logic [31:0][4:0]             lane_empties,
-    output logic [8:0]                   wave_total
+    output logic [8:0]                   wave_total,
+    output logic [4:0]                   last_position
 );
 
     localparam int GROUPS = 8;
     localparam int GROUP_LANES = 32 / GROUPS;
 
     logic [127:0]             selected;
-    logic [31:0][4:0]         local_rows;
     logic [31:0][1:0]         local_empties;
     logic [GROUPS-1:0][5:0]   group_rows;
     logic [GROUPS-1:0][2:0]   group_empties;
 
     logic [31:0][3:0]         first_count;
-    logic [31:0][4:0]         first_local_rows;
     logic [31:0][1:0]         first_local_empties;
     logic [GROUPS-1:0][5:0]   first_group_rows;
     logic [GROUPS-1:0][2:0]   first_group_empties;
 
-    logic [GROUPS-1:0][8:0]   rows_before;
     logic [GROUPS-1:0][4:0]   empties_before;
     logic [GROUPS-1:0][8:0]   rows_span1;
     logic [GROUPS-1:0][8:0]   rows_span2;
@@ -54,7 +51,6 @@ module slice_prefix_sum #(
             rows_sum = '0;
             empties_sum = '0;
             for (int i = 0; i < GROUP_LANES; i++) begin
-                local_rows[GROUP_LANES*g+i] = rows_sum[4:0];
                 local_empties[GROUP_LANES*g+i] = empties_sum[1:0];
                 rows_sum = rows_sum + 6'(selected[4*(GROUP_LANES*g+i)+:4]);
                 empties_sum = empties_sum + 3'(selected[4*(GROUP_LANES*g+i)+:4] == 4'd0);
@@ -67,7 +63,6 @@ module slice_prefix_sum #(
     always_ff @(posedge clk) begin
         if (load_first) begin
             first_count <= selected;
-            first_local_rows <= local_rows;
             first_local_empties <= local_empties;
             first_group_rows <= group_rows;
             first_group_empties <= group_empties;
@@ -100,15 +95,8 @@ module slice_prefix_sum #(
                 empties_span4[g] = empties_span4[g] + empties_span2[g-4];
             end
         end
-        for (int g = 0; g < GROUPS; g++) begin
-            if (g == 0) begin
-                rows_before[g] = '0;
-                empties_before[g] = '0;
-            end else begin
-                rows_before[g] = rows_span4[g-1];
-                empties_before[g] = empties_span4[g-1];
-            end
-        end
+        for (int g = 0; g < GROUPS; g++)
+            empties_before[g] = g == 0 ? '0 : empties_span4[g-1];
     end
 
     // Add the group offsets to each lane
@@ -117,11 +105,17 @@ module slice_prefix_sum #(
             for (int lane = 0; lane < 32; lane++) begin
                 lane_valid[lane] <= first_count[lane] != 4'd0;
                 lane_count[lane] <= first_count[lane];
-                lane_first[lane] <= rows_before[lane/GROUP_LANES] + 9'(first_local_rows[lane]);
                 lane_empties[lane] <= empties_before[lane/GROUP_LANES] + 5'(first_local_empties[lane]);
             end
             wave_total <= rows_span4[GROUPS-1];
         end
+    end
+
+    // Find the last position of the packed list, 31 less the empty lanes. Only waves with
+    // rows come here, so the total of empty lanes is at most 31 and fits in five bits.
+    always_ff @(posedge clk) begin
+        if (load_second)
+            last_position <= ~empties_span4[GROUPS-1];
     end
 
 endmodule

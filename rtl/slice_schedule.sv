@@ -8,131 +8,147 @@ module slice_schedule #(
     input  logic                 rst,
     input  logic                 list_push,
     input  logic [SLOT_BITS-1:0] list_slot,
+    input  logic [4:0]           list_last,
     output logic                 list_accept,
-    input  logic [31:0]          packed_valid,
     input  logic [31:0][4:0]     packed_lane,
     input  logic [31:0][3:0]     packed_count,
-    input  logic [31:0][8:0]     packed_first,
-    input  logic [31:0]          list_valid,
-    input  logic [31:0][4:0]     list_lane,
-    input  logic [31:0][3:0]     list_count,
-    input  logic [31:0][8:0]     list_first,
     output logic                 next_valid,
     output logic [SLOT_BITS-1:0] next_slot,
     output logic [4:0]           next_lane,
     output logic [2:0]           next_row,
-    output logic [8:0]           next_first,
+    output logic [8:0]           next_index,
     output logic                 next_last,
     input  logic                 issue,
     output logic                 busy
 );
 
-    logic                 queue_valid;
-    logic [SLOT_BITS-1:0] queue_slot;
+    // Hold three lists, the one being read among them. In an unbroken stream a list frees
+    // when its last row n is read, at the edge where the pull of row n - 4 reaches the
+    // slice, c + 1 edges after the top registered it in column c. The list three places on
+    // is reported one edge later, and the top can register the pull of its first row c + 4
+    // edges after that of row n - 4. That row is n + 3 or later, which an unbroken stream
+    // pulls at least seven edges after row n - 4, so three lists cover columns 0 to 3.
+    localparam int LISTS = 3;
+    localparam int HELD_BITS = $clog2(LISTS + 1);
 
-    logic [31:0]          head_valid;
-    logic [31:0][4:0]     head_lane;
-    logic [31:0][3:0]     head_count;
-    logic [31:0][8:0]     head_first;
-    logic [2:0]           head_row;
-    logic [SLOT_BITS-1:0] head_slot;
+    logic [LISTS-1:0][31:0][4:0]     entry_lane;
+    logic [LISTS-1:0][31:0][3:0]     entry_count;
+    logic [LISTS-1:0][SLOT_BITS-1:0] entry_slot;
+    logic [LISTS-1:0][4:0]           entry_last;
 
-    logic                 lane_more;
-    logic                 head_more;
+    logic [LISTS-1:0]                front;
+    logic [LISTS-1:0]                tail;
+    logic [HELD_BITS-1:0]            held;
+    logic [4:0]                      position;
+    logic [2:0]                      row;
+    logic [8:0]                      index;
 
-    // Find the next row of the head list
-    assign lane_more = {1'b0, head_row} + 4'd1 < head_count[0];
-    assign head_more = head_valid[0] & (lane_more | head_valid[1]);
+    logic                            bypass;
+    logic [SLOT_BITS-1:0]            front_slot;
+    logic [4:0]                      front_lane;
+    logic [3:0]                      front_count;
+    logic [4:0]                      front_last;
+    logic                            lane_done;
+    logic                            list_done;
+    logic                            finish;
 
-    assign next_valid = head_more | queue_valid | list_push;
-    assign list_accept = ~queue_valid;
-    assign busy = head_more | queue_valid;
-
-    always_comb begin
-        if (head_more) begin
-            next_slot = head_slot;
-            if (lane_more) begin
-                next_lane = head_lane[0];
-                next_row = head_row + 3'd1;
-                next_first = head_first[0];
-                next_last = ({1'b0, head_row} + 4'd2 == head_count[0]) & ~head_valid[1];
-            end else begin
-                next_lane = head_lane[1];
-                next_row = 3'd0;
-                next_first = head_first[1];
-                next_last = (head_count[1] == 4'd1) & ~head_valid[2];
+    // Store each list as it is reported, in the entry that the one-hot tail points to
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < LISTS; k++) begin
+            if (list_push && tail[k]) begin
+                entry_lane[k] <= packed_lane;
+                entry_count[k] <= packed_count;
+                entry_slot[k] <= list_slot;
+                entry_last[k] <= list_last;
             end
-        end else if (queue_valid) begin
-            next_slot = queue_slot;
-            next_lane = list_lane[0];
-            next_row = 3'd0;
-            next_first = list_first[0];
-            next_last = (list_count[0] == 4'd1) & ~list_valid[1];
-        end else begin
-            next_slot = list_slot;
-            next_lane = packed_lane[0];
-            next_row = 3'd0;
-            next_first = packed_first[0];
-            next_last = (packed_count[0] == 4'd1) & ~packed_valid[1];
         end
     end
 
-    // Hold a list that the drain cannot take yet
-    always_ff @(posedge clk) begin
-        if (rst)
-            queue_valid <= 1'b0;
-        else if (queue_valid)
-            queue_valid <= ~(issue & ~head_more);
-        else
-            queue_valid <= list_push & ~(issue & ~head_more);
+    // Take a new list while an entry is free
+    assign list_accept = held != HELD_BITS'(LISTS);
+    assign busy = held != '0;
+
+    // Select the current lane of the front list
+    always_comb begin
+        front_slot = '0;
+        front_lane = '0;
+        front_count = '0;
+        front_last = '0;
+        for (int k = 0; k < LISTS; k++) begin
+            if (front[k]) begin
+                front_slot = front_slot | entry_slot[k];
+                front_lane = front_lane | entry_lane[k][position];
+                front_count = front_count | entry_count[k][position];
+                front_last = front_last | entry_last[k];
+            end
+        end
     end
 
-    always_ff @(posedge clk) begin
-        if (list_push)
-            queue_slot <= list_slot;
+    // Read the packed list in the cycle it arrives when no list is held. Its first lane
+    // is then the current one, so the row and position are both zero.
+    assign bypass = held == '0;
+    assign next_valid = ~bypass | list_push;
+    assign next_slot = bypass ? list_slot : front_slot;
+    assign next_lane = bypass ? packed_lane[0] : front_lane;
+    assign next_row = row;
+    assign next_index = index;
+
+    // Find the last row of the lane and of the list
+    always_comb begin
+        if (bypass) begin
+            lane_done = packed_count[0] == 4'd1;
+            list_done = lane_done & (list_last == 5'd0);
+        end else begin
+            lane_done = {1'b0, row} + 4'd1 == front_count;
+            list_done = lane_done & (position == front_last);
+        end
     end
 
-    // Walk the head list one row per issue
+    assign next_last = list_done;
+    assign finish = issue & list_done;
+
+    // Step through the rows of the front list, one per issue
     always_ff @(posedge clk) begin
         if (rst) begin
-            head_valid <= '0;
-        end else if (issue) begin
-            if (head_more) begin
-                if (!lane_more)
-                    head_valid <= {1'b0, head_valid[31:1]};
-            end else if (queue_valid) begin
-                head_valid <= list_valid;
-            end else begin
-                head_valid <= packed_valid;
-            end
+            front <= LISTS'(1);
+            tail <= LISTS'(1);
+            held <= '0;
+        end else begin
+            if (list_push)
+                tail <= {tail[LISTS-2:0], tail[LISTS-1]};
+            if (finish)
+                front <= {front[LISTS-2:0], front[LISTS-1]};
+            if (list_push && !finish)
+                held <= held + 1'b1;
+            else if (finish && !list_push)
+                held <= held - 1'b1;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (issue) begin
-            if (head_more) begin
-                if (lane_more) begin
-                    head_row <= head_row + 3'd1;
-                end else begin
-                    head_row <= 3'd0;
-                    head_lane <= {5'd0, head_lane[31:1]};
-                    head_count <= {4'd0, head_count[31:1]};
-                    head_first <= {9'd0, head_first[31:1]};
-                end
-            end else if (queue_valid) begin
-                head_row <= 3'd0;
-                head_slot <= queue_slot;
-                head_lane <= list_lane;
-                head_count <= list_count;
-                head_first <= list_first;
+        if (rst) begin
+            position <= '0;
+            row <= '0;
+            index <= '0;
+        end else if (issue) begin
+            if (list_done) begin
+                position <= '0;
+                row <= '0;
+                index <= '0;
             end else begin
-                head_row <= 3'd0;
-                head_slot <= list_slot;
-                head_lane <= packed_lane;
-                head_count <= packed_count;
-                head_first <= packed_first;
+                if (lane_done) begin
+                    position <= position + 5'd1;
+                    row <= '0;
+                end else begin
+                    row <= row + 3'd1;
+                end
+                index <= index + 9'd1;
             end
         end
     end
+
+    // Check that a list is pushed only when there is room for it
+    assert property (@(posedge clk) disable iff (rst) list_push |-> list_accept)
+        else $error("list pushed into a full schedule");
 
 endmodule
