@@ -99,7 +99,8 @@ Unit                     Function
                          counts (9 bits) and of the empty-lane flags (5 bits),
                          two stages
 `slice_compactor`        five layers of 32 two-input selectors, one stage
-`slice_schedule`         queue of compacted lane lists
+`slice_schedule`         three compacted lane lists of lane and row count,
+                         the one being read among them
 `slice_drain`            walks the head list, one SRAM read per cycle
 `slice_bank_select`      read select across the SRAMs, in two stages
 `slice_out_fifo`         rows waiting for `drn_pull`, and the retirement and
@@ -121,9 +122,10 @@ non-empty wave that follows them:
   counted and non-empty; otherwise it is zero.
 
 A report never has both fields zero. A run of empty waves is reported with
-the non-empty wave behind it whenever that wave can enter the pipeline in the
-same cycle, and alone otherwise, so that a run of empty waves never waits for
-the drain. Every report passes through the same
+the non-empty wave behind it when that wave is counted and its lane list can
+enter the schedule in the same cycle. Otherwise the run is reported alone and
+the wave follows in a later report, so that a run of empty waves never waits
+for room in the schedule. Every report passes through the same
 three-stage pipeline, so reports leave in order.
 
 The pipeline
@@ -139,8 +141,8 @@ Edge    Event
 1       prefix sums, first stage (the next non-empty slot is chosen; counted
         empty slots ahead of it are counted into the report)
 2       prefix sums, second stage
-3       compacted lane list registered; the `wave_` report leaves; the drain
-        loads the first read address
+3       compacted lane list stored in the schedule; the `wave_` report
+        leaves; the drain loads the first read address
 4       the SRAM samples the address
 5       the row is registered by the bank select, which is the output FIFO's
         write stage
@@ -151,10 +153,10 @@ through buffers only, so that the first row is in the FIFO two edges after
 its report leaves.
 
 The slice makes this promise to the top: the row with index k of a wave
-reported at edge r is in the output FIFO no later than edge r + 2 + k, or one
-edge after the previous row of this slice entered the FIFO, whichever is
-later, provided every earlier row was pulled no earlier than this rule
-allows. The top therefore never pulls row k of that wave before edge r + 3 + k
+reported at edge r is in the output FIFO no later than the latest of edge
+r + 2 + k, one edge after the previous row of this slice entered the FIFO,
+and two edges after the pull of the fourth row before it reached the slice,
+provided every earlier row was pulled no earlier than this rule allows. The top therefore never pulls row k of that wave before edge r + 3 + k
 as seen at the slice, and a pull never meets an empty FIFO. An assertion in
 the slice checks this.
 
@@ -168,8 +170,9 @@ five layers of 32 two-input selectors, the distance-1 layer first. In layer
 k, position p takes the entry of position p + 2^k when that entry is valid and
 bit k of its own `e` value is set, and otherwise keeps its own entry (which
 becomes invalid if it moved away). Each entry carries its valid bit, lane
-number, row count and first index, and its `e` value, so the steering bits
-travel with the lane. A formal proof shows that the network equals a plain
+number and row count, and its `e` value, so the steering bits travel with
+the lane. The schedule counts row indexes as it reads a list, so no first
+index is carried. A formal proof shows that the network equals a plain
 reference compaction for every one of the 2^32 lane patterns.
 
 Retirement and release
@@ -196,6 +199,19 @@ Up to `WAVE_SLOTS` slots can retire in one cycle. Each retired slot sets a
 pending-release bit. The slice sends one release per cycle on `rel_`, lowest
 slot number first, and the slot is free in the next cycle. The root clock
 gate stays open while any bit is pending.
+
+Schedule depth
+~~~~~~~~~~~~~~
+
+The schedule holds three lane lists, counting the one being read, and a list
+is freed when its last row is read. In an unbroken stream from a column c
+slice, the last row n of a list is read at the edge where the pull of row
+n - 4 reaches the slice, c + 1 edges after the top registered that pull. The
+list three places on can be reported one edge later, and the top can register
+the pull of its first row c + 4 edges after that of row n - 4. That row is
+row n + 3 or a later one, which the stream pulls at least seven edges after
+row n - 4, so three lists keep the stream busy from every column, with no
+spare edge in column 3.
 
 Output FIFO
 ~~~~~~~~~~~
