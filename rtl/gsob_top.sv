@@ -155,7 +155,7 @@ module gsob_top #(
   logic [7:0]                          slice_rel_valid;
   logic [7:0][SW-1:0]                  slice_rel_slot;
   logic [7:0]                          slice_ord_valid;
-  logic [SW-1:0]                       slice_ord_slot;
+  logic [7:0][SW-1:0]                  slice_ord_slot;
   logic [7:0]                          wave_valid;
   logic [7:0][KW-1:0]                  wave_skips;
   logic [7:0][8:0]                     wave_rows;
@@ -180,15 +180,12 @@ module gsob_top #(
   logic                                push_head;
   logic                                order_error;
   logic [CW-1:0]                       token_count;
-  logic                                token_pending;
   logic [7:0]                          head_wait;
   logic                                count_head;
   logic [7:0]                          pop_win;
   logic [7:0]                          pop_fresh;
   logic [2:0]                          head_slice;
   logic [PW-1:0]                       other_pos;
-  logic [PW-1:0]                       other_bound;
-  logic [KW-1:0]                       head_room;
   logic [7:0]                          stop_fresh;
   logic [7:0]                          fresh_live;
   logic [7:0][PW-1:0]                  fresh_pos;
@@ -211,7 +208,8 @@ module gsob_top #(
   logic [7:0][KW-1:0]                  run_count;
   logic [7:0][KW-1:0]                  late_count;
   logic                                credits_full;
-  logic                                drain_enable;
+  logic                                ctrl_write;
+  logic                                ctrl_value;
 
   // Merge and output
   logic [3:0]                          merge_valid;
@@ -221,11 +219,12 @@ module gsob_top #(
   logic [3:0]                          merge_last;
   logic [31:0]                         row_vertex;
   logic [31:0]                         vertex_base;
+  logic                                vertex_load;
   logic                                vertex_write;
-  logic [31:0]                         write_data;
-  logic [3:0]                          write_strobe;
   logic                                out_valid_q;
   logic                                out_transfer;
+  logic [31:0]                         rows_out;
+  logic [31:0]                         waves_out;
   logic                                idle;
   logic                                axi_awready;
   logic                                axi_wready;
@@ -268,7 +267,7 @@ module gsob_top #(
     .rel_valid  (slice_rel_valid[0]),
     .rel_slot   (slice_rel_slot[0]),
     .ord_valid  (slice_ord_valid[0]),
-    .ord_slot   (slice_ord_slot),
+    .ord_slot   (slice_ord_slot[0]),
     .wave_valid (wave_valid[0]),
     .wave_skips (wave_skips[0]),
     .wave_rows  (wave_rows[0]),
@@ -302,7 +301,7 @@ module gsob_top #(
     .rel_valid  (slice_rel_valid[1]),
     .rel_slot   (slice_rel_slot[1]),
     .ord_valid  (slice_ord_valid[1]),
-    .ord_slot   (slice_ord_slot),
+    .ord_slot   (slice_ord_slot[1]),
     .wave_valid (wave_valid[1]),
     .wave_skips (wave_skips[1]),
     .wave_rows  (wave_rows[1]),
@@ -336,7 +335,7 @@ module gsob_top #(
     .rel_valid  (slice_rel_valid[2]),
     .rel_slot   (slice_rel_slot[2]),
     .ord_valid  (slice_ord_valid[2]),
-    .ord_slot   (slice_ord_slot),
+    .ord_slot   (slice_ord_slot[2]),
     .wave_valid (wave_valid[2]),
     .wave_skips (wave_skips[2]),
     .wave_rows  (wave_rows[2]),
@@ -370,7 +369,7 @@ module gsob_top #(
     .rel_valid  (slice_rel_valid[3]),
     .rel_slot   (slice_rel_slot[3]),
     .ord_valid  (slice_ord_valid[3]),
-    .ord_slot   (slice_ord_slot),
+    .ord_slot   (slice_ord_slot[3]),
     .wave_valid (wave_valid[3]),
     .wave_skips (wave_skips[3]),
     .wave_rows  (wave_rows[3]),
@@ -404,7 +403,7 @@ module gsob_top #(
     .rel_valid  (slice_rel_valid[4]),
     .rel_slot   (slice_rel_slot[4]),
     .ord_valid  (slice_ord_valid[4]),
-    .ord_slot   (slice_ord_slot),
+    .ord_slot   (slice_ord_slot[4]),
     .wave_valid (wave_valid[4]),
     .wave_skips (wave_skips[4]),
     .wave_rows  (wave_rows[4]),
@@ -438,7 +437,7 @@ module gsob_top #(
     .rel_valid  (slice_rel_valid[5]),
     .rel_slot   (slice_rel_slot[5]),
     .ord_valid  (slice_ord_valid[5]),
-    .ord_slot   (slice_ord_slot),
+    .ord_slot   (slice_ord_slot[5]),
     .wave_valid (wave_valid[5]),
     .wave_skips (wave_skips[5]),
     .wave_rows  (wave_rows[5]),
@@ -472,7 +471,7 @@ module gsob_top #(
     .rel_valid  (slice_rel_valid[6]),
     .rel_slot   (slice_rel_slot[6]),
     .ord_valid  (slice_ord_valid[6]),
-    .ord_slot   (slice_ord_slot),
+    .ord_slot   (slice_ord_slot[6]),
     .wave_valid (wave_valid[6]),
     .wave_skips (wave_skips[6]),
     .wave_rows  (wave_rows[6]),
@@ -506,7 +505,7 @@ module gsob_top #(
     .rel_valid  (slice_rel_valid[7]),
     .rel_slot   (slice_rel_slot[7]),
     .ord_valid  (slice_ord_valid[7]),
-    .ord_slot   (slice_ord_slot),
+    .ord_slot   (slice_ord_slot[7]),
     .wave_valid (wave_valid[7]),
     .wave_skips (wave_skips[7]),
     .wave_rows  (wave_rows[7]),
@@ -571,6 +570,7 @@ module gsob_top #(
     .ord_slot        (ord_slot),
     .token_live      (token_live),
     .head_pos        (head_pos),
+    .credits_full    (credits_full),
     .push_valid      (push_valid),
     .push_slice      (push_slice),
     .push_slot       (push_slot),
@@ -579,7 +579,7 @@ module gsob_top #(
     .slice_ord_slot  (slice_ord_slot),
     .order_error     (order_error),
     .token_count     (token_count),
-    .token_pending   (token_pending)
+    .idle            (idle)
   );
 
   assign ord_ready = ord_ready_q && rst_n;
@@ -639,8 +639,6 @@ module gsob_top #(
     .next_none    (next_none),
     .next_pos     (next_pos),
     .other_pos    (other_pos),
-    .other_bound  (other_bound),
-    .head_room    (head_room),
     .run_count    (run_count),
     .late_count   (late_count)
   );
@@ -651,13 +649,14 @@ module gsob_top #(
   ) u_drain_select (
     .clk             (clk),
     .rst             (core_rst),
-    .drain_enable    (drain_enable),
+    .ctrl_write      (ctrl_write),
+    .ctrl_value      (ctrl_value),
     .next_win        (next_win),
     .next_none       (next_none),
     .next_pos        (next_pos),
     .other_pos       (other_pos),
-    .other_bound     (other_bound),
-    .head_room       (head_room),
+    .entry_valid     (entry_valid),
+    .entry_pos       (entry_pos),
     .stop_fresh      (stop_fresh),
     .fresh_live      (fresh_live),
     .stop_index      (stop_index),
@@ -806,12 +805,14 @@ module gsob_top #(
   ) u_vertex_offset (
     .clk          (clk),
     .rst          (core_rst),
+    .s_axi_aclk   (s_axi_aclk),
     .row_valid    (merge_valid[3]),
     .row_index    (merge_index[3]),
     .row_last     (merge_last[3]),
+    .write_load   (vertex_load),
+    .s_axi_wdata  (s_axi_wdata),
+    .s_axi_wstrb  (s_axi_wstrb),
     .write_pulse  (vertex_write),
-    .write_data   (write_data),
-    .write_strobe (write_strobe),
     .row_vertex   (row_vertex),
     .base_value   (vertex_base)
   );
@@ -834,14 +835,14 @@ module gsob_top #(
     .out_lane     (out_lane),
     .out_last     (out_last),
     .out_vertex   (out_vertex),
-    .out_transfer (out_transfer)
+    .out_transfer (out_transfer),
+    .rows_out     (rows_out),
+    .waves_out    (waves_out)
   );
 
   assign out_valid = out_valid_q && rst_n;
 
   // AXI registers
-  assign idle = token_count == '0 && !token_pending && credits_full;
-
   top_axi_regs #(
     .WAVE_SLOTS (WAVE_SLOTS)
   ) u_axi_regs (
@@ -869,15 +870,15 @@ module gsob_top #(
     .err_write     (err_write),
     .err_count     (err_count),
     .order_error   (order_error),
-    .out_transfer  (out_transfer),
-    .out_last      (out_last),
+    .rows_out      (rows_out),
+    .waves_out     (waves_out),
     .token_count   (7'(token_count)),
     .idle          (idle),
     .vertex_base   (vertex_base),
-    .drain_enable  (drain_enable),
-    .vertex_write  (vertex_write),
-    .write_data    (write_data),
-    .write_strobe  (write_strobe)
+    .ctrl_write    (ctrl_write),
+    .ctrl_value    (ctrl_value),
+    .vertex_load   (vertex_load),
+    .vertex_write  (vertex_write)
   );
 
   // Hold the AXI valid and ready outputs low from the reset input

@@ -12,8 +12,11 @@ module top_axi_regs #(
   input  logic [11:0] s_axi_awaddr,
   input  logic        s_axi_wvalid,
   output logic        s_axi_wready,
+  // The upper bytes are written only to VERTEX_BASE, whose copy the vertex offset keeps
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] s_axi_wdata,
   input  logic [3:0]  s_axi_wstrb,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        s_axi_bvalid,
   input  logic        s_axi_bready,
   output logic [1:0]  s_axi_bresp,
@@ -27,15 +30,15 @@ module top_axi_regs #(
   input  logic [7:0]  err_write,
   input  logic [7:0]  err_count,
   input  logic        order_error,
-  input  logic        out_transfer,
-  input  logic        out_last,
+  input  logic [31:0] rows_out,
+  input  logic [31:0] waves_out,
   input  logic [6:0]  token_count,
   input  logic        idle,
   input  logic [31:0] vertex_base,
-  output logic        drain_enable,
-  output logic        vertex_write,
-  output logic [31:0] write_data,
-  output logic [3:0]  write_strobe
+  output logic        ctrl_write,
+  output logic        ctrl_value,
+  output logic        vertex_load,
+  output logic        vertex_write
 );
 
   localparam logic [9:0] ID_WORD          = 10'h000;
@@ -59,8 +62,8 @@ module top_axi_regs #(
   logic [31:0] rdata_q;
   logic        toggle_q;
   logic [2:0]  write_select_q;
-  logic [31:0] write_data_q;
-  logic [3:0]  write_strobe_q;
+  logic [16:0] write_data_q;
+  logic [2:0]  write_strobe_q;
   logic        axi_ctrl_q;
   logic        write;
   logic        read;
@@ -72,8 +75,6 @@ module top_axi_regs #(
   logic        toggle_seen_q;
   logic        core_ctrl_q;
   logic [16:0] err_q;
-  logic [31:0] rows_out_q;
-  logic [31:0] waves_out_q;
   logic        pulse;
   logic [16:0] err_clear;
   logic [16:0] err_set;
@@ -128,10 +129,13 @@ module top_axi_regs #(
   always_ff @(posedge s_axi_aclk) begin
     if (write && write_select != '0) begin
       write_select_q <= write_select;
-      write_data_q   <= s_axi_wdata;
-      write_strobe_q <= s_axi_wstrb;
+      write_data_q   <= s_axi_wdata[16:0];
+      write_strobe_q <= s_axi_wstrb[2:0];
     end
   end
+
+  // Let the vertex offset keep its own copy of the written base
+  assign vertex_load = write && write_select[1];
 
   always_ff @(posedge s_axi_aclk) begin
     if (axi_rst) begin
@@ -152,8 +156,8 @@ module top_axi_regs #(
       VERTEX_BASE_WORD: read_value = vertex_base;
       STATUS_WORD:      read_value = {23'b0, idle, 1'b0, token_count};
       ERR_WORD:         read_value = {15'b0, err_q};
-      ROWS_OUT_WORD:    read_value = rows_out_q;
-      WAVES_OUT_WORD:   read_value = waves_out_q;
+      ROWS_OUT_WORD:    read_value = rows_out;
+      WAVES_OUT_WORD:   read_value = waves_out;
       default:          read_value = '0;
     endcase
     if (s_axi_araddr[1:0] != 2'b00) begin
@@ -202,11 +206,10 @@ module top_axi_regs #(
     end
   end
 
-  assign drain_enable = core_ctrl_q;
+  assign ctrl_write = pulse && write_select_q[0];
+  assign ctrl_value = axi_ctrl_q;
 
   assign vertex_write = pulse && write_select_q[1];
-  assign write_data   = write_data_q;
-  assign write_strobe = write_strobe_q;
 
   // Set the sticky errors, a set winning over a clear
   always_comb begin
@@ -222,19 +225,6 @@ module top_axi_regs #(
       err_q <= '0;
     end else if (err_set != '0 || err_clear != '0) begin
       err_q <= (err_q & ~err_clear) | err_set;
-    end
-  end
-
-  // Count the rows and waves that leave
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      rows_out_q  <= '0;
-      waves_out_q <= '0;
-    end else if (out_transfer) begin
-      rows_out_q <= rows_out_q + 32'd1;
-      if (out_last) begin
-        waves_out_q <= waves_out_q + 32'd1;
-      end
     end
   end
 

@@ -54,10 +54,11 @@ module top_clock_reset #(
   end
 
   // Drive one reset register per slice
+  // Each register drives its slice's pin and nothing else, so that it can be placed beside
+  // the slice. They load every cycle, which gives the same values as loading only while
+  // set or being set.
   always_ff @(posedge clk) begin
-    if (core_rst || !hold_done || slice_rst_q != '0) begin
-      slice_rst_q <= {8{core_rst || !hold_done}};
-    end
+    slice_rst_q <= {8{core_rst || !hold_done}};
   end
 
   always_ff @(posedge clk) begin

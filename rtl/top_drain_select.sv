@@ -7,46 +7,47 @@ module top_drain_select #(
   localparam int QD = 8 * WAVE_SLOTS,
   localparam int PW = $clog2(QD + 2) + 1
 ) (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  drain_enable,
-  input  logic [7:0]            next_win,
-  input  logic                  next_none,
-  input  logic [PW-1:0]         next_pos,
-  input  logic [PW-1:0]         other_pos,
-  output logic [PW-1:0]         other_bound,
-  input  logic [KW-1:0]         head_room,
-  input  logic [7:0]            stop_fresh,
-  input  logic [7:0]            fresh_live,
-  input  logic [7:0][SW-1:0]    stop_index,
-  input  logic [7:0][SW-1:0]    back_index,
-  input  logic [7:0][SW-1:0]    unreported_index,
-  input  logic [7:0][PW-1:0]    fresh_pos,
-  input  logic [7:0][KW-1:0]    run_count,
-  input  logic [7:0][KW-1:0]    late_count,
-  input  logic [7:0]            stop_counted,
-  input  logic [7:0]            stop_empty,
-  input  logic [7:0][8:0]       stop_rows,
-  input  logic [7:0]            wave_valid,
-  input  logic [7:0][KW-1:0]    wave_skips,
-  input  logic [7:0][8:0]       wave_rows,
-  input  logic                  push_valid,
-  input  logic [2:0]            push_slice,
-  input  logic                  out_transfer,
-  output logic [PW-1:0]         head_pos,
-  output logic                  count_head,
-  output logic [PW-1:0]         popped_pos,
-  output logic [7:0]            late_slices,
-  output logic [7:0]            late_exclude,
-  output logic [7:0]            head_wait,
-  output logic [2:0]            head_slice,
-  output logic [7:0]            pop_win,
-  output logic [7:0]            pop_fresh,
-  output logic                  push_head,
-  output logic [7:0]            drn_pull,
-  output logic [7:0][KW-1:0]    drn_skip,
-  output logic                  credits_full,
-  output logic                  datapath_enable
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic                                ctrl_write,
+  input  logic                                ctrl_value,
+  input  logic [7:0]                          next_win,
+  input  logic                                next_none,
+  input  logic [PW-1:0]                       next_pos,
+  input  logic [PW-1:0]                       other_pos,
+  input  logic [7:0][WAVE_SLOTS-1:0]          entry_valid,
+  input  logic [7:0][WAVE_SLOTS-1:0][PW-1:0]  entry_pos,
+  input  logic [7:0]                          stop_fresh,
+  input  logic [7:0]                          fresh_live,
+  input  logic [7:0][SW-1:0]                  stop_index,
+  input  logic [7:0][SW-1:0]                  back_index,
+  input  logic [7:0][SW-1:0]                  unreported_index,
+  input  logic [7:0][PW-1:0]                  fresh_pos,
+  input  logic [7:0][KW-1:0]                  run_count,
+  input  logic [7:0][KW-1:0]                  late_count,
+  input  logic [7:0]                          stop_counted,
+  input  logic [7:0]                          stop_empty,
+  input  logic [7:0][8:0]                     stop_rows,
+  input  logic [7:0]                          wave_valid,
+  input  logic [7:0][KW-1:0]                  wave_skips,
+  input  logic [7:0][8:0]                     wave_rows,
+  input  logic                                push_valid,
+  input  logic [2:0]                          push_slice,
+  input  logic                                out_transfer,
+  output logic [PW-1:0]                       head_pos,
+  output logic                                count_head,
+  output logic [PW-1:0]                       popped_pos,
+  output logic [7:0]                          late_slices,
+  output logic [7:0]                          late_exclude,
+  output logic [7:0]                          head_wait,
+  output logic [2:0]                          head_slice,
+  output logic [7:0]                          pop_win,
+  output logic [7:0]                          pop_fresh,
+  output logic                                push_head,
+  output logic [7:0]                          drn_pull,
+  output logic [7:0][KW-1:0]                  drn_skip,
+  output logic                                credits_full,
+  output logic                                datapath_enable
 );
 
   localparam logic [3:0] CREDITS = 4'd8;
@@ -59,8 +60,7 @@ module top_drain_select #(
   logic             head_last_q;
   logic [PW-1:0]    head_pos_q;
   logic [3:0]       credit_q;
-  logic [7:0]       pull_q;
-  logic [7:0][KW-1:0] skip_q;
+  logic             drain_enable_q;
   logic             popped_q;
   logic [7:0]       popped_win_q;
   logic [PW-1:0]    popped_pos_q;
@@ -102,6 +102,9 @@ module top_drain_select #(
   logic [PW-1:0]    chosen_pos;
   logic [7:0]       skip_now;
   logic [PW-1:0]    other_pos_q;
+  logic [WAVE_SLOTS-1:0] room_ahead_q;
+  logic [WAVE_SLOTS-1:0][PW-1:0] room_pos_q;
+  logic [KW-1:0]    head_room;
   logic [KW-1:0]    head_room_q;
   logic [SW-1:0]    head_index_q;
   logic [SW-1:0]    run_length;
@@ -114,13 +117,31 @@ module top_drain_select #(
   logic             next_counted;
   logic             next_empty;
   logic [8:0]       next_rows;
+  logic [7:0]       pull_d;
+  logic [7:0][KW-1:0] skip_d;
+  logic             line_enable;
+
+  // Positions wrap, so order them by the sign of their difference
+  // The sign is taken from a compare of the low bits, which is shallower than the subtraction.
+  function automatic logic precedes(input logic [PW-1:0] a, input logic [PW-1:0] b);
+    return a[PW-1] ^ b[PW-1] ^ (a[PW-2:0] < b[PW-2:0]);
+  endfunction
+
+  // Keep a copy of DRAIN_EN beside the drain logic
+  // The register copy sits at the far edge of the die, too far for the pull and pop logic, so
+  // this copy is loaded by the same write and reset.
+  always_ff @(posedge clk) begin
+    if (rst || ctrl_write) begin
+      drain_enable_q <= ctrl_value;
+    end
+  end
 
   // Decide the pull and the pop
   assign head_wave = head_valid_q && head_counted_q && !head_empty_q;
   assign head_skip = head_valid_q && head_counted_q && head_empty_q;
-  assign pull      = drain_enable && head_wave && credit_q != '0;
+  assign pull      = drain_enable_q && head_wave && credit_q != '0;
   assign pop_wave  = pull && head_last_q;
-  assign pop_skip  = drain_enable && head_skip;
+  assign pop_skip  = drain_enable_q && head_skip;
   assign pop       = pop_wave || pop_skip;
 
   // Pull the next wave while its empty head run is popped, unless that pull would retire it
@@ -133,7 +154,7 @@ module top_drain_select #(
   // The run is reported in the same cycle as the last pull, too late for the registered stops,
   // and the next wave of that slice could not be pulled beside its skips. The run is popped now
   // when the slice's token after it still lies ahead of the other slices' earliest stop.
-  // That stop is registered and the head slice's entries ahead of it are counted a cycle later.
+  // That stop is registered and the head slice's entries ahead of it are counted two cycles later.
   // Stops only move later, so the count is a safe bound while the head has stayed in place.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
@@ -141,12 +162,33 @@ module top_drain_select #(
     end
   end
 
+  // Count the head slice's entries ahead of that stop
+  // The entries are registered a cycle before they meet the stop, which changes no count that
+  // is read: an entry pushed or retired in between lies at the tail or behind the head.
   always_ff @(posedge clk) begin
-    other_pos_q <= other_pos;
-    head_room_q <= head_room;
+    if (head_valid_q) begin
+      for (int j = 0; j < WAVE_SLOTS; j++) begin
+        room_ahead_q[j] <= entry_valid[head_slice_q][j] && precedes(head_pos_q, entry_pos[head_slice_q][j]);
+        room_pos_q[j]   <= entry_pos[head_slice_q][j];
+      end
+      other_pos_q <= other_pos;
+    end
   end
 
-  assign other_bound = other_pos_q;
+  always_comb begin
+    head_room = '0;
+    for (int j = 0; j < WAVE_SLOTS; j++) begin
+      if (room_ahead_q[j] && precedes(room_pos_q[j], other_pos_q)) begin
+        head_room = head_room + KW'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_valid_q) begin
+      head_room_q <= head_room;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || pop || !head_valid_q) begin
@@ -288,26 +330,24 @@ module top_drain_select #(
     end
   end
 
-  // Register the pulls and skips
+  // Choose the pulls and skips
   // The slice of the next wave skips its empty run at once, because that wave may be pulled in the
   // next cycle. Every other slice skips one cycle later, counted from the registered head positions.
   // That keeps the compare against the next wave's position out of this path, and the skip still
   // reaches the slice ahead of its next pull.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pull_q <= '0;
-      skip_q <= '0;
-    end else if (pull || pop || popped_q || pull_q != '0 || skip_q != '0) begin
-      for (int s = 0; s < 8; s++) begin
-        pull_q[s] <= (pull && head_slice_q == 3'(s)) || (pull_next && next_win[s]);
-        if (pop && pop_fresh[s]) begin
-          skip_q[s] <= KW'(run_length) + fresh_skips;
-        end else begin
-          skip_q[s] <= pop && skip_now[s] ? run_count[s] : late_count[s];
-        end
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      pull_d[s] = (pull && head_slice_q == 3'(s)) || (pull_next && next_win[s]);
+      if (pop && pop_fresh[s]) begin
+        skip_d[s] = KW'(run_length) + fresh_skips;
+      end else begin
+        skip_d[s] = pop && skip_now[s] ? run_count[s] : late_count[s];
       end
     end
   end
+
+  // Load the lines only while a pull or a pop is under way
+  assign line_enable = pull || pop || popped_q;
 
   // Remember the pop for the late skips
   always_ff @(posedge clk) begin
@@ -333,35 +373,57 @@ module top_drain_select #(
   assign late_exclude = popped_head_q;
 
   // Delay the pulls and skips of column c by c cycles
+  // The last register of a line drives the slice pins and nothing else, so that it can be placed
+  // near the slice. It loads every cycle, which changes nothing: a gated register holds zero
+  // whenever it is not loaded, and so does every line input.
   for (genvar s = 0; s < 8; s++) begin : g_column
     localparam int COLUMN = s % 4;
 
     logic          pull_line [COLUMN + 1];
     logic [KW-1:0] skip_line [COLUMN + 1];
+    logic          pull_port_q;
+    logic [KW-1:0] skip_port_q;
 
-    assign pull_line[0] = pull_q[s];
-    assign skip_line[0] = skip_q[s];
+    assign pull_line[0] = pull_d[s];
+    assign skip_line[0] = skip_d[s];
 
-    for (genvar k = 1; k <= COLUMN; k++) begin : g_stage
-      logic          pull_delay_q;
-      logic [KW-1:0] skip_delay_q;
+    for (genvar k = 0; k < COLUMN; k++) begin : g_stage
+      logic          pull_stage_q;
+      logic [KW-1:0] skip_stage_q;
+      logic          load;
+
+      if (k == 0) begin : g_first
+        assign load = line_enable || pull_stage_q || skip_stage_q != '0;
+      end else begin : g_later
+        assign load = pull_line[k] || skip_line[k] != '0 || pull_stage_q || skip_stage_q != '0;
+      end
 
       always_ff @(posedge clk) begin
         if (rst) begin
-          pull_delay_q <= 1'b0;
-          skip_delay_q <= '0;
-        end else if (pull_line[k-1] || skip_line[k-1] != '0 || pull_delay_q || skip_delay_q != '0) begin
-          pull_delay_q <= pull_line[k-1];
-          skip_delay_q <= skip_line[k-1];
+          pull_stage_q <= 1'b0;
+          skip_stage_q <= '0;
+        end else if (load) begin
+          pull_stage_q <= pull_line[k];
+          skip_stage_q <= skip_line[k];
         end
       end
 
-      assign pull_line[k] = pull_delay_q;
-      assign skip_line[k] = skip_delay_q;
+      assign pull_line[k+1] = pull_stage_q;
+      assign skip_line[k+1] = skip_stage_q;
     end
 
-    assign drn_pull[s] = pull_line[COLUMN];
-    assign drn_skip[s] = skip_line[COLUMN];
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pull_port_q <= 1'b0;
+        skip_port_q <= '0;
+      end else begin
+        pull_port_q <= pull_line[COLUMN];
+        skip_port_q <= skip_line[COLUMN];
+      end
+    end
+
+    assign drn_pull[s] = pull_port_q;
+    assign drn_skip[s] = skip_port_q;
   end
 
   // Count the output credits

@@ -16,15 +16,16 @@ module top_order_queue #(
   input  logic [SW-1:0]               ord_slot,
   input  logic [7:0][WAVE_SLOTS-1:0]  token_live,
   input  logic [PW-1:0]               head_pos,
+  input  logic                        credits_full,
   output logic                        push_valid,
   output logic [2:0]                  push_slice,
   output logic [SW-1:0]               push_slot,
   output logic [PW-1:0]               tail_pos,
   output logic [7:0]                  slice_ord_valid,
-  output logic [SW-1:0]               slice_ord_slot,
+  output logic [7:0][SW-1:0]          slice_ord_slot,
   output logic                        order_error,
   output logic [CW-1:0]               token_count,
-  output logic                        token_pending
+  output logic                        idle
 );
 
   logic               ready_q;
@@ -33,7 +34,12 @@ module top_order_queue #(
   logic [SW-1:0]      token_slot_q;
   logic [PW-1:0]      tail_q;
   logic [7:0]         slice_ord_valid_q;
-  logic [SW-1:0]      slice_ord_slot_q;
+  logic [7:0][SW-1:0] slice_ord_slot_q;
+  logic               order_error_q;
+  logic [CW-1:0]      token_count_q;
+  logic               idle_q;
+  logic               refused;
+  logic [7:0]         slice_push;
   logic               accept;
   logic               slot_legal;
   logic               duplicate;
@@ -62,7 +68,14 @@ module top_order_queue #(
   assign slot_legal = {1'b0, token_slot_q} < (SW+1)'(WAVE_SLOTS);
   assign duplicate  = slot_legal && token_live[token_slice_q][token_slot_q];
   assign push_valid = token_valid_q && slot_legal && !duplicate;
-  assign order_error = token_valid_q && !push_valid;
+  assign refused    = token_valid_q && !push_valid;
+
+  // Register the order error before it crosses to the error bits at the far edge
+  always_ff @(posedge clk) begin
+    order_error_q <= !rst && refused;
+  end
+
+  assign order_error = order_error_q;
 
   assign push_slice = token_slice_q;
   assign push_slot  = token_slot_q;
@@ -78,20 +91,21 @@ module top_order_queue #(
 
   assign tail_pos = tail_q;
 
-  // Push the token to its slice over the shared slot bus
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slice_ord_valid_q <= '0;
-    end else if (push_valid || slice_ord_valid_q != '0) begin
-      for (int s = 0; s < 8; s++) begin
-        slice_ord_valid_q[s] <= push_valid && token_slice_q == 3'(s);
-      end
+  // Push the token to its slice
+  // Each slice has its own strobe and slot registers, which drive its pins and nothing else,
+  // so that they can be placed near the slice. They load every cycle, without a clock gate
+  // whose enable would hold them back, and a slice reads the slot only beside its strobe.
+  // The push is decoded per slice, from that slice's own live slots, to keep the strobes shallow.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      slice_push[s] = token_valid_q && token_slice_q == 3'(s) && slot_legal && !token_live[s][token_slot_q];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push_valid) begin
-      slice_ord_slot_q <= token_slot_q;
+    for (int s = 0; s < 8; s++) begin
+      slice_ord_valid_q[s] <= !rst && slice_push[s];
+      slice_ord_slot_q[s]  <= token_slot_q;
     end
   end
 
@@ -110,8 +124,15 @@ module top_order_queue #(
     end
   end
 
-  assign ord_ready     = ready_q;
-  assign token_count   = CW'(queued);
-  assign token_pending = token_valid_q;
+  assign ord_ready = ready_q;
+
+  // Register the queue status for the AXI read at the far edge
+  always_ff @(posedge clk) begin
+    token_count_q <= CW'(queued);
+    idle_q        <= CW'(queued) == '0 && !token_valid_q && credits_full;
+  end
+
+  assign token_count = token_count_q;
+  assign idle        = idle_q;
 
 endmodule

@@ -19,7 +19,9 @@ module top_out_stage #(
   output logic [4:0]   out_lane,
   output logic         out_last,
   output logic [31:0]  out_vertex,
-  output logic         out_transfer
+  output logic         out_transfer,
+  output logic [31:0]  rows_out,
+  output logic [31:0]  waves_out
 );
 
   // Seven entries and the out_ register cover the eight credits
@@ -48,9 +50,23 @@ module top_out_stage #(
   logic [4:0]              next_lane;
   logic                    next_last;
   logic [31:0]             next_vertex;
+  logic [31:0]             rows_out_q;
+  logic [31:0]             waves_out_q;
 
   function automatic logic [AW-1:0] next_index(input logic [AW-1:0] index);
     return index == AW'(DEPTH - 1) ? '0 : index + AW'(1);
+  endfunction
+
+  // Add one a byte at a time, each byte's carry taken from the bytes below it at once
+  function automatic logic [31:0] increment(input logic [31:0] value);
+    logic [31:0] sum;
+    logic        carry;
+    carry = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      sum[8*b +: 8] = value[8*b +: 8] + 8'(carry);
+      carry         = carry && value[8*b +: 8] == 8'hff;
+    end
+    return sum;
   endfunction
 
   // Choose the next row from registers alone, so that out_ready only enables the load
@@ -121,6 +137,24 @@ module top_out_stage #(
       end
     end
   end
+
+  // Count the rows and waves that leave
+  // The counters are read over AXI at the far edge of the die, but they sit here, beside
+  // out_ready, which arrives late in the cycle and enables them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rows_out_q  <= '0;
+      waves_out_q <= '0;
+    end else if (out_transfer) begin
+      rows_out_q <= increment(rows_out_q);
+      if (out_last_q) begin
+        waves_out_q <= increment(waves_out_q);
+      end
+    end
+  end
+
+  assign rows_out  = rows_out_q;
+  assign waves_out = waves_out_q;
 
   // The credits keep the FIFO from overflowing
   assert property (@(posedge clk) disable iff (rst) fifo_write |-> count_q != (AW+1)'(DEPTH));

@@ -20,19 +20,15 @@ module top_scout #(
   output logic [7:0]                          next_win,
   output logic                                next_none,
   output logic [PW-1:0]                       next_pos,
-
   output logic [PW-1:0]                       other_pos,
-  input  logic [PW-1:0]                       other_bound,
-  output logic [KW-1:0]                       head_room,
   output logic [7:0][KW-1:0]                  run_count,
   output logic [7:0][KW-1:0]                  late_count
 );
 
   // Positions wrap, so order them by the sign of their difference
+  // The sign is taken from a compare of the low bits, which is shallower than the subtraction.
   function automatic logic precedes(input logic [PW-1:0] a, input logic [PW-1:0] b);
-    logic [PW-1:0] diff;
-    diff = a - b;
-    return diff[PW-1];
+    return a[PW-1] ^ b[PW-1] ^ (a[PW-2:0] < b[PW-2:0]);
   endfunction
 
   logic [7:0][7:0] ahead;
@@ -93,18 +89,6 @@ module top_scout #(
     for (int s = 0; s < 8; s++) begin
       if (other_win[s]) begin
         other_pos = other_pos | stop_pos[s];
-      end
-    end
-  end
-
-  // Count the head slice's entries between the head and a registered bound
-  always_comb begin
-    head_room = '0;
-    for (int j = 0; j < WAVE_SLOTS; j++) begin
-      if (entry_valid[head_slice][j]
-          && precedes(head_pos, entry_pos[head_slice][j])
-          && precedes(entry_pos[head_slice][j], other_bound)) begin
-        head_room = head_room + KW'(1);
       end
     end
   end

@@ -7,30 +7,47 @@ module top_vertex_offset #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        s_axi_aclk,
   input  logic        row_valid,
   input  logic [8:0]  row_index,
   input  logic        row_last,
+  input  logic        write_load,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
   input  logic        write_pulse,
-  input  logic [31:0] write_data,
-  input  logic [3:0]  write_strobe,
   output logic [31:0] row_vertex,
   output logic [31:0] base_value
 );
 
+  logic [31:0] write_data_q;
+  logic [3:0]  write_strobe_q;
   logic [31:0] base_q;
   logic [31:0] pending_q;
   logic        pending_valid_q;
   logic        wave_open_q;
+  logic        base_moved_q;
+  logic [31:0] base_read_q;
+  logic [31:0] current_base;
   logic [31:0] merged;
   logic [31:0] next_base;
   logic        wave_end;
 
+  // Keep the written base beside the adder
+  // The AXI registers sit at the far edge of the die, and their copy of the write data
+  // arrived too late for the pulse cycle. This copy is loaded by the same accepted write.
+  always_ff @(posedge s_axi_aclk) begin
+    if (write_load) begin
+      write_data_q   <= s_axi_wdata;
+      write_strobe_q <= s_axi_wstrb;
+    end
+  end
+
   // Merge the written bytes into the visible base
-  assign base_value = pending_valid_q ? pending_q : base_q;
+  assign current_base = pending_valid_q ? pending_q : base_q;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      merged[8*b +: 8] = write_strobe[b] ? write_data[8*b +: 8] : base_value[8*b +: 8];
+      merged[8*b +: 8] = write_strobe_q[b] ? write_data_q[8*b +: 8] : current_base[8*b +: 8];
     end
   end
 
@@ -76,5 +93,20 @@ module top_vertex_offset #(
       wave_open_q <= !row_last;
     end
   end
+
+  // Register the visible base for the AXI read
+  // The read mux sits at the far edge of the die, so it reads this copy, which follows the
+  // base one cycle later.
+  always_ff @(posedge clk) begin
+    base_moved_q <= rst || wave_end || write_pulse;
+  end
+
+  always_ff @(posedge clk) begin
+    if (base_moved_q) begin
+      base_read_q <= current_base;
+    end
+  end
+
+  assign base_value = base_read_q;
 
 endmodule

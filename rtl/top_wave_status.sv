@@ -40,10 +40,9 @@ module top_wave_status #(
 );
 
   // Positions wrap, so order them by the sign of their difference
+  // The sign is taken from a compare of the low bits, which is shallower than the subtraction.
   function automatic logic precedes(input logic [PW-1:0] a, input logic [PW-1:0] b);
-    logic [PW-1:0] diff;
-    diff = a - b;
-    return diff[PW-1];
+    return a[PW-1] ^ b[PW-1] ^ (a[PW-2:0] < b[PW-2:0]);
   endfunction
 
   function automatic logic [SW-1:0] index_add(input logic [SW-1:0] base, input logic [KW-1:0] step);
