@@ -169,8 +169,10 @@ Offset       Name             Access  Reset   Content
 ===========  ===============  ======  ======  ================================
 
 `CTRL` reads the core's copy of the control fields. `VERTEX_BASE`, `STATUS`,
-`ERR` and the counters live in the core domain and read their value at the
-AXI edge that accepts the read. The outcome of each case where requests meet:
+`ERR` and the counters live in the core domain. `ERR` and the counters read
+their value at the AXI edge that accepts the read, and `VERTEX_BASE` and
+`STATUS` the value of one core cycle before it. An error event sets its `ERR`
+bit within two core cycles. The outcome of each case where requests meet:
 
 ==================================================  ==========================
 Case                                                Outcome

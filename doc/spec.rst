@@ -241,9 +241,9 @@ The top
 Unit                      Function
 ========================  ====================================================
 `top_order_queue`         dispatch-order tokens, 8 x `WAVE_SLOTS` entries;
-                          pushes each token to its slice over the shared
-                          `ord_slot` bus with one strobe per slice; refuses a
-                          duplicate token
+                          pushes each token to its slice with a strobe and
+                          a copy of the slot for each slice, registered
+                          beside the slice; refuses a duplicate token
 `top_wave_status`         per queue entry: counted, empty and row total; per
                           slice, the queue positions of its unreported tokens
                           in order, which each report updates
@@ -256,7 +256,8 @@ Unit                      Function
 `top_merge`               four registered merge stages, one per column, in the
                           centre channel
 `top_vertex_offset`       the running vertex offset
-`top_out_stage`           output FIFO and the `out_` port
+`top_out_stage`           output FIFO, the `out_` port and the row and wave
+                          counters
 `top_axi_regs`            AXI4-Lite slave and the registers
 `top_clock_reset`         reset synchronizers, the slices' reset registers and
                           the top clock gates
