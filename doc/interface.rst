@@ -172,7 +172,7 @@ Offset       Name             Access  Reset   Content
 `ERR` and the counters live in the core domain. `ERR` and the counters read
 their value at the AXI edge that accepts the read, and `VERTEX_BASE` and
 `STATUS` the value of one core cycle before it. An error event sets its `ERR`
-bit within two core cycles. The outcome of each case where requests meet:
+bit within four core cycles. The outcome of each case where requests meet:
 
 ==================================================  ==========================
 Case                                                Outcome
