@@ -391,6 +391,112 @@ clocks run at 100 MHz. Each slice has two scan chains and the top two more,
 18 in all. Scan flops are swapped in after the floorplan and stitched by
 location; no chain ends on a synchronizer's first stage.
 
+Floorplan
+---------
+
+The top is a rectangle about twice as wide as it is tall. Slices 0 to 3 form
+the north row and 4 to 7 the south row, west to east, so column c holds slices
+c and c + 4. The north row is placed R0 and the south row MX, so each slice's
+outer edge, with its `wr_`, `cnt_` and `rel_` pins on one segment, faces the
+die edge, and its inner edge faces the centre channel. Each core's pins stand
+on the die edge directly over its slice's outer pins. The slices sit 2.16 um
+inside the die edge, because the top gates the core-facing ready and release
+outputs with its reset and needs room to route from the slice pin to the port.
+
+The east column holds the order queue, wave status, scout, drain select,
+vertex offset and output stage beside the `ord_` and `out_` pins. The west
+column holds the AXI registers, the reset synchronizers and the clock entry
+beside the `s_axi_` pins, `clk`, the resets and the scan pins. The merge
+stages stand in the centre channel at their columns.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The eight SRAMs (16.72 x 84 um each) stand in four columns of two. The core
+height is two SRAMs and a row strip at each end. The two SRAMs of a read pair
+(slots 2p and 2p + 1) face each other at one height across a channel, the
+first turned MY so that its pins, all on one edge on M4, look east. The pair
+channels hold the input registers, hold buffers and first read-select stage
+of their pair. The middle column holds the ingress and count store at the
+outer edge, the prefix sums, compactor, schedule, drain and final select in
+the middle, and the output FIFO at the inner edge.
+
+The core width follows from the utilization of 52% after placement
+(standard cells, taps and macros over the core): the synthesized cell area is
+grown by the scan flops and by the repair growth measured at placement, the
+taps are added, and the width is the area over 0.52 divided by the height,
+but never less than the four columns and their channels need. Signals cross
+the SRAMs on M5 and M6 only.
+
+The top's channels between slices are at most 12 um wide, and so is the
+centre channel. The east column's width comes from the area of its units at
+the top's placement density.
+
+Centre channel wires
+~~~~~~~~~~~~~~~~~~~~
+
+Only one 128-bit bus of rows runs along the centre channel, from merge stage
+to merge stage. The table counts the nets that cross each segment of the
+channel, in both directions. The free horizontal tracks in 11.88 um are about
+330 on M2, 247 on M4 and 175 on M6 once the M6 straps are taken out, 752 in
+all, so 70% is 526.
+
+========================  =====  =====  =====  =====  =====
+Nets                      W-0    0-1    1-2    2-3    3-E
+========================  =====  =====  =====  =====  =====
+rows between merges       0      144    144    144    144
+pulls and skip counts     0      10     20     30     40
+`wave_` reports           0      28     56     84     112
+order pushes              0      8      16     24     32
+error pulses              16     12     8      4      0
+AXI to and from the east  145    145    145    145    145
+slice resets              8      6      4      2      0
+scan and `scan_en`        33     25     17     9      1
+total                     202    378    410    442    474
+share of 752 tracks       27%    50%    55%    59%    63%
+========================  =====  =====  =====  =====  =====
+
+The AXI wires carry the counters, the vertex base, the queue status and the
+error pulses west to the read registers, and the write data and control
+strobes east. The count leaves out the clock trunk and the nets of the
+units that the placer spreads into the channel's mouth at the east column.
+
+Clocks and power budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock enters at the west edge. The top's trunk is an H-tree on M6 and M7
+from the west pin to the die centre and on to the four column taps, and each
+slice's trunk runs on M5 and M6 from its clock pin to its root gate and first
+branch. Of the 600 ps insertion limit, about 300 ps are planned for the top's
+trunk and 250 ps inside a slice, which leaves 50 ps for the spread between
+slices. The east and west columns are fed to match the slices' mean arrival,
+so that registers on port paths sit within 50 ps of their domain's mean.
+
+The static IR-drop limit of 3% is shared out: 1.0% inside a slice and 2.0% in
+the top's grid, at 4 mW per SRAM. The top's grid is on M8 and M9 and reaches
+the slices' M6 straps through M7, and the slices' supply pins are on M6.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's port budgets are the specification's. A slice's budgets follow from
+the top's, counted from the mean clock arrival like them.
+
+==========================  ==========  =========================================
+Slice ports                 Budget      Derivation
+==========================  ==========  =========================================
+`wr_`, `cnt_` inputs        450 ps      the top's 400 ps, its port buffer and a
+                                        short wire from the die edge
+`wr_ready`, `cnt_ready`,    500 ps      the top's 400 ps, the reset gate, the
+`rel_` outputs                          port buffer and a short wire
+`ord_`, `drn_pull`,         550 ps      a top register (100 ps) and up to 700 um
+`drn_skip`, `rst` inputs                of repeated wire (450 ps)
+`wave_`, `err_` outputs     500 ps      up to 700 um of wire (450 ps) and the
+                                        setup of the top's register
+`drn_` outputs              250 ps      50 um to the column's merge stage and
+                                        its select
+==========================  ==========  =========================================
+
 Verification
 ------------
 
