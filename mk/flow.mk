@@ -115,9 +115,9 @@ $(FLOW_TOP_DIR)/place/gsob_top.odb: $(FLOW_TOP_DIR)/place/inputs.sha256
 	$(call flow_run,gsob_top,$(FLOW_TOP_DIR),place,place,$(FLOW_TOP_ENV) FLOW_STAGE=place FLOW_SDC=$(TOP_SDC))
 
 # Pictures of the placed levels, drawn by KLayout with each unit in a colour
-# of its own
-SLICE_PICTURE_UNITS = u_ingress u_count_store u_order u_prefix_sum u_compactor u_schedule u_drain \
-  u_bank_select u_out_fifo
+# of its own and each region framed. The bank select has no colour, because
+# its cells lose the unit's name in synthesis.
+SLICE_PICTURE_UNITS = u_ingress u_count_store u_order u_prefix_sum u_compactor u_schedule u_drain u_out_fifo
 TOP_PICTURE_UNITS = u_order_queue u_wave_status u_scout u_drain_select u_merge u_vertex_offset u_out_stage \
   u_axi_regs u_clock_reset
 

@@ -496,54 +496,78 @@ def check_scan(checker, settings, design, masters):
     chains = [tcl_words(chain) for chain in tcl_words(settings.get("scan_chains", ""))]
     on_chains = 0
     for in_port, out_port in chains:
-        length, end = walk_chain(design, masters, pin_nets, in_port, out_port)
+        length, end, gated = walk_chain(design, masters, pin_nets, enable, in_port, out_port)
         on_chains += length
         checker.result("scan chains", end == out_port,
                        f"{in_port} shifts through {length} flops to {end or 'no port'}, expected {out_port}")
+        if end == out_port:
+            checker.result("scan chains", all(gated),
+                           f"{in_port} and {out_port} pass a gate of {enable}: "
+                           f"input {'yes' if gated[0] else 'no'}, output {'yes' if gated[1] else 'no'}")
     checker.result("scan chains", on_chains == len(scan),
                    f"{len(chains)} chains hold {on_chains} of {len(scan)} scan flops")
 
 
-def sinks(design, masters, pin_nets, net):
-    """Pins that a net reaches through buffers and inverters."""
+def sinks(design, masters, pin_nets, enable, net):
+    """Pins that a net reaches through buffers, inverters and AND gates whose
+    other input is the scan enable, each with whether it passed such a gate."""
     found = []
-    queue = [net]
+    queue = [(net, False)]
     seen = {net}
     while queue:
-        for instance, name in design["nets"].get(queue.pop(), []):
+        current, gated = queue.pop()
+        for instance, name in design["nets"].get(current, []):
             component = design["components"].get(instance)
             master = masters.get(component["master"]) if component else None
             direction = master["pins"].get(name, {}).get("direction") if master else None
             if instance != "PIN" and direction == "OUTPUT":
                 continue
+            through = False
+            passed = gated
             if component and re.match(r"^(BUF|INV|HB)", component["master"]):
+                through = True
+            elif component and re.match(r"^AND2", component["master"]) and name in ("A", "B"):
+                other = "B" if name == "A" else "A"
+                if source_port(design, masters, pin_nets, (instance, other)) == enable:
+                    through = True
+                    passed = True
+            if through:
                 output = pin_nets.get((instance, "Y"))
                 if output is not None and output not in seen:
                     seen.add(output)
-                    queue.append(output)
+                    queue.append((output, passed))
                 continue
-            found.append((instance, name))
+            found.append((instance, name, gated))
     return found
 
 
-def walk_chain(design, masters, pin_nets, in_port, out_port):
-    """Follow a chain from its scan input: its length and the output port it ends on."""
+def walk_chain(design, masters, pin_nets, enable, in_port, out_port):
+    """Follow a chain from its scan input: its length, the output port it ends
+    on, and whether its input and output pass a gate of the scan enable."""
     pin = design["pins"].get(in_port)
     net = pin["net"] if pin else None
     length = 0
     visited = set()
+    input_gated = False
     while net is not None:
-        reached = sinks(design, masters, pin_nets, net)
-        flops = [instance for instance, name in reached if name == "SI" and instance not in visited]
+        reached = sinks(design, masters, pin_nets, enable, net)
+        flops = [(instance, gated) for instance, name, gated in reached if name == "SI" and instance not in visited]
         if not flops:
-            ports = [unescape(name) for instance, name in reached if instance == "PIN"]
-            if out_port in ports:
-                return length, out_port
-            return length, ports[0] if ports else None
-        visited.add(flops[0])
+            ports = [(unescape(name), gated) for instance, name, gated in reached
+                     if instance == "PIN" and unescape(name) != in_port]
+            for port, gated in ports:
+                if port == out_port:
+                    return length, out_port, (input_gated, gated)
+            if ports:
+                return length, ports[0][0], (input_gated, False)
+            cells = [f"{unescape(instance)}/{name}" for instance, name, _ in reached if instance != "PIN"]
+            return length, f"no port (it stops at {cells[0]})" if cells else None, (input_gated, False)
+        if length == 0:
+            input_gated = flops[0][1]
+        visited.add(flops[0][0])
         length += 1
-        net = pin_nets.get((flops[0], "QN"))
-    return length, None
+        net = pin_nets.get((flops[0][0], "QN"))
+    return length, None, (input_gated, False)
 
 
 def source_port(design, masters, pin_nets, pin):

@@ -112,6 +112,25 @@ foreach {band spec} $unit_bands {
   flow_fence $band $patterns $middle_box $side $density
 }
 
+# Guide the registers that drive each SRAM's pins into a strip down the middle
+# of its pair channel. The strip is a region for these registers alone, so
+# the rest of the channel stays open to other cells.
+for {set channel 0} {$channel < 2} {incr channel} {
+  set patterns {}
+  for {set slot [expr {4 * $channel}]} {$slot < 4 * $channel + 4} {incr slot} {
+    foreach pattern $slot_registers {
+      lappend patterns [format $pattern $slot]
+    }
+    for {set bit 0} {$bit < $address_bits} {incr bit} {
+      lappend patterns [format $slot_address_register [expr {$slot * $address_bits + $bit}]]
+    }
+  }
+  set left [expr {[lindex $column_x [expr {2 * $channel}]] + $sram_width + $macro_halo_x}]
+  set right [expr {[lindex $column_x [expr {2 * $channel + 1}]] - $macro_halo_x}]
+  flow_fence channel_$channel $patterns [list $left $base_y $right [expr {$base_y + 2 * $sram_height}]] \
+    middle_x $channel_density $channel_strip
+}
+
 # Keep pins off the M5 straps
 set keepouts {}
 set pair [expr {2 * $strap5_width + $strap5_spacing}]

@@ -32,6 +32,19 @@ set unit_bands {
   inner {{*u_out_fifo.entry_* *u_out_fifo.drn_*} bottom 0.5}
 }
 
+# SRAM pair channels: the registers that drive each slot's SRAM pins (%d is
+# the slot, and the address bits are numbered across the slots), and the
+# least width and the cell density of the strip that holds them. The strip is
+# wider than the registers need, so that they can stand beside their pins.
+# The first read-select stage is left to the placer. Synthesis merges it
+# across the pairs, and guided into the channels it cost the read path 90 to
+# 200 ps, because the SRAM outputs drive the long wires better than its gates.
+set slot_registers {{*u_drain.sram_enable\[%d\]*} {*u_drain.sram_write\[%d\]*}}
+set slot_address_register {*u_drain.sram_address\[%d\]*}
+set address_bits 8
+set channel_strip 4.32
+set channel_density 0.4
+
 # Pins
 set outer_ports {wr_* cnt_* rel_*}
 set inner_ports {
@@ -67,7 +80,7 @@ set gate_test_pin SE
 set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 set scan_split x
 set scan_column 10.0
-set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_gate AND2x2_ASAP7_75t_R
 
 # Placement
 set place_density 0.60

@@ -35,7 +35,7 @@ flow_step "timing-driven global placement from there"
 global_placement -timing_driven -density $place_density -incremental
 
 flow_step "stitching the scan chains by location"
-flow_stitch_scan $scan_chains $scan_split $scan_column $scan_out_buffer $build_dir/$stage/scan_chains.txt
+flow_stitch_scan $scan_chains $scan_split $scan_column $scan_enable $scan_gate $build_dir/$stage/scan_chains.txt
 
 if {$stage eq "gpl"} {
   source [file join $flow_root flow lib gpl_checks.tcl]

@@ -279,9 +279,9 @@ proc flow_ports {patterns} {
 
 # Fence the cells matching the patterns into part of an outer box (microns).
 # The fence grows from one side of the box (top, bottom, or across its
-# middle in y or x) until its rows hold the cells at the given density, so
-# the rest of the box stays open to other cells.
-proc flow_fence {name patterns outer side density} {
+# middle in y or x), from a least size, until its rows hold the cells at the
+# given density, so the rest of the box stays open to other cells.
+proc flow_fence {name patterns outer side density {minimum 0.54}} {
   set block [ord::get_db_block]
   set members [flow_insts_matching $patterns]
   if {[llength $members] == 0} {
@@ -299,7 +299,7 @@ proc flow_fence {name patterns outer side density} {
   }
   lassign $outer x0 y0 x1 y1
   set step 0.54
-  for {set size $step} {1} {set size [expr {$size + $step}]} {
+  for {set size $minimum} {1} {set size [expr {$size + $step}]} {
     switch $side {
       top {set box [list $x0 [expr {max($y0, $y1 - $size)}] $x1 $y1]}
       bottom {set box [list $x0 $y0 $x1 [expr {min($y1, $y0 + $size)}]]}

@@ -25,12 +25,13 @@ for path in os.environ["FLOW_PICTURE_LEFS"].split():
             elif master and words[0] == "END" and len(words) > 1 and words[1] == master:
                 master = None
 
-# Read the die and the placed components of the DEF
+# Read the die, the regions and the placed components of the DEF
 units = 1000.0
 die = None
+regions = []
 components = []
 with open(os.environ["FLOW_PICTURE_DEF"]) as handle:
-    section = False
+    section = None
     for line in handle:
         text = line.strip()
         if text.startswith("UNITS DISTANCE MICRONS"):
@@ -38,11 +39,15 @@ with open(os.environ["FLOW_PICTURE_DEF"]) as handle:
         elif text.startswith("DIEAREA"):
             numbers = [float(number) / units for number in re.findall(r"-?\d+", text)]
             die = (numbers[0], numbers[1], numbers[2], numbers[3])
-        elif text.startswith("COMPONENTS "):
-            section = True
-        elif text.startswith("END COMPONENTS"):
-            section = False
-        elif section and text.startswith("- "):
+        elif text.startswith(("COMPONENTS ", "REGIONS ")):
+            section = text.split()[0]
+        elif text.startswith("END "):
+            section = None
+        elif section == "REGIONS" and text.startswith("- "):
+            corners = [(float(x) / units, float(y) / units) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", text)]
+            for index in range(0, len(corners) - 1, 2):
+                regions.append(corners[index] + corners[index + 1])
+        elif section == "COMPONENTS" and text.startswith("- "):
             words = text.split()
             place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
             if place:
@@ -60,6 +65,7 @@ top = layout.create_cell("picture")
 outline_layer = layout.layer(1, 0)
 macro_layer = layout.layer(2, 0)
 cell_layer = layout.layer(3, 0)
+region_layer = layout.layer(5, 0)
 unit_layers = [layout.layer(10 + index, 0) for index in range(len(unit_patterns))]
 
 
@@ -67,8 +73,10 @@ def box(x0, y0, x1, y1):
     return db.DBox(x0, y0, x1, y1)
 
 
-# Draw the outline, the macros and the cells
+# Draw the outline, the regions, the macros and the cells
 top.shapes(outline_layer).insert(box(*die))
+for region in regions:
+    top.shapes(region_layer).insert(box(*region))
 for name, master, x, y, orient in components:
     if master not in sizes:
         continue
@@ -134,6 +142,7 @@ show(macro_layer, 0xb0b0b0, True)
 show(cell_layer, 0x606060, True)
 for index, layer_index in enumerate(unit_layers):
     show(layer_index, unit_colours[index % len(unit_colours)], True)
+show(region_layer, 0x000000, False)
 view.max_hier()
 view.zoom_box(box(die[0] - 2, bottom - 2, die[2] + 2, die[3] + 2))
 height = int(round(width * (die[3] - bottom + 4) / (die[2] - die[0] + 4)))

@@ -171,11 +171,24 @@ proc flow_connect_gate_enables {scan_enable test_pin} {
 # columns, up one and down the next. The columns nearest the scan input are
 # walked on the way out and the others on the way back, so that a chain
 # starts and ends beside its ports. SI takes the QN of the flop before, so
-# every stage inverts. The last QN reaches the scan output through a buffer
-# in place of the tie that held the output low.
-proc flow_stitch_scan {chains split column_width buffer_master report} {
+# every stage inverts.
+#
+# Both ends of a chain pass an AND gate with the scan enable: the scan input
+# on its way to the first SI, and the last QN on its way to the scan output,
+# in place of the tie that held the output low. With the enable held low in
+# functional mode, the case analysis then removes the port paths of the
+# chain, which would otherwise be timed at the functional clock.
+proc flow_stitch_scan {chains split column_width scan_enable gate_master report} {
   set block [ord::get_db_block]
   set db [ord::get_db]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  if {$enable_net eq "NULL"} {
+    error "scan enable $scan_enable drives no net"
+  }
+  set gate [$db findMaster $gate_master]
+  if {$gate eq "NULL"} {
+    error "no gate master $gate_master"
+  }
 
   # Gather the scan flops with their places
   set axis [expr {$split eq "x" ? 1 : 2}]
@@ -242,12 +255,22 @@ proc flow_stitch_scan {chains split column_width buffer_master report} {
       set rising [expr {!$rising}]
     }
 
-    # Connect the scan input port to the first flop and each flop to the next
+    # Gate the scan input beside the first flop
     set in_net [[$block findBTerm $in_port] getNet]
     if {$in_net eq "NULL"} {
       error "scan input $in_port has no net"
     }
-    set previous $in_net
+    set first_flop [lindex $ordered 0]
+    set in_gate [odb::dbInst_create $block $gate "scan_in_gate_$chain"]
+    $in_gate setLocation {*}[$first_flop getLocation]
+    $in_gate setPlacementStatus PLACED
+    set gated_net [odb::dbNet_create $block "scan_in_gated_$chain"]
+    [$in_gate findITerm A] connect $in_net
+    [$in_gate findITerm B] connect $enable_net
+    [$in_gate findITerm Y] connect $gated_net
+
+    # Connect each flop to the next
+    set previous $gated_net
     foreach flop $ordered {
       set scan_input [$flop findITerm SI]
       if {[$scan_input getNet] ne "NULL"} {
@@ -263,7 +286,7 @@ proc flow_stitch_scan {chains split column_width buffer_master report} {
     }
 
     # Move the scan output off its tie onto a net of its own, driven from the
-    # last flop, and drop the tie if nothing else needs it
+    # last flop through its gate, and drop the tie if nothing else needs it
     set out_term [$block findBTerm $out_port]
     set tie_net [$out_term getNet]
     set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
@@ -284,20 +307,21 @@ proc flow_stitch_scan {chains split column_width buffer_master report} {
       }
     }
     set last_flop [lindex $ordered end]
-    set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "scan_out_buffer_$chain"]
-    $buffer setLocation {*}[$last_flop getLocation]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
+    set out_gate [odb::dbInst_create $block $gate "scan_out_gate_$chain"]
+    $out_gate setLocation {*}[$last_flop getLocation]
+    $out_gate setPlacementStatus PLACED
+    [$out_gate findITerm A] connect $previous
+    [$out_gate findITerm B] connect $enable_net
+    [$out_gate findITerm Y] connect $out_net
 
     puts $list "chain $chain $in_port $out_port [llength $ordered]"
     foreach flop $ordered {
       puts $list "  [$flop getName]"
     }
-    flow_step "chain $chain: $in_port through [llength $ordered] flops to $out_port"
+    flow_step "chain $chain: $in_port through [llength $ordered] flops to $out_port, gated by $scan_enable at both ends"
   }
   close $list
 
-  # Join the new buffers to the supplies
+  # Join the new gates to the supplies
   global_connect
 }
