@@ -6,10 +6,6 @@ proc
 flatten
 opt -fast
 
-# Drop the list register, which the comparison does not read
-delete t:$dff t:$dffe
-opt_clean
-
 # Reduce the comparison to gates and prove it true
 techmap
 opt -fast

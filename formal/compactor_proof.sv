@@ -1,9 +1,7 @@
 // Compactor against the reference
 
 module compactor_proof (
-    input  logic             clk,
     input  logic [31:0][3:0] lane_count,
-    input  logic [31:0][8:0] lane_first,
     output logic             match
 );
 
@@ -12,11 +10,9 @@ module compactor_proof (
     logic [31:0]      network_valid;
     logic [31:0][4:0] network_lane;
     logic [31:0][3:0] network_count;
-    logic [31:0][8:0] network_first;
     logic [31:0]      ref_valid;
     logic [31:0][4:0] ref_lane;
     logic [31:0][3:0] ref_count;
-    logic [31:0][8:0] ref_first;
 
     // Count the empty lanes below each lane
     always_comb begin
@@ -31,29 +27,19 @@ module compactor_proof (
     end
 
     slice_compactor u_network (
-        .clk          (clk),
-        .load         (1'b0),
         .lane_valid   (lane_valid),
         .lane_count   (lane_count),
-        .lane_first   (lane_first),
         .lane_empties (lane_empties),
         .packed_valid (network_valid),
         .packed_lane  (network_lane),
-        .packed_count (network_count),
-        .packed_first (network_first),
-        .list_valid   (),
-        .list_lane    (),
-        .list_count   (),
-        .list_first   ()
+        .packed_count (network_count)
     );
 
     compactor_ref u_ref (
         .lane_count   (lane_count),
-        .lane_first   (lane_first),
         .packed_valid (ref_valid),
         .packed_lane  (ref_lane),
-        .packed_count (ref_count),
-        .packed_first (ref_first)
+        .packed_count (ref_count)
     );
 
     // Compare every position that holds a lane
@@ -63,7 +49,6 @@ module compactor_proof (
             if (ref_valid[q]) begin
                 match = match && network_lane[q] == ref_lane[q];
                 match = match && network_count[q] == ref_count[q];
-                match = match && network_first[q] == ref_first[q];
             end
         end
     end

@@ -2,11 +2,9 @@
 
 module compactor_ref (
     input  logic [31:0][3:0] lane_count,
-    input  logic [31:0][8:0] lane_first,
     output logic [31:0]      packed_valid,
     output logic [31:0][4:0] packed_lane,
-    output logic [31:0][3:0] packed_count,
-    output logic [31:0][8:0] packed_first
+    output logic [31:0][3:0] packed_count
 );
 
     // Give output position q the lane with rows that has q lanes with rows below it
@@ -14,7 +12,6 @@ module compactor_ref (
         packed_valid = '0;
         packed_lane = '0;
         packed_count = '0;
-        packed_first = '0;
         for (int p = 0; p < 32; p++) begin
             logic [5:0] rank;
             rank = '0;
@@ -25,7 +22,6 @@ module compactor_ref (
                     packed_valid[q] = 1'b1;
                     packed_lane[q] = 5'(p);
                     packed_count[q] = lane_count[p];
-                    packed_first[q] = lane_first[p];
                 end
             end
         end

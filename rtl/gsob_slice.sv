@@ -67,7 +67,7 @@ module gsob_slice #(
     logic                         load_second;
     logic                         list_push;
     logic [SLOT_BITS-1:0]         list_slot;
-    logic                         list_accept;
+    logic                         list_room;
 
     logic [31:0]                  lane_valid;
     logic [31:0][3:0]             lane_count;
@@ -176,7 +176,7 @@ module gsob_slice #(
         .select_slot     (select_slot),
         .load_first      (load_first),
         .load_second     (load_second),
-        .list_accept     (list_accept),
+        .list_room       (list_room),
         .list_push       (list_push),
         .list_slot       (list_slot),
         .wave_total      (wave_total),
@@ -204,25 +204,16 @@ module gsob_slice #(
         .last_position (last_position)
     );
 
-    // Use the packed lanes and counts alone. The schedule stores the lists and counts
-    // the row indexes as it reads them, so the compactor's first indexes and its own
-    // list register are left unused.
+    // Leave the packed valid bits open, because the schedule ends each list at its last
+    // position
     /* verilator lint_off PINCONNECTEMPTY */
     slice_compactor u_compactor (
-        .clk          (gated_clk),
-        .load         (1'b0),
         .lane_valid   (lane_valid),
         .lane_count   (lane_count),
-        .lane_first   ('0),
         .lane_empties (lane_empties),
         .packed_valid (),
         .packed_lane  (packed_lane),
-        .packed_count (packed_count),
-        .packed_first (),
-        .list_valid   (),
-        .list_lane    (),
-        .list_count   (),
-        .list_first   ()
+        .packed_count (packed_count)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -234,7 +225,7 @@ module gsob_slice #(
         .list_push    (list_push),
         .list_slot    (list_slot),
         .list_last    (last_position),
-        .list_accept  (list_accept),
+        .list_room    (list_room),
         .packed_lane  (packed_lane),
         .packed_count (packed_count),
         .next_valid   (next_valid),

@@ -159,6 +159,10 @@ module gsob_top #(
   logic [7:0]                          wave_valid;
   logic [7:0][KW-1:0]                  wave_skips;
   logic [7:0][8:0]                     wave_rows;
+  logic [7:0]                          wave_valid_q;
+  logic [7:0][KW-1:0]                  wave_skips_q;
+  logic [7:0][8:0]                     wave_rows_q;
+  logic [7:0]                          report_valid;
   logic [7:0]                          drn_pull;
   logic [7:0][KW-1:0]                  drn_skip;
   logic [7:0]                          drn_valid;
@@ -557,6 +561,18 @@ module gsob_top #(
   assign core7_rel_valid = slice_rel_valid[7] && rst_n;
   assign core7_rel_slot  = slice_rel_slot[7];
 
+  // Capture the slice reports
+  // The reports cross the channel in a cycle of their own, so these registers load every cycle
+  // with no logic or reset before them. Their valid bits count only once the slices are out of
+  // reset, because a report sent as a short core reset begins can still be captured after it.
+  always_ff @(posedge clk) begin
+    wave_valid_q <= wave_valid;
+    wave_skips_q <= wave_skips;
+    wave_rows_q  <= wave_rows;
+  end
+
+  assign report_valid = core_ready ? wave_valid_q : '0;
+
   // Order queue
   top_order_queue #(
     .WAVE_SLOTS (WAVE_SLOTS)
@@ -590,9 +606,9 @@ module gsob_top #(
   ) u_wave_status (
     .clk          (clk),
     .rst          (core_rst),
-    .wave_valid   (wave_valid),
-    .wave_skips   (wave_skips),
-    .wave_rows    (wave_rows),
+    .wave_valid   (report_valid),
+    .wave_skips   (wave_skips_q),
+    .wave_rows    (wave_rows_q),
     .push_valid   (push_valid),
     .push_slice   (push_slice),
     .push_slot    (push_slot),
@@ -668,9 +684,9 @@ module gsob_top #(
     .stop_counted    (stop_counted),
     .stop_empty      (stop_empty),
     .stop_rows       (stop_rows),
-    .wave_valid      (wave_valid),
-    .wave_skips      (wave_skips),
-    .wave_rows       (wave_rows),
+    .wave_valid      (report_valid),
+    .wave_skips      (wave_skips_q),
+    .wave_rows       (wave_rows_q),
     .push_valid      (push_valid),
     .push_slice      (push_slice),
     .out_transfer    (out_transfer),

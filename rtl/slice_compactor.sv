@@ -1,32 +1,22 @@
 // Slice lane compactor
 
 module slice_compactor (
-    input  logic             clk,
-    input  logic             load,
     input  logic [31:0]      lane_valid,
     input  logic [31:0][3:0] lane_count,
-    input  logic [31:0][8:0] lane_first,
     input  logic [31:0][4:0] lane_empties,
     output logic [31:0]      packed_valid,
     output logic [31:0][4:0] packed_lane,
-    output logic [31:0][3:0] packed_count,
-    output logic [31:0][8:0] packed_first,
-    output logic [31:0]      list_valid,
-    output logic [31:0][4:0] list_lane,
-    output logic [31:0][3:0] list_count,
-    output logic [31:0][8:0] list_first
+    output logic [31:0][3:0] packed_count
 );
 
     always_comb begin
         logic [31:0]      valid;
         logic [31:0][4:0] lane;
         logic [31:0][3:0] count;
-        logic [31:0][8:0] first;
         logic [31:0][4:0] empties;
         logic [31:0]      moved_valid;
         logic [31:0][4:0] moved_lane;
         logic [31:0][3:0] moved_count;
-        logic [31:0][8:0] moved_first;
         logic [31:0][4:0] moved_empties;
 
         // Start with each lane in its own position
@@ -34,7 +24,6 @@ module slice_compactor (
             lane[p] = 5'(p);
         valid = lane_valid;
         count = lane_count;
-        first = lane_first;
         empties = lane_empties;
 
         // Move each entry down by bit k of its empty count in layer k
@@ -44,36 +33,23 @@ module slice_compactor (
                     moved_valid[p] = 1'b1;
                     moved_lane[p] = lane[p+(1<<k)];
                     moved_count[p] = count[p+(1<<k)];
-                    moved_first[p] = first[p+(1<<k)];
                     moved_empties[p] = empties[p+(1<<k)];
                 end else begin
                     moved_valid[p] = valid[p] && !empties[p][k];
                     moved_lane[p] = lane[p];
                     moved_count[p] = count[p];
-                    moved_first[p] = first[p];
                     moved_empties[p] = empties[p];
                 end
             end
             valid = moved_valid;
             lane = moved_lane;
             count = moved_count;
-            first = moved_first;
             empties = moved_empties;
         end
 
         packed_valid = valid;
         packed_lane = lane;
         packed_count = count;
-        packed_first = first;
-    end
-
-    always_ff @(posedge clk) begin
-        if (load) begin
-            list_valid <= packed_valid;
-            list_lane <= packed_lane;
-            list_count <= packed_count;
-            list_first <= packed_first;
-        end
     end
 
 endmodule

@@ -15,7 +15,7 @@ module slice_order #(
     output logic [WAVE_SLOTS-1:0] select_slot,
     output logic                  load_first,
     output logic                  load_second,
-    input  logic                  list_accept,
+    input  logic                  list_room,
     output logic                  list_push,
     output logic [SLOT_BITS-1:0]  list_slot,
     input  logic [8:0]            wave_total,
@@ -52,8 +52,8 @@ module slice_order #(
 
     logic                  stage1_open;
     logic                  stage1_moves;
-    logic                  stage2_moves;
-    logic                  stage2_report;
+    logic                  stage1_enters;
+    logic                  stage1_report;
     logic                  select_fire;
 
     logic                  stage1_valid;
@@ -61,8 +61,6 @@ module slice_order #(
     logic [SKIP_BITS-1:0]  stage1_skips;
     logic [SLOT_BITS-1:0]  stage1_slot;
     logic                  stage2_valid;
-    logic                  stage2_has_wave;
-    logic [SKIP_BITS-1:0]  stage2_skips;
     logic [SLOT_BITS-1:0]  stage2_slot;
 
     logic [SKIP_BITS-1:0]  retired_waves;
@@ -133,21 +131,27 @@ module slice_order #(
     end
 
     // Advance the report pipeline
-    assign stage2_moves = stage2_valid & (~stage2_has_wave | list_accept);
-    assign stage1_moves = stage1_valid & (~stage2_valid | stage2_moves);
+    // A wave leaves the first stage only when the schedule will have room for its list at the
+    // next edge, counting a list that frees at this one. Its report leaves as it moves, and the
+    // promise to the top counts on the list being stored one edge after the report.
+    assign stage1_enters = stage1_valid & stage1_has_wave & list_room;
+    assign stage1_moves = stage1_valid & (~stage1_has_wave | list_room);
     assign stage1_open = ~stage1_valid | stage1_moves;
     assign select_fire = stage1_open & ((|candidate) | (|leading_empty));
 
     // Report the empty waves alone while their wave waits for room in the schedule, so
     // that they never wait for the drain
-    assign stage2_report = stage2_valid & (stage2_moves | stage2_skips != '0);
+    assign stage1_report = stage1_valid & (stage1_moves | stage1_skips != '0);
 
     assign report_taken = select_fire ? (candidate | leading_empty) : '0;
     assign select_slot = candidate;
     assign load_first = stage1_open & (|candidate);
-    assign load_second = stage1_moves & stage1_has_wave;
-    assign list_push = stage2_moves & stage2_has_wave;
+    assign list_push = stage2_valid;
     assign list_slot = stage2_slot;
+
+    // Load the second prefix stage on every cycle that the first holds a wave. A waiting wave
+    // reloads the same sums, and this keeps the schedule's room off the wide enable.
+    assign load_second = stage1_valid & stage1_has_wave;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -156,10 +160,7 @@ module slice_order #(
         end else begin
             if (stage1_open)
                 stage1_valid <= select_fire;
-            if (stage1_moves)
-                stage2_valid <= 1'b1;
-            else if (stage2_moves)
-                stage2_valid <= 1'b0;
+            stage2_valid <= stage1_enters;
         end
     end
 
@@ -168,30 +169,27 @@ module slice_order #(
             stage1_has_wave <= |candidate;
             stage1_skips <= leading_count;
             stage1_slot <= candidate_slot;
+        end else if (stage1_report) begin
+            stage1_skips <= '0;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (stage1_moves) begin
-            stage2_has_wave <= stage1_has_wave;
-            stage2_skips <= stage1_skips;
+        if (stage1_enters)
             stage2_slot <= stage1_slot;
-        end else if (stage2_report) begin
-            stage2_skips <= '0;
-        end
     end
 
-    // Send the report
+    // Send the report with the total of a wave that enters the last stage
     always_ff @(posedge clk) begin
         if (rst) begin
             wave_valid <= 1'b0;
             wave_skips <= '0;
             wave_rows <= '0;
         end else begin
-            wave_valid <= stage2_report;
-            if (stage2_report) begin
-                wave_skips <= stage2_skips;
-                wave_rows <= list_push ? wave_total : 9'd0;
+            wave_valid <= stage1_report;
+            if (stage1_report) begin
+                wave_skips <= stage1_skips;
+                wave_rows <= stage1_enters ? wave_total : 9'd0;
             end
         end
     end

@@ -29,9 +29,6 @@ module slice_prefix_sum #(
     logic [GROUPS-1:0][2:0]   first_group_empties;
 
     logic [GROUPS-1:0][4:0]   empties_before;
-    logic [GROUPS-1:0][8:0]   rows_span1;
-    logic [GROUPS-1:0][8:0]   rows_span2;
-    logic [GROUPS-1:0][8:0]   rows_span4;
     logic [GROUPS-1:0][4:0]   empties_span1;
     logic [GROUPS-1:0][4:0]   empties_span2;
     logic [GROUPS-1:0][4:0]   empties_span4;
@@ -69,34 +66,32 @@ module slice_prefix_sum #(
         end
     end
 
-    // Prefix the group sums in three spans
+    // Prefix the group empty counts in three spans
     always_comb begin
         for (int g = 0; g < GROUPS; g++) begin
-            rows_span1[g] = 9'(first_group_rows[g]);
             empties_span1[g] = 5'(first_group_empties[g]);
-            if (g >= 1) begin
-                rows_span1[g] = rows_span1[g] + 9'(first_group_rows[g-1]);
+            if (g >= 1)
                 empties_span1[g] = empties_span1[g] + 5'(first_group_empties[g-1]);
-            end
         end
         for (int g = 0; g < GROUPS; g++) begin
-            rows_span2[g] = rows_span1[g];
             empties_span2[g] = empties_span1[g];
-            if (g >= 2) begin
-                rows_span2[g] = rows_span2[g] + rows_span1[g-2];
+            if (g >= 2)
                 empties_span2[g] = empties_span2[g] + empties_span1[g-2];
-            end
         end
         for (int g = 0; g < GROUPS; g++) begin
-            rows_span4[g] = rows_span2[g];
             empties_span4[g] = empties_span2[g];
-            if (g >= 4) begin
-                rows_span4[g] = rows_span4[g] + rows_span2[g-4];
+            if (g >= 4)
                 empties_span4[g] = empties_span4[g] + empties_span2[g-4];
-            end
         end
         for (int g = 0; g < GROUPS; g++)
             empties_before[g] = g == 0 ? '0 : empties_span4[g-1];
+    end
+
+    // Total the rows of the wave from the group sums, for the report at the next edge
+    always_comb begin
+        wave_total = '0;
+        for (int g = 0; g < GROUPS; g++)
+            wave_total = wave_total + 9'(first_group_rows[g]);
     end
 
     // Add the group offsets to each lane
@@ -107,7 +102,6 @@ module slice_prefix_sum #(
                 lane_count[lane] <= first_count[lane];
                 lane_empties[lane] <= empties_before[lane/GROUP_LANES] + 5'(first_local_empties[lane]);
             end
-            wave_total <= rows_span4[GROUPS-1];
         end
     end
 

@@ -9,7 +9,7 @@ module slice_schedule #(
     input  logic                 list_push,
     input  logic [SLOT_BITS-1:0] list_slot,
     input  logic [4:0]           list_last,
-    output logic                 list_accept,
+    output logic                 list_room,
     input  logic [31:0][4:0]     packed_lane,
     input  logic [31:0][3:0]     packed_count,
     output logic                 next_valid,
@@ -25,9 +25,9 @@ module slice_schedule #(
     // Hold three lists, the one being read among them. In an unbroken stream a list frees
     // when its last row n is read, at the edge where the pull of row n - 4 reaches the
     // slice, c + 1 edges after the top registered it in column c. The list three places on
-    // is reported one edge later, and the top can register the pull of its first row c + 4
-    // edges after that of row n - 4. That row is n + 3 or later, which an unbroken stream
-    // pulls at least seven edges after row n - 4, so three lists cover columns 0 to 3.
+    // is reported at that same edge, and the top can register the pull of its first row
+    // c + 4 edges after that of row n - 4. That row is n + 3 or later, which an unbroken
+    // stream pulls at least seven edges after row n - 4, so three lists cover columns 0 to 3.
     localparam int LISTS = 3;
     localparam int HELD_BITS = $clog2(LISTS + 1);
 
@@ -48,6 +48,8 @@ module slice_schedule #(
     logic [4:0]                      front_lane;
     logic [3:0]                      front_count;
     logic [4:0]                      front_last;
+    logic                            front_lane_done;
+    logic                            front_done;
     logic                            lane_done;
     logic                            list_done;
     logic                            finish;
@@ -64,8 +66,6 @@ module slice_schedule #(
         end
     end
 
-    // Take a new list while an entry is free
-    assign list_accept = held != HELD_BITS'(LISTS);
     assign busy = held != '0;
 
     // Select the current lane of the front list
@@ -94,18 +94,27 @@ module slice_schedule #(
     assign next_index = index;
 
     // Find the last row of the lane and of the list
+    assign front_lane_done = {1'b0, row} + 4'd1 == front_count;
+    assign front_done = front_lane_done & (position == front_last);
+
     always_comb begin
         if (bypass) begin
             lane_done = packed_count[0] == 4'd1;
             list_done = lane_done & (list_last == 5'd0);
         end else begin
-            lane_done = {1'b0, row} + 4'd1 == front_count;
-            list_done = lane_done & (position == front_last);
+            lane_done = front_lane_done;
+            list_done = front_done;
         end
     end
 
     assign next_last = list_done;
     assign finish = issue & list_done;
+
+    // Promise an entry at the next edge, counting the list pushed and the list freed at this
+    // one. Only the end of a held list is counted, which keeps the compactor off this path,
+    // because with no list held two entries stay free whatever is read.
+    assign list_room = (issue & front_done)
+                     | (list_push ? held < HELD_BITS'(LISTS - 1) : held < HELD_BITS'(LISTS));
 
     // Step through the rows of the front list, one per issue
     always_ff @(posedge clk) begin
@@ -148,7 +157,7 @@ module slice_schedule #(
     end
 
     // Check that a list is pushed only when there is room for it
-    assert property (@(posedge clk) disable iff (rst) list_push |-> list_accept)
+    assert property (@(posedge clk) disable iff (rst) list_push |-> held != HELD_BITS'(LISTS))
         else $error("list pushed into a full schedule");
 
 endmodule
