@@ -311,3 +311,20 @@ reading given here.
 8. The models find a slice's unreported tokens by scanning the queue. An RTL
    that keeps queue positions per slice must keep them valid when the queue
    pops.
+
+Since the models were run
+-------------------------
+
+The design has moved on in three ways that the models do not follow, and the
+models were not run again after them.
+
+* The slice now reports at edge 2 and the top captures each report in a plain
+  register at edge 3, which adds one edge on each side of the report and
+  leaves the pull timing unchanged. The pipeline model keeps the report and
+  its capture in one edge and the promise r + 2 + k.
+* The slice of the next wave gets its skip count with that wave's first pull
+  and the other slices a cycle later, and a slice retires a pull and its
+  skips as one group. The models send every skip in the cycle of its pop.
+* A token for a reused slot may reach the slice before the slot's old wave
+  has retired there, which the slice's order list of two tokens per slot
+  allows. The models assume that the token comes after the release.

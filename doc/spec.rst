@@ -95,9 +95,9 @@ Unit                     Function
                          slot), slot states, wave totals and empty flags
 `slice_order`            this slice's slots in dispatch order, pushed by the
                          top over `ord_`, and the `wave_` reports
-`slice_prefix_sum`       exclusive prefix sums across the lanes of the row
-                         counts (9 bits) and of the empty-lane flags (5 bits),
-                         two stages
+`slice_prefix_sum`       the wave total and the exclusive prefix sums of the
+                         empty-lane flags (5 bits) across the lanes, two
+                         stages
 `slice_compactor`        five layers of 32 two-input selectors, one stage
 `slice_schedule`         three compacted lane lists of lane and row count,
                          the one being read among them
@@ -122,11 +122,11 @@ non-empty wave that follows them:
   counted and non-empty; otherwise it is zero.
 
 A report never has both fields zero. A run of empty waves is reported with
-the non-empty wave behind it when that wave is counted and its lane list can
-enter the schedule in the same cycle. Otherwise the run is reported alone and
-the wave follows in a later report, so that a run of empty waves never waits
-for room in the schedule. Every report passes through the same
-three-stage pipeline, so reports leave in order.
+the non-empty wave behind it when that wave is counted and the schedule is
+sure to have room for its lane list at the next edge. Otherwise the run is
+reported alone and the wave follows in a later report, so that a run of empty
+waves never waits for room in the schedule. Every report leaves from the
+second stage of the same pipeline, so reports leave in order.
 
 The pipeline
 ~~~~~~~~~~~~
@@ -140,24 +140,30 @@ Edge    Event
 0       count word registered, counts stored
 1       prefix sums, first stage (the next non-empty slot is chosen; counted
         empty slots ahead of it are counted into the report)
-2       prefix sums, second stage
-3       compacted lane list stored in the schedule; the `wave_` report
-        leaves; the drain loads the first read address
+2       prefix sums, second stage; the `wave_` report leaves with the wave
+        total
+3       compacted lane list stored in the schedule; the drain loads the
+        first read address
 4       the SRAM samples the address
 5       the row is registered by the bank select, which is the output FIFO's
         write stage
 ======  ======================================================================
 
-The read address and enable go from the drain's registers to the SRAM pins
-through buffers only, so that the first row is in the FIFO two edges after
+A wave moves into the second stage, and is reported, only when the schedule
+will have an entry free for its list at the next edge. The schedule counts an
+entry that frees at the same edge, when the drain reads the last row of a
+held list, so this decision follows `drn_pull` in the cycle it is made. The
+read address and enable go from the drain's registers to the SRAM pins
+through buffers only, so that the first row is in the FIFO three edges after
 its report leaves.
 
 The slice makes this promise to the top: the row with index k of a wave
 reported at edge r is in the output FIFO no later than the latest of edge
-r + 2 + k, one edge after the previous row of this slice entered the FIFO,
+r + 3 + k, one edge after the previous row of this slice entered the FIFO,
 and two edges after the pull of the fourth row before it reached the slice,
-provided every earlier row was pulled no earlier than this rule allows. The top therefore never pulls row k of that wave before edge r + 3 + k
-as seen at the slice, and a pull never meets an empty FIFO. An assertion in
+provided every earlier row was pulled no earlier than this rule allows. The
+top therefore never pulls row k of that wave before edge r + 4 + k as seen at
+the slice, and a pull never meets an empty FIFO. An assertion in
 the slice checks this.
 
 The compactor
@@ -207,8 +213,9 @@ The schedule holds three lane lists, counting the one being read, and a list
 is freed when its last row is read. In an unbroken stream from a column c
 slice, the last row n of a list is read at the edge where the pull of row
 n - 4 reaches the slice, c + 1 edges after the top registered that pull. The
-list three places on can be reported one edge later, and the top can register
-the pull of its first row c + 4 edges after that of row n - 4. That row is
+list three places on can be reported at that same edge, and the top registers
+the pull of its first row three edges after the report, c + 4 edges after
+that of row n - 4. That row is
 row n + 3 or a later one, which the stream pulls at least seven edges after
 row n - 4, so three lists keep the stream busy from every column, with no
 spare edge in column 3.
@@ -266,11 +273,19 @@ Unit                      Function
 Reports and the scout
 ~~~~~~~~~~~~~~~~~~~~~
 
+The top captures each slice's report in a plain register at its end of the
+channel. The register loads every cycle, with no logic before it and no clock
+gate, because the report needs the whole cycle to cross up to 710 um of
+channel. Everything that reads a report reads this register, one edge after
+the report leaves the slice. A captured valid bit counts only while the
+slices are out of reset, because a report sent as a short core reset begins
+can still be captured after that reset ends.
+
 A report from slice s with `wave_skips` = n and `wave_rows` = R marks the
 slice's next n unreported tokens counted and empty, and the token after them
 counted with R rows when R is not zero. The scout keeps the next wave, the
 first token after the head that is not counted and empty, one step ahead of
-the drain, with a bypass from the report registers when nothing waits. When
+the drain, with a bypass from the capture registers when nothing waits. When
 the head wave's last row is pulled, the drain select pops the head and every
 counted empty token up to the next wave in the same cycle, so any run of
 empty waves costs no output cycle. Counted empty tokens at the head with no
@@ -330,8 +345,9 @@ and every output credit free, the count-word-to-first-row timing is:
 Edge    Event
 ======  =====================================================================
 0       count word accepted
-3       `wave_` report leaves the slice
-4       report captured by the top
+2       `wave_` report leaves the slice
+3       report captured in the top's port register
+4       wave status and head updated from the report
 5       pull registered in the top
 5 + c   pull reaches a column c slice
 6 + c   row on the slice's `drn_` register
@@ -390,6 +406,35 @@ The modes are `func` and `shift`. In `shift`, `scan_en` is high and both
 clocks run at 100 MHz. Each slice has two scan chains and the top two more,
 18 in all. Scan flops are swapped in after the floorplan and stitched by
 location; no chain ends on a synchronizer's first stage.
+
+Size
+----
+
+The number of wave slots sets most of the area. The slice's cells were
+counted at its first synthesis and its placed instances (every instance but
+fill and macros, with the taps counted apart) at its first placement, and
+again after the schedule was rebuilt with compact lane lists.
+
+===============================  ============  ============  =============
+Count, `WAVE_SLOTS` = 8          Slice         Top           Whole design
+===============================  ============  ============  =============
+first synthesis, cells           15,019        15,890        136,042
+first placement, instances       26,488        31,144        243,048
+first placement, taps            4,630         15,846        52,886
+compact lists, cells             10,811        18,300        104,788
+compact lists, instances         19,519        33,211        189,363
+compact lists, taps              4,314         16,538        51,050
+===============================  ============  ============  =============
+
+Each slot costs the slice one SRAM and about 500 synthesized cells (7 slots:
+10,220 cells, 9: 11,219, 10: 11,747), which is about 900 placed instances per
+slice and 7,200 in the whole design. With the compact lists the design comes
+to 189,000 placed instances without taps and 240,000 with them, against the
+planned 225,000. Twelve slots would bring the count without taps nearest the
+plan (about 218,000) but would need 96 SRAMs, where the requirements fix 64,
+so `WAVE_SLOTS` stays at 8. The top holds about twice the planned 17,000
+instances, most of them repeaters that keep the channel's long wires under
+the 80 ps transition limit.
 
 Floorplan
 ---------
