@@ -245,6 +245,9 @@ Port                    Dir    Description
 `scan_out[1:0]`         out    chain outputs
 ======================  =====  ===============================================
 
-A pull sampled at edge e puts its row on `drn_` from edge e to edge e + 1.
+A pull sampled at edge e puts its row on `drn_` from edge e to edge e + 1,
+with `drn_valid` high for that cycle only. Between pulls, `drn_data`,
+`drn_lane`, `drn_index` and `drn_last` keep the last row pulled, and after
+`rst` the last three are zero.
 The timing that the top relies on is in the specification under the slice's
 pipeline.
