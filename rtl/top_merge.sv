@@ -52,17 +52,27 @@ module top_merge #(
       data_q  <= north_data;
       lane_q  <= north_lane;
       index_q <= north_index;
-      last_q  <= north_last;
     end else if (south_valid) begin
       data_q  <= south_data;
       lane_q  <= south_lane;
       index_q <= south_index;
-      last_q  <= south_last;
     end else if (west_valid) begin
       data_q  <= west_data;
       lane_q  <= west_lane;
       index_q <= west_index;
-      last_q  <= west_last;
+    end
+  end
+
+  // Reset the last flag, which reaches out_last as a control output
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_q <= 1'b0;
+    end else if (north_valid) begin
+      last_q <= north_last;
+    end else if (south_valid) begin
+      last_q <= south_last;
+    end else if (west_valid) begin
+      last_q <= west_last;
     end
   end
 
