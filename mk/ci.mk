@@ -1,11 +1,11 @@
 # Continuous integration
 
-.PHONY: ci ci-signoff ci-layout ci-early
+.PHONY: ci ci-signoff ci-layout ci-early ci-checks
 
 # Sign-off groups that need only the sources
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
-ci: ci-signoff prove ci-layout ci-early
+ci: ci-signoff prove ci-layout ci-early ci-checks
 	@echo "ci: every step passed"
 
 ci-signoff:
@@ -25,3 +25,11 @@ ci-layout:
 ci-early:
 	@echo "ci: early sign-off of both levels"
 	$(MAKE) early
+
+ci-checks:
+	@echo "ci: the project's own simulations and their self-tests"
+	$(MAKE) four-state
+	$(MAKE) gatesim-slice-random
+	$(MAKE) scan-shift
+	$(MAKE) check-floorplan-top
+	$(MAKE) checks-selftest
