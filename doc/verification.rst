@@ -80,33 +80,42 @@ Plusargs                    What the run does
                             13 cycles at different phases. A write, a count
                             word and a token are offered through each reset
                             and must be taken at the first edge with ready
-                            high. `CTRL` and `VERTEX_BASE` are written during
-                            the first reset. Seeds 1 and 2 are run.
+                            high, and a wave is queued for every other core.
+                            `CTRL` and `VERTEX_BASE` are written during the
+                            first reset. Then the four control toggle cases
+                            for a core reset. Seeds 1 and 2 are run.
 `+test=axi_reset`           Three AXI resets alone while the cores stream,
                             each with a read response waiting. A read is
                             offered from the first edge after each reset.
                             One reset comes with `DRAIN_EN` cleared, which
-                            the core must keep.
+                            the core must keep. Then the four control toggle
+                            cases for an AXI reset, and an AXI reset followed
+                            by a core reset with no `CTRL` write between them.
 `+test=empty`               Sixteen empty waves across slices between two
-                            one-row waves, runs of empty waves inside slices
-                            0, 3 and 6, the order W0 to W7 of every slice
-                            with W1 to W6 empty and W0 counted last, a stream
-                            of empty waves only and a stream of mostly empty
-                            waves.
+                            one-row waves, runs of empty waves inside every
+                            slice, the two traces of the protocol models
+                            below in every slice, an empty run reported
+                            alone in every slice, the order W0 to W7 of
+                            every slice with W1 to W6 empty and W0 counted
+                            last, a stream of empty waves only and a stream
+                            of mostly empty waves.
 `+test=single`              One-row waves at the head of the queue in every
-                            slice, back to back inside every slice,
+                            slice, twice, back to back inside every slice,
                             back to back across slices alternating columns 0
                             and 3, and a sustained stream of one-row waves.
 `+test=errors`              Writes and count words to counted slots on odd
-                            and even cycles, lane counts above 8, a duplicate
-                            token, an `ERR` clear swept across a new error,
-                            `VERTEX_BASE` written while one-row waves stream,
-                            counters read while they count, `DRAIN_EN`
-                            cleared with waves waiting, writes to read-only
-                            and unmapped addresses and partial strobes.
+                            and even cycles, lane counts of 8 and above 8 in
+                            every slice, a duplicate token, an `ERR` clear
+                            swept across a new error, `VERTEX_BASE` written
+                            while one-row waves stream, counters read while
+                            they count, `DRAIN_EN` cleared with waves
+                            waiting, writes to read-only and unmapped
+                            addresses and partial strobes.
 `+test=directed`            The slot-reuse trace behind an uncounted wave,
                             the compaction cases of
-                            `tests/cases/compaction.hex`, and waves with
+                            `tests/cases/compaction.hex`, tokens for reused
+                            slots in the cycle after the release, full
+                            schedules under back-pressure, and waves with
                             rewrites, uncounted rows and a count word in the
                             cycle of the last row.
 ==========================  ==================================================
@@ -117,7 +126,58 @@ counted. When X is counted the release follows, A2 (slot 0, three rows) is
 written into the slot, and the stream must be X, then A with `out_last`, then
 A2, with vertices that run on.
 
-All runs take about 10 s together in Verilator.
+Directed cases
+~~~~~~~~~~~~~~
+
+Control toggle (design review, S2)
+    Each case programs `DRAIN_EN` to 0 or 1 with one or two `CTRL` writes, so
+    that the number of `CTRL` writes since the last AXI reset is odd (toggle
+    at 1) or even (toggle at 0). The writes to `VERTEX_BASE` and `ERR` since
+    that reset are kept even, so that the toggle has the same value if those
+    writes share it. One domain is then reset alone, and `CTRL` must read
+    back the programmed value. A wave in every slice and three empty waves
+    are queued next. With `DRAIN_EN` at 1 every row must leave within 120
+    cycles. With `DRAIN_EN` at 0 no row and no release may come, until
+    `CTRL` is written to 1. A core reset that follows an AXI reset with no
+    `CTRL` write between them must leave `CTRL` at 0x1.
+
+Empty run across two slices (design review, R7)
+    The order is A (slice s, two rows), E1 (slice s, empty), E2 (slice
+    s + 1, empty) and B (slice s + 1, one row), with A counted last. The
+    three rows must leave in three consecutive cycles.
+
+Last pull and skip in one slice
+    Slice s holds A (two rows), E (empty) and B, with A counted last. The
+    rows of A and B must leave in consecutive cycles, and slots of A and E
+    must each be released once, the lower slot first. The case is run with
+    A in the lower slot and with E in the lower slot.
+
+Empty run reported alone
+    In every slice, an empty run follows three waves of 12 rows that
+    an uncounted wave of the next slice holds in the schedule, so the run is
+    reported without the wave behind it. The case is repeated with the wave
+    behind the run counted only after the run has been reported.
+
+Token for a reused slot
+    Slice s holds A (two rows) and E (empty), and the next wave is in another
+    slice. When slot 0 or slot 1 is released, the bench writes a new wave
+    into it and offers its token in the next cycle, which is the earliest
+    that the interface allows. The token must be taken in that cycle.
+
+Full schedules
+    Five waves with most lanes written are queued in every slice while
+    `out_ready` is low, so every slice holds three lane lists. The lane
+    patterns place lane numbers with every bit pattern in the list
+    positions. The case is run three times.
+
+Lane counts above 8
+    After waves with lane counts of exactly 8, which must leave the count
+    errors clear, every slice gets one wave with a single lane count above 8
+    and then four waves that put a count of 9 to 15 on every lane, with all
+    eight rows of those lanes written. Each step must set all eight count
+    error bits.
+
+All runs take about 11 s together in Verilator.
 
 Checks
 ------
@@ -137,6 +197,8 @@ Stream
   write's response must take the written value. A wave that meets the write
   may take either, but never the written value plus a total.
 * `out_` holds its row while `out_ready` is low.
+* A row is offered only while a counted wave with rows left is next in token
+  order.
 
 Releases
 ~~~~~~~~
@@ -183,6 +245,15 @@ Ports and resets
 * Core readies rise within 16 `clk` cycles of `rst_n` rising. `wr_ready` and
   `cnt_ready` then stay high. `ord_ready` may be low only while the queue can
   hold 64 tokens.
+* Each core ready rises the same number of cycles after every release of
+  `rst_n` as after the first one, and never before the two cycles of the
+  synchronizer. The interface only bounds this delay, and the bench holds it
+  constant because the reset sequence of the top is fixed.
+* For 40 cycles after `rst_n` rises, `out_data`, `out_lane` and `out_vertex`
+  keep their values until the first row is offered. The interface leaves
+  these fields free while `out_valid` is low. They are held here because a
+  change means that a row reached the output stage without a pull. `out_last`
+  is not held, because it changes in this window in the RTL.
 * The first AXI transfer offered after `s_axi_aresetn` rises is accepted
   within 4 `s_axi_aclk` cycles.
 * `s_axi_awready` equals `s_axi_wready` and is high only while both valids
@@ -230,9 +301,13 @@ What is not covered
   The bench sweeps both events across each other and checks the outcomes
   that the ports can tell apart.
 * `VERTEX_BASE` is not written in the middle of a wave of more than one row.
-* A reset of one domain while a write of the other is in flight, and a core
-  reset after an AXI reset with no `CTRL` write between them, are not run.
+* A reset of one domain while a write of the other is in flight is not run.
 * A write, count word or token for a slot in the cycle of its release pulse
-  is not run.
+  is not run. The earliest that the bench sends them is the next cycle.
+* A clock-gate enable that is held on cannot be seen at the ports, because
+  the registers behind the gate load the same values with the clock running
+  and only the power changes. Mutants of this kind (the wake term of a
+  slice's root gate and the enables of the finer gates) are not testable at
+  the ports.
 * `scan_en` is low in every run, and `scan_out` is not looked at.
 * Slot tags of `WAVE_SLOTS` or above cannot occur with 8 slots.

@@ -28,18 +28,20 @@ $(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_SOURCES)
 # when each run ends with BENCH PASS. The simulator's own closing lines start
 # with a dash and are skipped.
 bench: $(BENCH_DIR)/obj/V$(BENCH_TOP) $(BENCH_DATA)
-	@failed=0; \
+	@failed=0; total=0; \
 	for run in $(BENCH_RUNS); do \
 		args="$$(echo $$run | sed -e 's/^/+/' -e 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
 		log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
 		start=$$(date +%s.%N); \
 		$(BENCH_DIR)/obj/V$(BENCH_TOP) $$args > $$log 2>&1; \
 		seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+		total=$$(awk "BEGIN { print $$total + $$seconds }"); \
 		verdict=$$(grep -v '^- ' $$log | tail -1); \
 		[ "$$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL$$' $$log || failed=1; \
 		printf 'bench: %-24s %-11s %5.1f s  %s\n' "$$run" "$${verdict:-no verdict}" $$seconds \
 			"$$(grep -E '^FIGURE (stream_idle|count_to_row)_cycles' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
 	done; \
+	printf 'bench: all runs %5.1f s\n' $$total; \
 	exit $$failed
 
 # The workload in the four-state simulator

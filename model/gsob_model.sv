@@ -601,6 +601,16 @@ module gsob_model (
                 end
             end
 
+            // Check that a held row belongs to the next wave
+            if (out_valid && !out_ready) begin
+                skip_empty();
+                if (head >= order.size())
+                    fail($sformatf("row offered on out_ with no wave in order (lane %0d, vertex %0d)", out_lane, out_vertex));
+                else if (!rec_counted[order[head]] || rec_out[order[head]] >= rec_total[order[head]])
+                    fail($sformatf("row offered on out_ while the next token {%0d,%0d} has no row left to send",
+                                   rec_slice[order[head]], rec_slot[order[head]]));
+            end
+
             // Time the first row on out_
             if (out_valid) begin
                 skip_empty();

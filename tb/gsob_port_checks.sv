@@ -45,6 +45,8 @@ module gsob_port_checks (
 
     localparam int CORE_BOUND = 16;
     localparam int AXI_BOUND  = 4;
+    localparam int SYNC_EDGES = 2;
+    localparam int AFTER_RESET = 40;
 
     int          core_edges;
     int          core_reset_edges;
@@ -68,11 +70,27 @@ module gsob_port_checks (
     logic [33:0] r_seen;
     logic [7:0]  rel_last;
     logic [7:0][2:0] rel_slot_last;
+    int          ready_rise [17];
+    int          core_releases;
+    logic [164:0] out_at_release;
+    bit          out_untouched;
 
     function automatic void fail(input string text);
         errors = errors + 1;
         if (errors <= 40)
             $display("PORT ERROR at %0.1f ns: %s", $realtime, text);
+    endfunction
+
+    // Require the same ready delay after every release of rst_n as after the first
+    function automatic void check_ready_rise(input int index, input int edges);
+        if (edges < SYNC_EDGES)
+            fail($sformatf("core ready %0d rose %0d cycles after rst_n, inside the synchronizer's %0d",
+                           index, edges, SYNC_EDGES));
+        if (ready_rise[index] < 0)
+            ready_rise[index] = edges;
+        else if (edges != ready_rise[index])
+            fail($sformatf("core ready %0d rose %0d cycles after rst_n at release %0d, and %0d cycles at the first",
+                           index, edges, core_releases, ready_rise[index]));
     endfunction
 
     function automatic logic [16:0] core_readies();
@@ -111,16 +129,32 @@ module gsob_port_checks (
             core_reset_edges = 0;
 
             // Check that ready rises within the bound and then stays
+            if (core_edges == 1)
+                core_releases = core_releases + 1;
             for (int i = 0; i < 17; i++) begin
                 if (core_readies()[i] === 1'b1 && !core_rose[i]) begin
                     core_rose[i] = 1;
                     if (core_edges - 1 > core_ready_edges)
                         core_ready_edges = core_edges - 1;
+                    check_ready_rise(i, core_edges - 1);
                 end
                 if (!core_rose[i] && core_edges == CORE_BOUND + 1)
                     fail($sformatf("core ready %0d still low %0d cycles after rst_n rose", i, CORE_BOUND));
                 if (i < 16 && core_rose[i] && core_readies()[i] !== 1'b1)
                     fail($sformatf("core ready %0d low while the core domain is out of reset", i));
+            end
+
+            // Check that no row reaches out_ while the slices leave reset
+            if (core_edges == 1) begin
+                out_at_release = {out_data, out_lane, out_vertex};
+                out_untouched  = 1;
+            end
+            if (out_valid === 1'b1) begin
+                out_untouched = 0;
+            end else if (out_untouched && core_edges <= AFTER_RESET && {out_data, out_lane, out_vertex} !== out_at_release) begin
+                fail($sformatf("out_ changed with no row offered, %0d cycles after rst_n rose: lane %0d vertex %0d, was lane %0d vertex %0d",
+                               core_edges - 1, out_lane, out_vertex, out_at_release[36:32], out_at_release[31:0]));
+                out_untouched = 0;
             end
 
             // Check held rows
@@ -236,6 +270,11 @@ module gsob_port_checks (
         r_seen           = '0;
         rel_last         = '0;
         rel_slot_last    = '0;
+        core_releases    = 0;
+        out_at_release   = '0;
+        out_untouched    = 0;
+        foreach (ready_rise[i])
+            ready_rise[i] = -1;
     end
 
 endmodule

@@ -395,6 +395,16 @@ module gsob_tb;
     int       release_cycle [CORES][SLOTS];
     int       waves_queued;
     int       releases_seen;
+    int       token_cycle   [CORES][SLOTS];
+
+    // Slots that a case refills in the cycle after their release
+    bit           reuse_armed  [CORES][SLOTS];
+    logic [127:0] reuse_counts [CORES][SLOTS];
+    int           reuse_cycle  [CORES][SLOTS];
+
+    // Cycles of the rows that a case watches on out_
+    bit       row_log;
+    int       row_cycles [$];
 
     // Loop bounds kept in variables so that the simulator does not unroll them
     int       lane_total = 32;
@@ -413,6 +423,8 @@ module gsob_tb;
     int          axi_aborted;
     logic [31:0] axi_last_rdata;
     int          axi_accept_cycle;
+    int          ctrl_writes;
+    int          other_writes;
     bit          core_flushed;
     int          count_pick [CORES];
     int          ready_run;
@@ -471,6 +483,39 @@ module gsob_tb;
         logic [127:0] counts;
         counts = '0;
         counts[4 * lane +: 4] = 4'd1;
+        return counts;
+    endfunction
+
+    function automatic logic [127:0] lane_rows(input int lane, input int rows);
+        logic [127:0] counts;
+        counts = '0;
+        counts[4 * lane +: 4] = 4'(rows);
+        return counts;
+    endfunction
+
+    function automatic int wave_rows(input logic [127:0] counts);
+        int total;
+        total = 0;
+        for (int lane = 0; lane < lane_total; lane++)
+            total = total + ((counts[4 * lane +: 4] > 8) ? 8 : int'(counts[4 * lane +: 4]));
+        return total;
+    endfunction
+
+    // Fill most lanes, so that every list position sees lane numbers of many patterns
+    function automatic logic [127:0] dense_counts(input int shape);
+        logic [127:0] counts;
+        int gap;
+        counts = '0;
+        gap = (shape * 7) % 32;
+        for (int lane = 0; lane < lane_total; lane++)
+            case (shape % 6)
+                0: counts[4 * lane +: 4] = 4'd1;
+                1: counts[4 * lane +: 4] = (lane <= shape % 4) ? 4'd0 : 4'd1;
+                2: counts[4 * lane +: 4] = (lane == gap) ? 4'd0 : 4'(1 + lane % 2);
+                3: counts[4 * lane +: 4] = (lane % 2 == (shape / 6) % 2) ? 4'd1 : 4'd0;
+                4: counts[4 * lane +: 4] = chance(85) ? 4'(1 + below(2)) : 4'd0;
+                default: counts[4 * lane +: 4] = lane[shape % 5] ? 4'd0 : 4'd2;
+            endcase
         return counts;
     endfunction
 
@@ -628,6 +673,7 @@ module gsob_tb;
             for (int s = 0; s < slot_total; s++) begin
                 slot_busy[c][s] = 0;
                 slot_parked[c][s] = 0;
+                reuse_armed[c][s] = 0;
             end
         end
         token_q.delete();
@@ -676,8 +722,20 @@ module gsob_tb;
                     releases_seen = releases_seen + 1;
                 end
             end
-            if (ord_valid && ord_ready && token_q.size() > 0)
-                void'(token_q.pop_front());
+            if (ord_valid && ord_ready && token_q.size() > 0) begin
+                token = token_q.pop_front();
+                token_cycle[token.slice][token.slot] = cycle;
+            end
+            if (row_log && out_valid && out_ready)
+                row_cycles.push_back(cycle);
+
+            // Refill an armed slot at once, as the interface allows
+            for (int c = 0; c < core_total; c++)
+                if (rel_valid[c] && reuse_armed[c][rel_slot[c]]) begin
+                    reuse_armed[c][rel_slot[c]] = 0;
+                    reuse_cycle[c][rel_slot[c]] = cycle;
+                    void'(queue_wave(c, rel_slot[c], reuse_counts[c][rel_slot[c]], 1));
+                end
 
             if (traffic_on)
                 dispatch();
@@ -760,6 +818,8 @@ module gsob_tb;
                 axi_aborted = axi_aborted + 1;
             end
             axi_state = 0;
+            ctrl_writes  = 0;
+            other_writes = 0;
             s_axi_awvalid <= 0;
             s_axi_wvalid  <= 0;
             s_axi_arvalid <= 0;
@@ -772,6 +832,10 @@ module gsob_tb;
                     axi_aw_done = 1;
                     axi_accept_cycle = cycle;
                     s_axi_awvalid <= 0;
+                    if (axi_current.addr == ADDR_CTRL)
+                        ctrl_writes = ctrl_writes + 1;
+                    else if (axi_current.addr == ADDR_VERTEX_BASE || axi_current.addr == ADDR_ERR)
+                        other_writes = other_writes + 1;
                 end
                 if (s_axi_wvalid && s_axi_wready) begin
                     axi_w_done = 1;
@@ -1091,6 +1155,120 @@ module gsob_tb;
         wait_drained();
     endtask
 
+    // Run a burst and require its rows to leave with no idle cycle
+    task automatic unbroken_burst(input string what, input int cores[$], input int slots[$], input logic [127:0] counts[$]);
+        int rows;
+        rows = 0;
+        foreach (counts[i])
+            rows = rows + wave_rows(counts[i]);
+        row_cycles.delete();
+        row_log = 1;
+        burst(cores, slots, counts);
+        row_log = 0;
+        if (row_cycles.size() != rows) begin
+            bench_fail($sformatf("%s: %0d rows left, expected %0d", what, row_cycles.size(), rows));
+        end else begin
+            for (int i = 1; i < rows; i++)
+                if (row_cycles[i] != row_cycles[i - 1] + 1) begin
+                    bench_fail($sformatf("%s: %0d idle cycles before row %0d", what, row_cycles[i] - row_cycles[i - 1] - 1, i));
+                    break;
+                end
+        end
+    endtask
+
+    function automatic void check_ctrl(input logic [31:0] data, input bit expected, input string when);
+        if (data !== 32'(expected))
+            bench_fail($sformatf("CTRL read 0x%08h %s, expected 0x%08h", data, when, 32'(expected)));
+    endfunction
+
+    // Queue a wave in every slice and an empty wave, and see whether the drain takes them
+    task automatic check_drain(input bit drain, input string when);
+        int rows_before;
+        int releases_before;
+        int rows_expected;
+        logic [127:0] counts;
+        rows_before = model_rows;
+        releases_before = releases_seen;
+        rows_expected = 0;
+        for (int c = 0; c < CORES; c++) begin
+            counts = lane_rows(c, 3) | lane_rows(31 - c, 1 + below(3));
+            if (chance(50))
+                counts = counts | lane_rows(8 + 2 * c, 1 + below(2));
+            rows_expected = rows_expected + wave_rows(counts);
+            void'(queue_wave(c, 0, counts, 1));
+            if (c % 3 == 1)
+                void'(queue_wave(c, 1, '0, 1));
+        end
+        wait_cycles(120);
+        if (!drain) begin
+            if (model_rows != rows_before || releases_seen != releases_before)
+                bench_fail($sformatf("%0d rows and %0d releases with DRAIN_EN low %s",
+                                     model_rows - rows_before, releases_seen - releases_before, when));
+            axi_write(ADDR_CTRL, 32'h1);
+        end else if (model_rows - rows_before != rows_expected) begin
+            bench_fail($sformatf("%0d of %0d rows left within 120 cycles with DRAIN_EN high %s",
+                                 model_rows - rows_before, rows_expected, when));
+        end
+        wait_drained();
+    endtask
+
+    // Reset one domain alone with the CTRL toggle at a given value and check the control it keeps
+    task automatic toggle_reset(input bit core_side, input int parity, input bit drain);
+        logic [31:0] data;
+        string side;
+        string when;
+        side = "AXI";
+        if (core_side)
+            side = "core";
+        when = $sformatf("after the %s reset with the toggle at %0d", side, parity);
+        wait_drained();
+
+        // Move the vertex base, leaving an even number of other core register writes
+        axi_write(ADDR_VERTEX_BASE, 32'h0100_0000 + 32'(below(65536)));
+        if (other_writes % 2 != 0)
+            axi_write(ADDR_VERTEX_BASE, 32'h0200_0000 + 32'(below(65536)));
+        head_wave(below(CORES), 6, lane_rows(below(32), 3));
+
+        // Program DRAIN_EN with the number of CTRL writes of the wanted parity
+        axi_write(ADDR_CTRL, 32'(drain));
+        if (ctrl_writes % 2 != parity)
+            axi_write(ADDR_CTRL, 32'(drain));
+        axi_read(ADDR_CTRL, data);
+        check_ctrl(data, drain, "before the reset");
+        $display("BENCH %s reset alone after %0d CTRL writes, DRAIN_EN %0d", side, ctrl_writes, drain);
+
+        if (core_side) begin
+            assert_core_reset(0.2 + 0.01 * below(60));
+            release_core_reset(2 + below(10), 0.15 + 0.01 * below(70));
+        end else begin
+            assert_axi_reset(0.2 + 0.01 * below(60));
+            release_axi_reset(1 + below(4), 0.15 + 0.01 * below(70));
+        end
+        wait_cycles(24);
+        axi_read(ADDR_CTRL, data);
+        check_ctrl(data, drain, when);
+        check_drain(drain, when);
+    endtask
+
+    // Reset the AXI domain and then the core with no CTRL write between
+    task automatic axi_then_core_reset();
+        logic [31:0] data;
+        wait_drained();
+        axi_write(ADDR_CTRL, 32'h0);
+        $display("BENCH AXI reset, then core reset, with DRAIN_EN 0 and no CTRL write between");
+        assert_axi_reset(0.4);
+        release_axi_reset(2, 0.3);
+        wait_cycles(10);
+        axi_read(ADDR_CTRL, data);
+        check_ctrl(data, 0, "after the AXI reset");
+        assert_core_reset(0.6);
+        release_core_reset(5, 0.2);
+        wait_cycles(24);
+        axi_read(ADDR_CTRL, data);
+        check_ctrl(data, 1, "after a core reset that followed an AXI reset");
+        check_drain(1, "after a core reset that followed an AXI reset");
+    endtask
+
     //
     // Runs
     //
@@ -1199,6 +1377,9 @@ module gsob_tb;
             // Offer a wave through the reset, to be taken at the first ready edge
             id = queue_wave(3, i, one_row_counts(9 + i), 1, 0, 0, 0, 0, 0, 1);
             void'(queue_wave(0, 0, random_counts(), 1));
+            for (int c = 1; c < CORES; c++)
+                if (c != 3)
+                    void'(queue_wave(c, 5, lane_rows(below(32), 2 + below(6)) | lane_rows(below(32), 1), 1));
             release_core_reset(lengths[i], offsets[2 - i]);
             wait_cycles(20);
             if (!counted[id] || count_cycle[id] > cycle - 20 + 17)
@@ -1213,6 +1394,13 @@ module gsob_tb;
             stop_polling();
             read_all();
         end
+
+        // Reset the core alone with the CTRL toggle at 1 and at 0
+        knobs_plain();
+        for (int drain = 0; drain < 2; drain++)
+            for (int parity = 1; parity >= 0; parity--)
+                toggle_reset(1, parity, drain);
+        read_all();
     endtask
 
     task automatic run_axi_reset();
@@ -1255,6 +1443,14 @@ module gsob_tb;
         finish_traffic();
         stop_polling();
         read_all();
+
+        // Reset the AXI domain alone with the CTRL toggle at 1 and at 0
+        knobs_plain();
+        for (int drain = 0; drain < 2; drain++)
+            for (int parity = 1; parity >= 0; parity--)
+                toggle_reset(0, parity, drain);
+        axi_then_core_reset();
+        read_all();
     endtask
 
     task automatic run_empty();
@@ -1275,12 +1471,70 @@ module gsob_tb;
         burst(cores, slots, counts);
 
         // Place empty waves between non-empty waves in one slice
-        for (int s = 0; s < CORES; s += 3) begin
+        for (int s = 0; s < CORES; s++) begin
             $display("BENCH empty waves in slice %0d", s);
             cores = '{s, s, s, s, s, (s + 4) % 8, (s + 4) % 8, (s + 4) % 8, s};
             slots = '{0, 1, 2, 3, 4, 0, 1, 2, 5};
             counts = '{one_row_counts(0), '0, '0, '0, random_counts(), '0, '0, one_row_counts(31), one_row_counts(7)};
             burst(cores, slots, counts);
+        end
+
+        // Pop an empty run across two slices with the last row of the wave before it
+        for (int s = 0; s < CORES; s++) begin
+            $display("BENCH A and E1 in slice %0d, E2 and B in slice %0d, counted before A", s, (s + 1) % CORES);
+            cores = '{s, s, (s + 1) % CORES, (s + 1) % CORES};
+            slots = '{0, 1, 0, 1};
+            counts = '{lane_rows(s, 2), '0, '0, one_row_counts(31 - s)};
+            unbroken_burst("empty run across two slices", cores, slots, counts);
+        end
+
+        // Pull the last row of a wave and skip the empty wave behind it in the same slice
+        for (int s = 0; s < CORES; s++)
+            for (int v = 0; v < 2; v++) begin
+                int a_slot;
+                int e_slot;
+                int lower;
+                int higher;
+                a_slot = v ? 4 : 0;
+                e_slot = v ? 3 : 1;
+                lower  = v ? e_slot : a_slot;
+                higher = v ? a_slot : e_slot;
+                $display("BENCH slice %0d: A in slot %0d, E in slot %0d, then B, counted before A", s, a_slot, e_slot);
+                cores = '{s, s, s};
+                slots = '{a_slot, e_slot, 2 + 3 * v};
+                counts = '{lane_rows(31 - s, 2), '0, lane_rows(s, 1) | lane_rows(20, 2)};
+                release_cycle[s][a_slot] = 0;
+                release_cycle[s][e_slot] = 0;
+                unbroken_burst("last pull and skip in one slice", cores, slots, counts);
+                if (release_cycle[s][lower] >= release_cycle[s][higher])
+                    bench_fail($sformatf("slice %0d released slot %0d at cycle %0d, not before slot %0d at cycle %0d",
+                                         s, lower, release_cycle[s][lower], higher, release_cycle[s][higher]));
+            end
+
+        // Report an empty run alone while the slice's schedule is full
+        for (int s = 0; s < CORES; s++) begin
+            $display("BENCH slice %0d: empty run behind three long waves", s);
+            cores = '{(s + 1) % CORES, s, s, s, s, s, s};
+            slots = '{2, 0, 1, 2, 3, 4, 5};
+            counts = '{one_row_counts(s), lane_rows(0, 6) | lane_rows(9, 6), lane_rows(3, 8) | lane_rows(30, 4),
+                       lane_rows(17, 7) | lane_rows(18, 5), '0, '0, lane_rows(s, 2)};
+            burst(cores, slots, counts);
+        end
+
+        // Report an empty run alone while the wave behind it is not counted
+        for (int s = 0; s < CORES; s++) begin
+            int x;
+            int b;
+            $display("BENCH slice %0d: empty run ahead of an uncounted wave", s);
+            x = queue_wave((s + 7) % CORES, 3, lane_rows(s, 3), 1, NEVER);
+            void'(queue_wave(s, 0, '0, 1));
+            void'(queue_wave(s, 1, '0, 1));
+            b = queue_wave(s, 2, one_row_counts(31 - s), 1, NEVER);
+            wait_cycles(40);
+            count_hold[x] = 0;
+            wait_cycles(30);
+            count_hold[b] = 0;
+            wait_drained();
         end
 
         // Count W0 last, with W1 to W6 empty and W7 one row
@@ -1324,8 +1578,12 @@ module gsob_tb;
         for (int s = 0; s < CORES; s++)
             head_wave(s, 0, one_row_counts(s == 3 ? 31 : 0));
         head_wave(0, 1, one_row_counts(31));
+        head_wave(1, 1, random_counts());
+        head_wave(2, 1, one_row_counts(31));
         head_wave(3, 1, random_counts());
         head_wave(4, 1, random_counts());
+        head_wave(5, 1, one_row_counts(0));
+        head_wave(6, 1, random_counts());
         head_wave(7, 1, one_row_counts(0));
 
         // Stream one-row waves back to back in one slice
@@ -1416,6 +1674,43 @@ module gsob_tb;
         end
         wait_drained();
         axi_read(ADDR_ERR, data);
+
+        // Send lane counts of exactly 8, which raise no error, in every slice
+        $display("BENCH lane counts of 8, then 9 to 15, in every slice");
+        axi_write(ADDR_ERR, 32'h1ffff);
+        wait_cycles(20);
+        for (int c = 0; c < CORES; c++)
+            void'(queue_wave(c, 1, lane_rows(c, 8) | lane_rows(31 - c, 8) | lane_rows(16, 3), 1));
+        wait_drained();
+        axi_read(ADDR_ERR, data);
+        if (data[15:8] !== 8'h00)
+            bench_fail($sformatf("count error bits 0x%02h after lane counts of 8", data[15:8]));
+
+        // Send one lane count above 8 per slice, each on its own lane
+        axi_write(ADDR_ERR, 32'h1ffff);
+        wait_cycles(20);
+        for (int c = 0; c < CORES; c++)
+            void'(queue_wave(c, 2, lane_rows((5 * c + 3) % 32, 9 + c % 7) | lane_rows((5 * c + 20) % 32, 2), 1));
+        wait_drained();
+        axi_read(ADDR_ERR, data);
+        if (data[15:8] !== 8'hff)
+            bench_fail($sformatf("count error bits 0x%02h after one lane count above 8 in every slice", data[15:8]));
+
+        // Send lane counts of 9 to 15 on every lane of every slice, with all eight rows of those lanes written
+        axi_write(ADDR_ERR, 32'h1ffff);
+        wait_cycles(20);
+        for (int w = 0; w < 4; w++)
+            for (int c = 0; c < CORES; c++) begin
+                logic [127:0] counts;
+                counts = lane_rows((4 * c + w + 2) % 32, 1);
+                for (int lane = w; lane < 32; lane += 4)
+                    counts = counts | lane_rows(lane, 9 + (lane / 4 + c + w) % 7);
+                void'(queue_wave(c, 3 + w, counts, 1));
+            end
+        wait_drained();
+        axi_read(ADDR_ERR, data);
+        if (data[15:8] !== 8'hff)
+            bench_fail($sformatf("count error bits 0x%02h after lane counts of 9 to 15 in every slice", data[15:8]));
 
         // Send a duplicate token
         $display("BENCH duplicate token");
@@ -1584,6 +1879,44 @@ module gsob_tb;
         for (int i = 0; i < cases; i++)
             head_wave(i % CORES, 7, case_counts[i]);
 
+        // Send the token of a reused slot in the cycle after the slot's release
+        for (int s = 0; s < CORES; s++) begin
+            $display("BENCH slice %0d: tokens for reused slots in the cycle after the release", s);
+            reuse_counts[s][0] = lane_rows(2 * s, 3);
+            reuse_counts[s][1] = '0;
+            for (int slot = 0; slot < 2; slot++) begin
+                reuse_armed[s][slot] = 1;
+                reuse_cycle[s][slot] = NEVER;
+            end
+            a = queue_wave(s, 0, lane_rows(31 - s, 2), 1, NEVER);
+            void'(queue_wave(s, 1, '0, 1));
+            void'(queue_wave((s + 3) % CORES, 2, lane_rows(s, 6), 1));
+            wait_cycles(30);
+            count_hold[a] = 0;
+            wait_drained();
+            for (int slot = 0; slot < 2; slot++)
+                if (reuse_cycle[s][slot] == NEVER)
+                    bench_fail($sformatf("core %0d slot %0d was never released for reuse", s, slot));
+                else if (token_cycle[s][slot] != reuse_cycle[s][slot] + 1)
+                    bench_fail($sformatf("token for reused core %0d slot %0d taken at cycle %0d, release at %0d",
+                                         s, slot, token_cycle[s][slot], reuse_cycle[s][slot]));
+        end
+
+        // Hold three lane lists in every slice while out_ready is low
+        $display("BENCH full schedules under back-pressure");
+        for (int round = 0; round < 3; round++) begin
+            int ids[$];
+            pct_ready = 0;
+            for (int w = 0; w < 5; w++)
+                for (int c = 0; c < CORES; c++)
+                    ids.push_back(queue_wave(c, w, dense_counts(6 * round + w + c), 1));
+            foreach (ids[i])
+                wait_counted(ids[i]);
+            wait_cycles(40);
+            pct_ready = 100;
+            wait_drained();
+        end
+
         // Mix same-cycle count words, rewrites and rows never counted or written
         $display("BENCH write and count in one cycle, rewrites, uncounted rows");
         for (int i = 0; i < 24; i++)
@@ -1606,6 +1939,9 @@ module gsob_tb;
         axi_aborted   = 0;
         axi_last_rdata = '0;
         axi_accept_cycle = 0;
+        ctrl_writes   = 0;
+        other_writes  = 0;
+        row_log       = 0;
         axi_w_wait    = 0;
         axi_aw_done   = 0;
         axi_w_done    = 0;
@@ -1627,6 +1963,10 @@ module gsob_tb;
                 slot_busy[c][s] = 0;
                 slot_parked[c][s] = 0;
                 release_cycle[c][s] = 0;
+                token_cycle[c][s] = 0;
+                reuse_armed[c][s] = 0;
+                reuse_counts[c][s] = '0;
+                reuse_cycle[c][s] = NEVER;
             end
         end
         knobs_plain();
