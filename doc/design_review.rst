@@ -124,8 +124,8 @@ of the top testbench (`+test=...`), described in the verification guide.
      - While either domain is in reset the core's toggle copy follows
        without a pulse; after a core reset the core reloads its control copy
        from the AXI side.
-     - runs `core_reset` and `axi_reset`; a run that sets the toggle to each
-       value before the reset is not written yet
+     - runs `core_reset` and `axi_reset`, each reset alone with the toggle
+       at 1 and at 0
    * - S3
      - Slice order W0 (one row), W1 to W6 empty, W7 (one row), with W0
        counted last. Reports one per cycle put six idle cycles between W0 and
