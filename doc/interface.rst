@@ -112,7 +112,8 @@ Port                   Dir    Description
 =====================  =====  ================================================
 
 Rows of non-empty waves leave in token order, each wave's rows lane by lane
-and row by row. Empty waves produce nothing. With `out_ready` high, a counted
+and row by row. While `out_valid` is low the other outputs carry no row, and
+`out_last` is low from the end of a core reset until the first row. Empty waves produce nothing. With `out_ready` high, a counted
 non-empty wave that is next in order and whose count word arrived at least 12
 cycles earlier leaves its first row in the cycle after the previous wave's
 last row, so the stream has no idle cycle between non-empty waves. A count
