@@ -413,7 +413,8 @@ Size
 The number of wave slots sets most of the area. The slice's cells were
 counted at its first synthesis and its placed instances (every instance but
 fill and macros, with the taps counted apart) at its first placement, and
-again after the schedule was rebuilt with compact lane lists.
+again in the run place-3, after the schedule was rebuilt with compact lane
+lists and the report moved to edge 2.
 
 ===============================  ============  ============  =============
 Count, `WAVE_SLOTS` = 8          Slice         Top           Whole design
@@ -421,18 +422,18 @@ Count, `WAVE_SLOTS` = 8          Slice         Top           Whole design
 first synthesis, cells           15,019        15,890        136,042
 first placement, instances       26,488        31,144        243,048
 first placement, taps            4,630         15,846        52,886
-compact lists, cells             10,811        18,300        104,788
-compact lists, instances         19,519        33,211        189,363
-compact lists, taps              4,314         16,538        51,050
+report at edge 2, cells          10,791        19,314        105,642
+report at edge 2, instances      20,021        34,457        194,625
+report at edge 2, taps           4,314         16,538        51,050
 ===============================  ============  ============  =============
 
 Each slot costs the slice one SRAM and about 500 synthesized cells (7 slots:
 10,220 cells, 9: 11,219, 10: 11,747), which is about 900 placed instances per
-slice and 7,200 in the whole design. With the compact lists the design comes
-to 189,000 placed instances without taps and 240,000 with them, against the
-planned 225,000. Twelve slots would bring the count without taps nearest the
-plan (about 218,000) but would need 96 SRAMs, where the requirements fix 64,
-so `WAVE_SLOTS` stays at 8. The top holds about twice the planned 17,000
+slice and 7,200 in the whole design. In place-3 the design comes to 195,000
+placed instances without taps and 246,000 with them, against the planned
+225,000. Twelve slots would bring the count without taps nearest the plan
+(about 223,000) but would need 96 SRAMs, where the requirements fix 64, so
+`WAVE_SLOTS` stays at 8. The top holds about twice the planned 17,000
 instances, most of them repeaters that keep the channel's long wires under
 the 80 ps transition limit.
 

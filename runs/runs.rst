@@ -63,3 +63,21 @@ not taken.
      - \-
      - \-
      - \-
+   * - `place-3 <place-3.rst>`_
+     - slice
+     - placement
+     - 0 (+21.1)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 28,527 die
+   * - `place-3 <place-3.rst>`_
+     - top
+     - placement
+     - 0 (+30.1)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 293,210 die
