@@ -19,7 +19,7 @@ set sram_height [flow_to_um [$sram_master getHeight]]
 set macro_area [expr {[llength $macros] * $sram_width * $sram_height}]
 set scan_area [expr {[flow_cell_area] + [flow_scan_area_growth $scan_keep]}]
 set cell_area [expr {$scan_area * (1 + $repair_growth)}]
-set core_height [expr {ceil((2 * $sram_height + 2 * $sram_strip) / $row_height - 1e-6) * $row_height}]
+set core_height [expr {ceil((2 * $sram_height + $sram_gap + 2 * $sram_strip) / $row_height - 1e-6) * $row_height}]
 set min_width [expr {4 * $sram_width + 2 * $pair_channel + $middle_min}]
 flow_step [format "cells %.1f um2 with scan, %.1f um2 placed, SRAMs %.1f um2, core height %.2f um" \
   $scan_area $cell_area $macro_area $core_height]
@@ -78,7 +78,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set pair [expr {$index / 2}]
     set column [expr {2 * ($pair / 2) + $index % 2}]
     set x [lindex $column_x $column]
-    set y [expr {$base_y + ($pair % 2) * $sram_height}]
+    set y [expr {$base_y + ($pair % 2) * ($sram_height + $sram_gap)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] \
       -orientation [lindex $column_orient $column] -exact
     incr index
@@ -127,7 +127,7 @@ for {set channel 0} {$channel < 2} {incr channel} {
   }
   set left [expr {[lindex $column_x [expr {2 * $channel}]] + $sram_width + $macro_halo_x}]
   set right [expr {[lindex $column_x [expr {2 * $channel + 1}]] - $macro_halo_x}]
-  flow_fence channel_$channel $patterns [list $left $base_y $right [expr {$base_y + 2 * $sram_height}]] \
+  flow_fence channel_$channel $patterns [list $left $base_y $right [expr {$base_y + 2 * $sram_height + $sram_gap}]] \
     middle_x $channel_density $channel_strip
 }
 

@@ -16,6 +16,10 @@ set row_height 0.27
 set core_margin_x 1.08
 set core_margin_y 2.16
 set sram_strip 6.48
+# The SRAMs' lowest pins stand 48 nm above their edge, which is closer than
+# M4 may come to the full-size obstruction of an SRAM abutted below, so the
+# two SRAMs of a column stand a little apart.
+set sram_gap 0.144
 set pair_channel 19.44
 set middle_min 19.44
 set macro_halo_x 2.16
@@ -84,3 +88,40 @@ set scan_gate AND2x2_ASAP7_75t_R
 
 # Placement
 set place_density 0.60
+
+# Clock tree. The leaf wires are estimated on M3, where most of them are
+# routed. LVT buffers far apart keep the insertion delay down. The root gate
+# is upsized to drive the trunk to the tree's root, and every other gate to
+# keep its output slew (ps) under the first limit before the tree is built
+# and under the second after it.
+set clock_name clk
+set clock_port clk
+set root_gate u_clock_ctrl.u_root_gate.u_cell
+set root_gate_master ICGx5_ASAP7_75t_L
+set clock_leaf_layer M3
+set clock_buffers [lmap size {4f 6f 8 10 12f 16f 24} {format BUFx%s_ASAP7_75t_L $size}]
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffer_distance 150
+set side_delay_buffer BUFx4f_ASAP7_75t_L
+set side_delay_step 25
+set gate_distance 5
+set gate_sizes {1 2 3 4 5}
+set gate_presize_slew 80
+set gate_max_slew 40
+
+# Timing repair, in ps. The hold margin covers the difference between the
+# estimates and extracted wires.
+set setup_margin 5
+set hold_margin 10
+
+# Global route. Detailed routing starts only with no overflow and with slack
+# at least this far below 0 ps.
+set route_least_setup -30
+set route_least_hold -5
+
+# At global route, the slew limits keep a share (percent) in hand for what
+# the detailed routes add
+set route_slew_margin 15
+
+# Fill
+set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -20,10 +20,14 @@ proc flow_to_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# Read the kit and the macros at the slow corner
-proc flow_read_kit {} {
+# Liberty flavour of each timing corner
+set flow_flavours {slow SS typical TT fast FF}
+
+# Read the kit and the macros, at the slow corner unless other corners are
+# named. Every corner gets the macros' own views, which have no flavour.
+proc flow_read_kit {{corners slow}} {
   global platform_dir
-  flow_step "reading the kit at the slow corner"
+  flow_step "reading the kit at the corners $corners"
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -31,20 +35,31 @@ proc flow_read_kit {} {
   foreach lef $::macro_lefs {
     read_lef $lef
   }
-  foreach vt {RVT LVT SLVT} {
-    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
-      read_liberty $lib
-    }
+  set options {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach lib $::macro_libs {
-    read_liberty $lib
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    set flavour [dict get $::flow_flavours $corner]
+    foreach vt {RVT LVT SLVT} {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        set lib [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${flavour}_nldm_2*.lib*]] 0]
+        read_liberty {*}$options $lib
+      }
+    }
+    foreach lib $::macro_libs {
+      read_liberty {*}$options $lib
+    }
   }
 }
 
 # Read the kit and the database of an earlier stage
-proc flow_read_stage {stage} {
+proc flow_read_stage {stage {corners slow}} {
   global build_dir design
-  flow_read_kit
+  flow_read_kit $corners
   flow_step "reading $build_dir/$stage/$design.odb"
   read_db $build_dir/$stage/$design.odb
 }
@@ -125,6 +140,12 @@ proc flow_hold_scan_enable {port} {
 proc flow_set_wire_rc {} {
   global platform_dir
   source $platform_dir/setRC.tcl
+}
+
+# Read the kit's extraction rules, so that estimates foretell extraction
+proc flow_set_extraction_rules {} {
+  global platform_dir
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
 }
 
 # List the instances of block masters, in name order
@@ -535,4 +556,71 @@ proc flow_report_placement {stage} {
   foreach line $lines {
     puts "  $line"
   }
+}
+
+# Report setup and hold at each corner, the limits and, behind a tree, the
+# clock figures, in files that begin with the label beside the stage's
+# database
+proc flow_report_timing {stage label {clock_figures {}}} {
+  global build_dir
+  set dir $build_dir/$stage
+  file mkdir $dir
+  set lines [list [format "%-24s %s" stage $stage] [format "%-24s %s" step $label]]
+
+  # Slack by corner
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach {side word} {max setup min hold} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      lappend lines [format "%-24s %.1f ps" ${word}_wns_$corner [expr {min($worst, 0.0)}]]
+      lappend lines [format "%-24s %.1f ps" ${word}_worst_slack_$corner $worst]
+      lappend lines [format "%-24s %.1f ps" ${word}_tns_$corner $total]
+    }
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+      > $dir/${label}_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+      > $dir/${label}_hold_$corner.rpt
+  }
+
+  # Limits, with the scan enable free so that its tree counts too
+  if {[info exists ::scan_enable]} {
+    unset_case_analysis [get_ports $::scan_enable]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/${label}_limits.rpt
+  if {[info exists ::scan_enable]} {
+    set_case_analysis 0 [get_ports $::scan_enable]
+  }
+  set file [open $dir/${label}_limits.rpt]
+  set violations [regexp -all -line {VIOLATED} [read $file]]
+  close $file
+  lappend lines [format "%-24s %d" limit_violations $violations]
+
+  # Clock tree
+  dict for {corner figures} $clock_figures {
+    dict with figures {
+      lappend lines [format "%-24s %.1f ps" clock_mean_$corner $mean]
+      lappend lines [format "%-24s %.1f ps" clock_least_$corner $least]
+      lappend lines [format "%-24s %.1f ps" clock_most_$corner $most]
+      lappend lines [format "%-24s %.1f ps" clock_spread_$corner $spread]
+      lappend lines [format "%-24s %.1f ps (%s)" port_register_gap_$corner $port_gap $port_pin]
+    }
+  }
+
+  set file [open $dir/$label.txt w]
+  puts $file [join $lines \n]
+  close $file
+  flow_step "timing after $label, also in $dir/$label.txt"
+  foreach line $lines {
+    puts "  $line"
+  }
+}
+
+# Count the markers in a report of the router's checker, or of the global
+# router's congestion, which has the same form
+proc flow_count_violations {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  return [regexp -all -line {^\s*violation type:} $text]
 }

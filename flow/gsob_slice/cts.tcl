@@ -1,0 +1,103 @@
+# Slice clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_root flow lib clock.tcl]
+
+flow_read_stage place {slow fast}
+set unmatched [flow_read_constraints $::env(FLOW_SDC)]
+flow_set_wire_rc
+flow_set_extraction_rules
+set_routing_layers -signal $signal_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# Estimate the leaf wires on their own layer, not at the kit's clock average
+set_wire_rc -clock -layer $clock_leaf_layer
+
+# Build the tree behind the root gate alone. The tree builder would put a
+# buffer chain in front of the root gate to balance the always-on gate beside
+# it, which adds that chain to every register, so the port's net is buffered
+# here and the always-on gate is delayed on its own branch.
+set block [ord::get_db_block]
+set_cts_config -skip_nets [get_nets $clock_port]
+[$block findInst $root_gate] swapMaster [[ord::get_db] findMaster $root_gate_master]
+
+# Bring the clock gates to their registers, and size them for the registers
+# that they drive, so that the tree is balanced for their final sizes
+flow_move_gates_to_loads [list $root_gate] $gate_distance
+detailed_placement
+flow_size_gates [list $root_gate] $gate_presize_slew $gate_sizes
+detailed_placement
+
+flow_step "building the clock tree"
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -distance_between_buffers $clock_buffer_distance {*}$::env(FLOW_CTS_OPTIONS)
+
+# Buffer the port's net halfway to the root gate
+set pin_box [[$block findBTerm $clock_port] getBBox]
+lassign [[[$block findInst $root_gate] findITerm CLK] getAvgXY] found gate_x gate_y
+set middle [list [flow_to_um [expr {([$pin_box xCenter] + $gate_x) / 2}]] \
+  [flow_to_um [expr {([$pin_box yCenter] + $gate_y) / 2}]]]
+insert_buffer -net [get_nets $clock_port] -buffer_cell $clock_root_buffer -buffer_name clock_port \
+  -net_name clock_port -location $middle
+
+# Size the gates again for the wires that the tree left them, and even out
+# the tree around them
+flow_size_gates [list $root_gate] $gate_max_slew $gate_sizes
+detailed_placement
+{*}$::env(FLOW_CLOCK_REPAIR)
+detailed_placement
+
+# Time the ports from the tree's mean arrival
+set ::clock_tree_built 1
+incr unmatched [flow_read_constraints $::env(FLOW_SDC)]
+
+# Bring the always-on gate's registers to the mean arrival, and read the
+# constraints again for the mean that results
+flow_delay_side_gates $clock_name $clock_port $root_gate $side_delay_buffer $side_delay_step
+detailed_placement
+incr unmatched [flow_read_constraints $::env(FLOW_SDC)]
+flow_step "constraints that match nothing: $unmatched"
+
+flow_step "trunk nets: [lmap net [flow_clock_trunk $clock_port $root_gate] {$net getName}]"
+
+estimate_parasitics -placement
+set port_pins [flow_port_register_pins [list $clock_port $scan_enable]]
+flow_report_timing cts tree [flow_clock_figures $clock_name $port_pins]
+
+# Buffer every port that switches, and keep those buffers through the repairs
+flow_step "buffering every port"
+set_opt_config {*}$::env(FLOW_OPT_CONFIG)
+buffer_ports -inputs -outputs
+
+# Free the scan enable, which the functional constraints hold low, so that
+# its tree is repaired too
+flow_step "repairing slew, load and fanout"
+flow_free_scan_enable $scan_enable
+repair_design
+flow_hold_scan_enable $scan_enable
+
+flow_step "repairing setup"
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+
+# Repair hold with the scan enable free, so that the shift paths get hold
+# buffers too
+flow_step "repairing hold"
+flow_free_scan_enable $scan_enable
+repair_timing -hold -hold_margin $hold_margin
+flow_hold_scan_enable $scan_enable
+
+# Mend the limits that the repairs broke
+flow_step "repairing slew, load and fanout again"
+flow_free_scan_enable $scan_enable
+repair_design
+flow_hold_scan_enable $scan_enable
+
+flow_step "detailed placement"
+detailed_placement
+check_placement -verbose
+
+flow_save cts
+flow_write_netlist cts
+estimate_parasitics -placement
+flow_report_timing cts repair [flow_clock_figures $clock_name $port_pins]
