@@ -107,10 +107,12 @@ Plusargs                    What the run does
                             and even cycles, lane counts of 8 and above 8 in
                             every slice, a duplicate token, an `ERR` clear
                             swept across a new error, `VERTEX_BASE` written
-                            while one-row waves stream, counters read while
-                            they count, `DRAIN_EN` cleared with waves
-                            waiting, writes to read-only and unmapped
-                            addresses and partial strobes.
+                            while one-row waves stream and inside 256-row
+                            waves, counters read while they count,
+                            `DRAIN_EN` cleared with waves waiting, writes to
+                            read-only and unmapped addresses, reads and
+                            writes of addresses with their low bits set and
+                            partial strobes.
 `+test=directed`            The slot-reuse trace behind an uncounted wave,
                             the compaction cases of
                             `tests/cases/compaction.hex`, tokens for reused
@@ -170,6 +172,22 @@ Full schedules
     patterns place lane numbers with every bit pattern in the list
     positions. The case is run three times.
 
+Vertex base inside a long wave
+    A wave of 256 rows is followed by a wave of five rows and a one-row
+    wave, all counted before the first row leaves. `VERTEX_BASE` is written
+    with all strobes once a given number of the long wave's rows have left,
+    from 1 to 256 over fourteen rounds, so that the write moves from early in
+    the wave across its last row and into the waves behind it. Every third
+    round runs with `out_ready` high 60% of the time. `VERTEX_BASE` is read
+    right after the write's response and again when the block is quiet.
+
+Misaligned addresses
+    After a lane count above 8 has set a count error bit, `CTRL`,
+    `VERTEX_BASE` and `ERR` are written at the three misaligned addresses of
+    each (0 to `CTRL` and all ones to `ERR`), and every register is read at
+    its three misaligned addresses. Every such read must return zero, and
+    the registers and the error bit must keep their values.
+
 Lane counts above 8
     After waves with lane counts of exactly 8, which must leave the count
     errors clear, every slice gets one wave with a single lane count above 8
@@ -177,7 +195,7 @@ Lane counts above 8
     eight rows of those lanes written. Each step must set all eight count
     error bits.
 
-All runs take about 11 s together in Verilator.
+All runs take about 12 s together in Verilator.
 
 Checks
 ------
@@ -196,6 +214,14 @@ Stream
   or the value last written to `VERTEX_BASE`. A wave counted after that
   write's response must take the written value. A wave that meets the write
   may take either, but never the written value plus a total.
+* A `VERTEX_BASE` write is held for the next wave when the wave on `out_`
+  had its first row out before the write was accepted and still has more
+  than 10 rows to send when the response comes. The 8 credits bound the
+  rows between the pull and `out_`, so that wave's last row has not been
+  pulled, and two more rows cover the sampling edges. The next non-empty
+  wave must then take exactly the written value, and a read accepted after
+  the response returns it while the held wave still has more than 10 rows
+  to send.
 * `out_` holds its row while `out_ready` is low.
 * A row is offered only while a counted wave with rows left is next in token
   order.
@@ -217,7 +243,8 @@ Register                  Check at the edge that accepts the read
 ========================  ====================================================
 `ID`                      exact
 `CTRL`                    exact, once the write's response has come
-`VERTEX_BASE`             exact while the block is quiet
+`VERTEX_BASE`             exact while the block is quiet, and the written
+                          value while it is held for the next wave
 `STATUS`                  exact while quiet, else the token count between
                           the tokens that cannot have left and those not yet
                           known to have left
@@ -300,7 +327,10 @@ What is not covered
   because the specification gives no latency from a port to those registers.
   The bench sweeps both events across each other and checks the outcomes
   that the ports can tell apart.
-* `VERTEX_BASE` is not written in the middle of a wave of more than one row.
+* `VERTEX_BASE` is written inside a wave only with all four strobes. The
+  specification does not say whether the bytes left out of a write made
+  inside a wave keep the base of that wave or of the next one, so that case
+  is not run.
 * A reset of one domain while a write of the other is in flight is not run.
 * A write, count word or token for a slot in the cycle of its release pulse
   is not run. The earliest that the bench sends them is the next cycle.

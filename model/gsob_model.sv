@@ -114,6 +114,8 @@ module gsob_model (
     logic [31:0] vertex_written;
     int          vertex_accept_cycle;
     int          vertex_done_cycle;
+    int          vertex_open_wave;
+    bit          vertex_held;
     int          rows_counter;
     int          waves_counter;
     int          err_last_event [17];
@@ -178,6 +180,8 @@ module gsob_model (
         head           = 0;
         vertex_chain   = '0;
         vertex_pending = 0;
+        vertex_held    = 0;
+        vertex_open_wave = -1;
         rows_counter   = 0;
         waves_counter  = 0;
         rows_since_off = 0;
@@ -232,6 +236,14 @@ module gsob_model (
         return sum;
     endfunction
 
+    // Tell whether the wave that was open at a VERTEX_BASE write still has its last row unpulled.
+    // The credit loop keeps at most CREDITS rows between the pull and out_, and two more
+    // rows cover the cycle in which the write and the read are sampled.
+    function automatic bit held_open();
+        return head < order.size() && order[head] == vertex_open_wave
+               && rec_total[vertex_open_wave] - rec_out[vertex_open_wave] > CREDITS + 2;
+    endfunction
+
     // Count the tokens surely queued, and at most queued
     function automatic int tokens_low(input int age);
         int first;
@@ -273,7 +285,7 @@ module gsob_model (
         mask  = '1;
         low   = 0;
         high  = QUEUE_DEPTH;
-        case ({addr[11:2], 2'b00})
+        case (addr)
             12'h000: value = ID_VALUE;
             12'h004: begin
                 value[0] = core_ctrl;
@@ -284,6 +296,8 @@ module gsob_model (
                 if (settled && quiet && !vertex_pending)
                     value = vertex_chain;
                 else if (settled && quiet && vertex_done_cycle < cycle)
+                    value = vertex_written;
+                else if (settled && vertex_held && vertex_done_cycle + 1 < cycle && held_open())
                     value = vertex_written;
                 else
                     mask = '0;
@@ -350,6 +364,10 @@ module gsob_model (
 
         // Fix the base at the first row
         if (n == 0) begin
+            if (vertex_held && out_vertex != vertex_written)
+                fail($sformatf("wave {%0d,%0d} after a VERTEX_BASE write held inside the wave before it: base %0d, expected %0d",
+                               rec_slice[index], rec_slot[index], out_vertex, vertex_written));
+            vertex_held = 0;
             if (!vertex_pending) begin
                 base = vertex_chain;
             end else if (out_vertex == vertex_written && cycle >= vertex_accept_cycle) begin
@@ -466,7 +484,7 @@ module gsob_model (
                         low          = read_low.pop_front();
                         high         = read_high.pop_front();
                         reads_checked = reads_checked + 1;
-                        if ({addr[11:2], 2'b00} == 12'h00c && (s_axi_rdata[6:0] < low || s_axi_rdata[6:0] > high))
+                        if (addr == 12'h00c && (s_axi_rdata[6:0] < low || s_axi_rdata[6:0] > high))
                             fail($sformatf("STATUS read %0d tokens queued, expected %0d to %0d", s_axi_rdata[6:0], low, high));
                         if (((s_axi_rdata ^ expect_value) & expect_mask) != 0 || $isunknown(s_axi_rdata & expect_mask))
                             fail($sformatf("read of 0x%03h returned 0x%08h, expected 0x%08h under mask 0x%08h",
@@ -479,7 +497,7 @@ module gsob_model (
                 // Apply the write at its response
                 if (s_axi_bvalid && write_open && !write_done) begin
                     write_done = 1;
-                    if ({write_addr[11:2], 2'b00} == 12'h004 && write_strb[0]) begin
+                    if (write_addr == 12'h004 && write_strb[0]) begin
                         ctrl_unsure = 0;
                         if (!core_in_reset) begin
                             if (core_ctrl != write_data[0]) begin
@@ -493,8 +511,10 @@ module gsob_model (
                             core_ctrl = write_data[0];
                         end
                     end
-                    if ({write_addr[11:2], 2'b00} == 12'h008 && vertex_pending)
+                    if (write_addr == 12'h008 && vertex_pending) begin
                         vertex_done_cycle = cycle;
+                        vertex_held = vertex_open_wave >= 0 && held_open();
+                    end
                     for (int b = 0; b < 17; b++)
                         if (write_clear_mask[b])
                             err_clear_done[b] = cycle;
@@ -517,7 +537,7 @@ module gsob_model (
                     write_data = s_axi_wdata;
                     write_strb = s_axi_wstrb;
                     write_clear_mask = '0;
-                    case ({s_axi_awaddr[11:2], 2'b00})
+                    case (s_axi_awaddr)
                         12'h004: begin
                             if (s_axi_wstrb[0]) begin
                                 axi_ctrl = s_axi_wdata[0];
@@ -535,6 +555,11 @@ module gsob_model (
                                 vertex_pending      = 1;
                                 vertex_accept_cycle = cycle;
                                 vertex_done_cycle   = NEVER;
+                                vertex_held         = 0;
+                                vertex_open_wave    = -1;
+                                if (head < order.size() && rec_out[order[head]] > 0
+                                    && rec_out[order[head]] < rec_total[order[head]])
+                                    vertex_open_wave = order[head];
                             end
                         end
                         12'h010: begin
@@ -756,6 +781,7 @@ module gsob_model (
         if (quiet && vertex_pending && vertex_done_cycle < cycle) begin
             vertex_chain   = vertex_written;
             vertex_pending = 0;
+            vertex_held    = 0;
         end
 
         open_tokens = order.size();

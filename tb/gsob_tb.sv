@@ -1783,6 +1783,40 @@ module gsob_tb;
             axi_read(ADDR_VERTEX_BASE, data);
         end
 
+        // Write the vertex base inside a 256-row wave, moving the write towards its last row
+        $display("BENCH vertex base written inside long waves");
+        for (int i = 0; i < 14; i++) begin
+            int leads [14] = '{1, 9, 40, 120, 200, 228, 236, 241, 245, 248, 250, 252, 254, 256};
+            int rows_before;
+            int waited;
+            int ids[$];
+            logic [127:0] full;
+            full = '0;
+            for (int lane = 0; lane < lane_total; lane++)
+                full[4 * lane +: 4] = 4'd8;
+            pct_ready = (i % 3 == 2) ? 60 : 100;
+            ready_burst = (i % 3 == 2) ? 4 : 1;
+            rows_before = model_rows;
+            ids.push_back(queue_wave(i % CORES, 0, full, 1, NEVER));
+            ids.push_back(queue_wave((i + 3) % CORES, 1, lane_rows(i, 3) | lane_rows(31 - i, 2), 1));
+            ids.push_back(queue_wave((i + 5) % CORES, 2, one_row_counts(i), 1));
+            wait_counted(ids[1]);
+            wait_counted(ids[2]);
+            count_hold[ids[0]] = 0;
+            waited = 0;
+            while (model_rows < rows_before + leads[i] && waited < 5000) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            axi_write(ADDR_VERTEX_BASE, 32'hc000_0000 + 32'(i * 65536));
+            axi_read(ADDR_VERTEX_BASE, data);
+            $display("BENCH   write after row %0d of 256, VERTEX_BASE read 0x%08h", leads[i], data);
+            wait_drained();
+            axi_read(ADDR_VERTEX_BASE, data);
+        end
+        pct_ready = 100;
+        ready_burst = 1;
+
         // Disable the drain with waves waiting
         $display("BENCH drain disabled and enabled");
         pct_full_wave = 100;
@@ -1811,6 +1845,25 @@ module gsob_tb;
         axi_read(12'h01c, data);
         axi_read(12'h100, data);
         axi_read(12'hffc, data);
+
+        // Write and read addresses whose low bits are set, which are unmapped
+        $display("BENCH misaligned addresses");
+        void'(queue_wave(4, 3, lane_rows(2, 9) | lane_rows(5, 1), 1));
+        wait_drained();
+        axi_read(ADDR_ERR, data);
+        if (data[12] !== 1'b1)
+            bench_fail($sformatf("ERR read 0x%08h after a lane count above 8 in slice 4", data));
+        for (int low = 1; low < 4; low++) begin
+            axi_write(ADDR_CTRL | 12'(low), 32'h0);
+            axi_write(ADDR_VERTEX_BASE | 12'(low), 32'h7777_0000 + 32'(low));
+            axi_write(ADDR_ERR | 12'(low), 32'hffff_ffff);
+            for (int word = 0; word < 7; word++)
+                axi_read(12'(4 * word + low), data);
+        end
+        axi_read(ADDR_ERR, data);
+        if (data[12] !== 1'b1)
+            bench_fail($sformatf("ERR read 0x%08h after misaligned writes to ERR", data));
+        read_all();
         head_wave(2, 2, random_counts());
         axi_read(ADDR_VERTEX_BASE, data);
         for (int c = 0; c < 3; c++)
