@@ -3,7 +3,7 @@
 .PHONY: ci ci-signoff ci-layout ci-early ci-checks
 
 # Sign-off groups that need only the sources
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-signoff prove ci-layout ci-early ci-checks
 	@echo "ci: every step passed"
