@@ -59,3 +59,22 @@ output_ns = [0.0, 3.5]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Slice-level bench, for the drain outputs that the top does not read
+[[extra_bench]]
+top = "gsob_slice_tb"
+files = ["tb/slice/gsob_slice_tb.sv"]
+plusargs = [
+    "+test=random +seed=1 +column=0",
+    "+test=random +seed=2 +column=1",
+    "+test=random +seed=3 +column=2",
+    "+test=random +seed=4 +column=3",
+    "+test=stream +seed=5 +column=0",
+    "+test=stream +seed=6 +column=3",
+    "+test=empty +seed=7 +column=2",
+    "+test=errors +seed=8 +column=1",
+    "+test=errors +seed=12 +column=3",
+    "+test=reset +seed=9 +column=0",
+    "+test=reset +seed=10 +column=3 +verilator+rand+reset+2 +verilator+seed+10",
+    "+test=latency +seed=11 +column=0",
+]
