@@ -341,3 +341,23 @@ What is not covered
   the ports.
 * `scan_en` is low in every run, and `scan_out` is not looked at.
 * Slot tags of `WAVE_SLOTS` or above cannot occur with 8 slots.
+
+Slice bench
+-----------
+
+`tb/slice/gsob_slice_tb.sv` tests `gsob_slice` at its own ports, also written
+from the specification. It plays the top's part: it pushes tokens, writes
+waves, takes the reports, and pulls rows as late as the promise allows for a
+slice in column 0 to 3, with random gaps, sending skip counts with the next
+wave's first pull, alone, or with the previous wave's last pull. Its own model
+checks the reports, every row, what `drn_` holds between pulls, the releases,
+the error pulses and the state after each reset, including a reset from a
+random start. It is the slice's extra bench in the sign-off, where it reaches
+the drain outputs that the top never reads. You run its twelve runs (4.4 s in
+Verilator) with::
+
+    make bench-slice
+
+The slice's surviving mutants hold the root clock gate or its hold counter
+open, which changes power only, or need a lane count above 8 after the count
+store has clamped it, which no input reaches.
