@@ -437,6 +437,14 @@ module gsob_tb;
 
     logic [127:0] case_counts [0:63];
 
+    // Assert both resets just after time zero, so that the asynchronous
+    // synchronizers see a falling edge whatever state a random start left
+    initial begin
+        #0.001;
+        rst_n = 0;
+        s_axi_aresetn = 0;
+    end
+
     // Drive the clocks, s_axi_aclk rising with every second edge of clk
     initial begin
         if (!$value$plusargs("period_ns=%f", period_ns))
@@ -2024,8 +2032,8 @@ module gsob_tb;
         end
         knobs_plain();
 
-        rst_n         = 0;
-        s_axi_aresetn = 0;
+        rst_n         = 1;
+        s_axi_aresetn = 1;
         wr_valid      = '0;
         wr_slot       = '0;
         wr_lane       = '0;
