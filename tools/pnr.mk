@@ -20,3 +20,13 @@ PNR_NET_LAYERS = set_net_routing -layers
 # after its gates are resized
 PNR_OPT_CONFIG = -keep_port_buffers 1
 PNR_CLOCK_REPAIR = repair_clock_tree -max_slew 40 -max_skew 40
+
+# The top's clock and routing stages: the local trees below the trunk are left
+# unbalanced, since the stage balances them with its own delay buffers; a
+# command takes nets off their layer range again; the routed repair, the
+# mending of the router's markers and its check of a routed layout
+PNR_LOCAL_TREE_OPTIONS = -no_tree_balance
+PNR_NET_LAYERS_RESET = set_net_routing -reset
+PNR_ROUTED_REPAIR = repair_routed_timing
+PNR_FINISH_ROUTE = finish_route
+PNR_ROUTE_CHECK = detailed_route -check_only
