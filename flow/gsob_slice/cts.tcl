@@ -8,7 +8,7 @@ set unmatched [flow_read_constraints $::env(FLOW_SDC)]
 flow_set_wire_rc
 flow_set_extraction_rules
 set_routing_layers -signal $signal_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set_dont_use $dont_use
 
 # Estimate the leaf wires on their own layer, not at the kit's clock average
 set_wire_rc -clock -layer $clock_leaf_layer
@@ -84,7 +84,9 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 # buffers too
 flow_step "repairing hold"
 flow_free_scan_enable $scan_enable
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 flow_hold_scan_enable $scan_enable
 
 # Mend the limits that the repairs broke

@@ -10,7 +10,7 @@ flow_step "constraints that match nothing: $unmatched"
 flow_set_wire_rc
 flow_set_extraction_rules
 set_routing_layers -signal $signal_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set_dont_use $dont_use
 set_opt_config {*}$::env(FLOW_OPT_CONFIG)
 
 # Keep the clock trunk on its own layers

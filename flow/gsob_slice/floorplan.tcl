@@ -102,14 +102,20 @@ foreach inst $macros {
 # Keep signals off the SRAMs below M5
 flow_cover_macros $macro_blocked_layers
 
-# Fence the port units to the ends of the middle column, between the pairs
+# Fence the port units to the ends of the middle column, between the pairs,
+# clear of the port strips
 set core [$block getCoreArea]
 set middle_box [list \
   [expr {[lindex $column_x 1] + $sram_width + $macro_halo_x}] [flow_to_um [$core yMin]] \
   [expr {[lindex $column_x 2] - $macro_halo_x}] [flow_to_um [$core yMax]]]
 foreach {band spec} $unit_bands {
-  lassign $spec patterns side density
-  flow_fence $band $patterns $middle_box $side $density
+  lassign $spec patterns side density clearance
+  lassign $middle_box left bottom right top
+  switch $side {
+    top {set top [expr {$top - $clearance}]}
+    bottom {set bottom [expr {$bottom + $clearance}]}
+  }
+  flow_fence $band $patterns [list $left $bottom $right $top] $side $density
 }
 
 # Guide the registers that drive each SRAM's pins into a strip down the middle

@@ -9,7 +9,7 @@ flow_set_wire_rc
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # Keep the weakest cells, scan flops and clock gates out of the repairs
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set_dont_use $dont_use
 
 flow_step "global placement"
 global_placement -timing_driven -density $place_density

@@ -28,12 +28,17 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set row_min_width 14
 
-# Registers placed by data flow: name patterns, core edge and cell density.
-# Only the wide port registers are fenced. The slot states, which the drain
-# side also updates, stay free.
+# Registers placed by data flow: name patterns, core edge, cell density and
+# the strip (um) left free between the band and the core edge. Only the wide
+# port registers are fenced. The slot states, which the drain side also
+# updates, stay free. The outer band stands back from the edge so that the
+# port buffers and the hold buffers of the shader core inputs, about a
+# thousand cells, have rows of their own under the pins. Packed into the
+# band's top rows, they left no room for pin access, and the router took nets
+# on detours of up to 100 um that broke the slew limit.
 set unit_bands {
-  outer {{*u_ingress.write_data* *u_count_store.slot_counts*} top 0.5}
-  inner {{*u_out_fifo.entry_* *u_out_fifo.drn_*} bottom 0.5}
+  outer {{*u_ingress.write_data* *u_count_store.slot_counts*} top 0.5 4.32}
+  inner {{*u_out_fifo.entry_* *u_out_fifo.drn_*} bottom 0.5 0}
 }
 
 # SRAM pair channels: the registers that drive each slot's SRAM pins (%d is
@@ -110,9 +115,13 @@ set gate_presize_slew 80
 set gate_max_slew 40
 
 # Timing repair, in ps. The hold margin covers the difference between the
-# estimates and extracted wires.
+# estimates and extracted wires. The weakest cells, the scan flops and the
+# clock gates stay out of the repairs, and the delay cells are let in for
+# hold alone.
 set setup_margin 5
 set hold_margin 10
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set hold_cells {HB*xp67_ASAP7_75t_*}
 
 # Global route. Detailed routing starts only with no overflow and with slack
 # at least this far below 0 ps.
@@ -120,8 +129,17 @@ set route_least_setup -30
 set route_least_hold -5
 
 # At global route, the slew limits keep a share (percent) in hand for what
-# the detailed routes add
+# the detailed routes add. The use of the tracks is measured in the outer
+# band, this deep (um) from the die edge.
 set route_slew_margin 15
+set outer_band_depth 27
+
+# ECO on the routed layout. The slew limits keep a share (percent) in hand,
+# hold keeps a margin (ps) for flat timing across the top, and the router
+# may take several passes.
+set eco_slew_margin 10
+set eco_hold_margin 8
+set eco_route_passes 3
 
 # Fill
 set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # Read one corner alone. With several corners in a session, every view gets
 # the slow corner's clock to output, which hides hold misses at the top.
 set corner $::env(FLOW_CORNER)
-flow_read_stage drt [list $corner]
+flow_read_stage eco [list $corner]
 set out $build_dir/abstract
 set work $build_dir/views
 file mkdir $out $work
