@@ -23,7 +23,7 @@ FLOW_KIT_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(FLOW_PLATFORM)/lef/fakeram_256x128.lef
 
 .PHONY: floorplan-slice gpl-slice place-slice abstract-slice floorplan-top place-top eqcheck-gpl-slice
-.PHONY: cts-slice route-slice gds-slice views-slice
+.PHONY: cts-slice route-slice eco-slice gds-slice views-slice
 .PHONY: pictures check-floorplan-slice check-floorplan-top check-floorplan-selftest flow-inputs
 
 floorplan-slice: $(FLOW_SLICE_DIR)/floorplan/gsob_slice.odb
@@ -32,6 +32,7 @@ place-slice: $(FLOW_SLICE_DIR)/place/gsob_slice.odb
 abstract-slice: $(FLOW_SLICE_VIEWS)
 cts-slice: $(FLOW_SLICE_DIR)/cts/gsob_slice.odb
 route-slice: $(FLOW_SLICE_DIR)/drt/gsob_slice.odb
+eco-slice: $(FLOW_SLICE_DIR)/eco/gsob_slice.odb
 gds-slice: $(FLOW_SLICE_GDS)
 views-slice: $(FLOW_SLICE_LIBS) $(FLOW_SLICE_DIR)/abstract/gsob_slice_routed.lef
 floorplan-top: $(FLOW_TOP_DIR)/floorplan/gsob_top.odb
@@ -100,9 +101,9 @@ $(FLOW_SLICE_DIR)/abstract/inputs.sha256: $(FLOW_LIB) flow/gsob_slice/setup.tcl 
 $(FLOW_SLICE_VIEWS) &: $(FLOW_SLICE_DIR)/abstract/inputs.sha256
 	$(call flow_run,gsob_slice,$(FLOW_SLICE_DIR),abstract,abstract,FLOW_SDC=$(SLICE_SDC) FLOW_ABSTRACT_FROM=$(SLICE_ABSTRACT_FROM))
 
-# The slice's clock tree, routing, GDS and views run at 8 threads, so that
-# their results repeat
-cts-slice route-slice gds-slice views-slice: FLOW_THREADS = 8
+# The slice's clock tree, routing, ECO, GDS and views run at 8 threads, so
+# that their results repeat
+cts-slice route-slice eco-slice gds-slice views-slice: FLOW_THREADS = 8
 
 $(FLOW_SLICE_DIR)/cts/inputs.sha256: $(FLOW_LIB) $(FLOW_CLOCK_LIB) flow/gsob_slice/setup.tcl \
   flow/gsob_slice/cts.tcl tools/pnr.mk $(FLOW_SLICE_DIR)/place/gsob_slice.odb $(SLICE_SDC) $(FLOW_GRADE) \
@@ -113,7 +114,7 @@ $(FLOW_SLICE_DIR)/cts/gsob_slice.odb: $(FLOW_SLICE_DIR)/cts/inputs.sha256
 	$(call flow_run,gsob_slice,$(FLOW_SLICE_DIR),cts,cts,FLOW_SDC=$(SLICE_SDC) FLOW_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" \
 	  FLOW_CLOCK_REPAIR="$(PNR_CLOCK_REPAIR)" FLOW_OPT_CONFIG="$(PNR_OPT_CONFIG)")
 
-$(FLOW_SLICE_DIR)/grt/inputs.sha256: $(FLOW_LIB) $(FLOW_CLOCK_LIB) flow/gsob_slice/setup.tcl \
+$(FLOW_SLICE_DIR)/grt/inputs.sha256: $(FLOW_LIB) $(FLOW_CLOCK_LIB) flow/lib/slice_route.tcl flow/gsob_slice/setup.tcl \
   flow/gsob_slice/grt.tcl tools/pnr.mk $(FLOW_SLICE_DIR)/cts/gsob_slice.odb $(SLICE_SDC) $(FLOW_GRADE) \
   $(FLOW_SDC_HELPER) flow-inputs
 	$(flow_stamp)
@@ -135,18 +136,33 @@ $(FLOW_SLICE_DIR)/drt/gsob_slice.odb: $(FLOW_SLICE_DIR)/drt/inputs.sha256
 $(FLOW_SLICE_DIR)/drt/gsob_slice.def: $(FLOW_SLICE_DIR)/drt/gsob_slice.odb
 	@test -f $@ || { echo "flow: $@ is missing"; exit 1; }
 
-# Merge the routed DEF with the cells' layouts. The SRAM has no layout in the
+# The ECO round on the routed database, whose result is the slice's final
+# layout
+$(FLOW_SLICE_DIR)/eco/inputs.sha256: $(FLOW_LIB) $(FLOW_CLOCK_LIB) flow/lib/slice_route.tcl flow/lib/trunk_share.py \
+  flow/gsob_slice/setup.tcl flow/gsob_slice/eco.tcl tools/pnr.mk $(FLOW_SLICE_DIR)/drt/gsob_slice.odb $(SLICE_SDC) \
+  $(FLOW_GRADE) $(FLOW_SDC_HELPER) flow-inputs
+	$(flow_stamp)
+
+$(FLOW_SLICE_DIR)/eco/gsob_slice.odb: $(FLOW_SLICE_DIR)/eco/inputs.sha256
+	$(call flow_run,gsob_slice,$(FLOW_SLICE_DIR),eco,eco,FLOW_SDC=$(SLICE_SDC) FLOW_NET_LAYERS="$(PNR_NET_LAYERS)" \
+	  FLOW_OPT_CONFIG="$(PNR_OPT_CONFIG)")
+
+# The stage writes its DEF and netlist beside its database
+$(FLOW_SLICE_DIR)/eco/gsob_slice.def $(FLOW_SLICE_DIR)/eco/gsob_slice.v: $(FLOW_SLICE_DIR)/eco/gsob_slice.odb
+	@test -f $@ || { echo "flow: $@ is missing"; exit 1; }
+
+# Merge the final DEF with the cells' layouts. The SRAM has no layout in the
 # platform and stays an empty cell of its own name.
 FLOW_CELL_GDS = $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_SLICE_DIR)/final/inputs.sha256: flow/lib/gds_merge.py $(FLOW_SLICE_DIR)/drt/gsob_slice.def \
+$(FLOW_SLICE_DIR)/final/inputs.sha256: flow/lib/gds_merge.py $(FLOW_SLICE_DIR)/eco/gsob_slice.def \
   $(FLOW_KIT_LEFS) $(FLOW_CELL_GDS) flow-inputs
 	$(flow_stamp)
 
 $(FLOW_SLICE_GDS): $(FLOW_SLICE_DIR)/final/inputs.sha256
-	@echo "flow: merging $(FLOW_SLICE_DIR)/drt/gsob_slice.def into $@"
+	@echo "flow: merging $(FLOW_SLICE_DIR)/eco/gsob_slice.def into $@"
 	@mkdir -p $(@D)
-	FLOW_GDS_DESIGN=gsob_slice FLOW_GDS_DEF=$(FLOW_SLICE_DIR)/drt/gsob_slice.def \
+	FLOW_GDS_DESIGN=gsob_slice FLOW_GDS_DEF=$(FLOW_SLICE_DIR)/eco/gsob_slice.def \
 	  FLOW_GDS_TECH=$(FLOW_PLATFORM)/KLayout/asap7.lyt FLOW_GDS_LEFS="$(FLOW_KIT_LEFS)" \
 	  FLOW_GDS_CELLS="$(FLOW_CELL_GDS)" FLOW_GDS_ALLOW_EMPTY='^fakeram' FLOW_GDS_OUT=$@ \
 	  klayout -zz -r flow/lib/gds_merge.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
@@ -154,7 +170,7 @@ $(FLOW_SLICE_GDS): $(FLOW_SLICE_DIR)/final/inputs.sha256
 
 # Timing views of the routed slice, one corner a session, and its abstract
 $(FLOW_SLICE_DIR)/views/inputs.sha256: $(FLOW_LIB) flow/gsob_slice/setup.tcl flow/gsob_slice/views.tcl \
-  $(FLOW_SLICE_DIR)/drt/gsob_slice.odb $(SLICE_SDC) $(FLOW_GRADE) $(FLOW_SDC_HELPER) flow-inputs
+  $(FLOW_SLICE_DIR)/eco/gsob_slice.odb $(SLICE_SDC) $(FLOW_GRADE) $(FLOW_SDC_HELPER) flow-inputs
 	$(flow_stamp)
 
 $(FLOW_SLICE_DIR)/abstract/gsob_slice_ss.lib: $(FLOW_SLICE_DIR)/views/inputs.sha256
@@ -209,24 +225,26 @@ FLOW_TOP_CLOCK_LIB = $(FLOW_CLOCK_LIB) flow/lib/top_clock.tcl
 FLOW_TOP_ROUTED_ENV = FLOW_SLICE_LEF=$(FLOW_SLICE_DIR)/abstract/gsob_slice_routed.lef \
   FLOW_PLACED_SLICE_LEF=$(FLOW_SLICE_DIR)/abstract/gsob_slice.lef \
   FLOW_SLICE_CORNER_LIBS="slow $(FLOW_SLICE_DIR)/abstract/gsob_slice_ss.lib typical $(FLOW_SLICE_DIR)/abstract/gsob_slice_tt.lib fast $(FLOW_SLICE_DIR)/abstract/gsob_slice_ff.lib" \
-  FLOW_SDC=$(TOP_SDC)
+  FLOW_SDC=$(TOP_SDC) FLOW_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" FLOW_LOCAL_TREE_OPTIONS="$(PNR_LOCAL_TREE_OPTIONS)" \
+  FLOW_NET_LAYERS="$(PNR_NET_LAYERS)" FLOW_NET_LAYERS_RESET="$(PNR_NET_LAYERS_RESET)" \
+  FLOW_ROUTED_REPAIR="$(PNR_ROUTED_REPAIR)" FLOW_FINISH_ROUTE="$(PNR_FINISH_ROUTE)" FLOW_ROUTE_CHECK="$(PNR_ROUTE_CHECK)"
 
 $(FLOW_TOP_DIR)/cts/inputs.sha256: $(FLOW_LIB) $(FLOW_TOP_CLOCK_LIB) flow/gsob_top/setup.tcl flow/gsob_top/cts.tcl \
-  $(FLOW_TOP_DIR)/place/gsob_top.odb $(FLOW_SLICE_LIBS) $(TOP_SDC) $(FLOW_GRADE) $(FLOW_SDC_HELPER) flow-inputs
+  tools/pnr.mk $(FLOW_TOP_DIR)/place/gsob_top.odb $(FLOW_SLICE_LIBS) $(TOP_SDC) $(FLOW_GRADE) $(FLOW_SDC_HELPER) flow-inputs
 	$(flow_stamp)
 
 $(FLOW_TOP_DIR)/cts/gsob_top.odb: $(FLOW_TOP_DIR)/cts/inputs.sha256
 	$(call flow_run,gsob_top,$(FLOW_TOP_DIR),cts,cts,$(FLOW_TOP_ROUTED_ENV))
 
 $(FLOW_TOP_DIR)/grt/inputs.sha256: $(FLOW_LIB) $(FLOW_TOP_CLOCK_LIB) flow/gsob_top/setup.tcl flow/gsob_top/grt.tcl \
-  $(FLOW_TOP_DIR)/cts/gsob_top.odb $(FLOW_SLICE_LIBS) $(TOP_SDC) $(FLOW_GRADE) $(FLOW_SDC_HELPER) flow-inputs
+  tools/pnr.mk $(FLOW_TOP_DIR)/cts/gsob_top.odb $(FLOW_SLICE_LIBS) $(TOP_SDC) $(FLOW_GRADE) $(FLOW_SDC_HELPER) flow-inputs
 	$(flow_stamp)
 
 $(FLOW_TOP_DIR)/grt/gsob_top.odb: $(FLOW_TOP_DIR)/grt/inputs.sha256
 	$(call flow_run,gsob_top,$(FLOW_TOP_DIR),grt,grt,$(FLOW_TOP_ROUTED_ENV))
 
 $(FLOW_TOP_DIR)/drt/inputs.sha256: $(FLOW_LIB) $(FLOW_TOP_CLOCK_LIB) flow/lib/trunk_share.py flow/gsob_top/setup.tcl \
-  flow/gsob_top/drt.tcl $(FLOW_TOP_DIR)/grt/gsob_top.odb $(FLOW_SLICE_LIBS) $(TOP_SDC) $(FLOW_GRADE) \
+  flow/gsob_top/drt.tcl tools/pnr.mk $(FLOW_TOP_DIR)/grt/gsob_top.odb $(FLOW_SLICE_LIBS) $(TOP_SDC) $(FLOW_GRADE) \
   $(FLOW_SDC_HELPER) flow-inputs
 	$(flow_stamp)
 
@@ -254,6 +272,7 @@ $(FLOW_TOP_GDS): $(FLOW_TOP_DIR)/final/inputs.sha256
 	FLOW_GDS_TOP=$(@D)/gsob_top_cells.gds FLOW_GDS_BLOCK=$(FLOW_SLICE_GDS) FLOW_GDS_BLOCK_CELL=gsob_slice \
 	  FLOW_GDS_ALLOW_EMPTY='^fakeram' FLOW_GDS_OUT=$@ \
 	  klayout -zz -r flow/gsob_top/gds.py >> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
+	@rm -f $(@D)/gsob_top_cells.gds
 	@cat $(@D)/gds.log
 
 # Pictures of the placed levels, drawn by KLayout with each unit in a colour

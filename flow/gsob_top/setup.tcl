@@ -6,7 +6,33 @@ source [file join [file dirname [info script]] .. lib scan.tcl]
 set design gsob_top
 set slice_master gsob_slice
 set macro_lefs [list $::env(FLOW_SLICE_LEF)]
-set macro_libs [list $::env(FLOW_SLICE_LIB)]
+
+# Slice timing views. Up to placement one view serves every corner. From the
+# clock tree on, each corner reads the routed slice's own view, given as
+# corner and file pairs.
+if {[info exists ::env(FLOW_SLICE_CORNER_LIBS)]} {
+  set slice_corner_libs $::env(FLOW_SLICE_CORNER_LIBS)
+  set macro_libs {}
+} else {
+  set slice_corner_libs {}
+  set macro_libs [list $::env(FLOW_SLICE_LIB)]
+}
+
+# Read the kit, the slice's view of each corner and the database of an
+# earlier stage
+proc top_read_stage {stage corners} {
+  global build_dir design slice_corner_libs
+  flow_read_kit $corners
+  foreach corner $corners {
+    set options {}
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    read_liberty {*}$options [dict get $slice_corner_libs $corner]
+  }
+  flow_step "reading $build_dir/$stage/$design.odb"
+  read_db $build_dir/$stage/$design.odb
+}
 
 # Floorplan
 set site_step 0.432
@@ -87,3 +113,79 @@ set scan_gate AND2x2_ASAP7_75t_R
 
 # Placement
 set place_density 0.60
+
+# Clock trunk. It runs along the middle of the centre channel from a buffer
+# beside the clock pin to the middle of the four column taps, which lies west
+# of the die's middle because the east column is the wider one, and then
+# splits twice. Its buffers stand at most the step (um) apart, and its wires
+# are the narrowest wide ones that the width tables of M6 and M7 allow, so
+# that the 50 ps clock slew limit holds with room at the slow corner. SLVT
+# buffers keep its insertion delay near 250 ps, because the slices' own trees
+# take about as much again of the 600 ps limit. The buffers at the two splits
+# drive twice the wire.
+set clock_port clk
+set axi_clock_port s_axi_aclk
+set trunk_prefix clk_trunk
+set trunk_master BUFx12f_ASAP7_75t_SL
+set trunk_split_master BUFx16f_ASAP7_75t_SL
+set trunk_step 85
+set trunk_entry_x 12
+set trunk_rule clock_trunk
+set trunk_rule_width 0.16
+set trunk_rule_spacing 0.072
+
+# The AXI clock runs beside the trunk, this far (um) below it, to a tap at
+# each column that holds some of its registers
+set axi_trunk_prefix s_axi_aclk_trunk
+set axi_trunk_offset 3
+
+# Branches. Each column tap drives its two slices' clock pins and a buffer
+# for the roots of the local trees: the stretch of centre channel of its
+# column and, at the ends, the west and east columns. A clock gate whose
+# registers lie in several of these groups gets a copy in each, so that no
+# gated branch crosses the die. Delay buffers even out the registers behind
+# each root, and those in front of each root bring its registers to the
+# slices' mean arrival.
+set branch_master BUFx12f_ASAP7_75t_L
+set column_buffer_offset 20
+set delay_master BUFx4f_ASAP7_75t_L
+set delay_step 20
+set level_rounds 2
+
+# The top's registers aim this much (ps) after the slices' own, because the
+# core ports' hold into the slices, which no cell of the top can mend, counts
+# from the top's mean arrival
+set slice_clock_margin 20
+
+# Local trees, built as in the slice
+set clock_leaf_layer M3
+set clock_max_slew 40
+set clock_buffers [lmap size {4f 6f 8 10 12f 16f} {format BUFx%s_ASAP7_75t_L $size}]
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffer_distance 150
+set gate_distance 5
+set gate_tree_loads 16
+set gate_tree_span 30
+set gate_sizes {1 2 3 4 5}
+
+# Timing repair, in ps
+set setup_margin 5
+set hold_margin 10
+
+# Global route. Detailed routing starts only with no overflow and with slack
+# at least this far below 0 ps. The estimates on global routes take the wide
+# trunk wires for plain ones and read the whole clock 50 to 90 ps late at the
+# slow corner, against extraction after detailed routing, so the setup bound
+# is wider than the slice's. Slew limits keep this share (percent) in hand at
+# global route, for what the detailed routes add.
+set route_least_setup -100
+set route_least_hold -5
+set route_slew_margin 15
+
+# Detailed route. The repair on extracted routes aims at this hold slack
+# (ps), which covers the fill that follows.
+set routed_hold_margin 5
+
+# Fill. Plain fillers only, because decap cells carry metal that can break
+# the spacing to the routed wires.
+set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
