@@ -3,6 +3,8 @@ design = "designs/gsob_slice.json"
 
 [files]
 synth = "build/slice/synth/gsob_slice.v"
+def = "build/slice/eco/gsob_slice.def"
+gds = "build/slice/final/gsob_slice.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -4,6 +4,8 @@ related_clocks = [["clk", "s_axi_aclk"]]
 
 [files]
 synth = "build/top/synth/gsob_top.v"
+def = "build/top/drt/gsob_top.def"
+gds = "build/top/final/gsob_top.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -11,6 +13,9 @@ model = ["sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "gsob_slice"
+lef = "build/slice/abstract/gsob_slice_routed.lef"
+gds = "build/slice/final/gsob_slice.gds"
+lib = { slow = "build/slice/abstract/gsob_slice_ss.lib", typical = "build/slice/abstract/gsob_slice_tt.lib", fast = "build/slice/abstract/gsob_slice_ff.lib" }
 
 [[mode]]
 name = "func"
