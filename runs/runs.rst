@@ -81,3 +81,57 @@ not taken.
      - \-
      - \-
      - 293,210 die
+   * - `route-1 <route-1.rst>`_
+     - slice
+     - detailed route
+     - +3.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 28,527 die
+   * - `route-1 <route-1.rst>`_
+     - top
+     - detailed route
+     - +10.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 293,210 die
+   * - `route-2 <route-2.rst>`_
+     - slice
+     - ECO
+     - +3.37 (sign-off)
+     - 0
+     - +9.94 (sign-off)
+     - 0
+     - 0
+     - 28,527 die
+   * - `route-2 <route-2.rst>`_
+     - top
+     - detailed route
+     - 0
+     - 0
+     - -16.2
+     - 0
+     - 0
+     - 293,210 die
+   * - `signoff-1 <signoff-1.rst>`_
+     - slice
+     - whole sign-off
+     - +3.37
+     - 0
+     - +9.94
+     - 0
+     - 0
+     - 28,527 die
+   * - `signoff-1 <signoff-1.rst>`_
+     - top
+     - whole sign-off
+     - see record
+     - \-
+     - see record
+     - 0
+     - see record
+     - 293,210 die
