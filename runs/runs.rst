@@ -128,10 +128,10 @@ not taken.
      - 28,527 die
    * - `signoff-1 <signoff-1.rst>`_
      - top
-     - whole sign-off
-     - see record
-     - \-
-     - see record
+     - whole sign-off, unfinished
+     - -77.1
+     - -1,132
+     - -11.6
      - 0
-     - see record
+     - 11 rules
      - 293,210 die

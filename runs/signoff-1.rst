@@ -45,25 +45,44 @@ arrival that the 550 ps input budget counts from.
 Top
 ---
 
-The top's run found these misses; the rest of its checks are in the run's
-report.
+The top's run had reached these checks when the session's time ran out; the
+rest (structure, equivalence, RTL, crossings, grid, routing, power, IR,
+macros, clocks, constraints, levels) had not finished and are not judged.
 
 ::
 
-    FAIL  gatesim      0 of 13 items passed
-            fail synth/test=workload: fails from seed1: %Error: slice_order.sv:226:
-            Assertion failed in gsob_tb.dut.u_u_slice0.u_order: skip retires a
-            non-empty wave
-    FAIL  lvs          1 of 3 items passed
-            fail gds/cells: 1 cells differ between the GDS and the database:
-            gsob_slice is not drawn as in its library
+    PASS lock, size, design, coverage, bench, mutants, placement, corners
+    FAIL gatesim      0 of 13: slice_order.sv:226: skip retires a non-empty wave
+    FAIL lvs          gds/cells: gsob_slice is not drawn as in its library
+    FAIL parasitics   32 of 41032 loaded nets have no or partial parasitics:
+                      clk_channel0 to 3, clk_column0 and 27 more
+    FAIL electrical   slew/func/SS: 21 pins over; worst 0.1129 ns;
+                      port_buffers: 1883 ports meet logic with no buffer
+    FAIL slack        setup/func/SS: -0.077085 ns, u_axi_regs.toggle_q to
+                      u_vertex_offset.base_q[29]; hold/func/FF: -0.011635 ns,
+                      u_axi_regs.err_q[5] to u_axi_regs.rdata_q[0]/SI
+    FAIL drc          gds/cells as for lvs; M1.A.1 10577, M2.A.1 11255,
+                      M5.W.5 16258 and eight more rules, inside the slices
 
-The gate-level runs start every register at random. The slices' reset
-registers in the top are plain flops, so until the first clock edge has set
-them a slice runs from its random state with random skips from the top, and
-the slice's own assertion fires at that edge. The design is not at fault
-there, but the run fails; the fix is to set those registers from the core
-reset synchronizer's output as soon as it asserts.
+Causes, as far as they are known:
+
+* Gate-level runs: the runs start every register at random. The slices'
+  reset registers in the top are plain flops, so until the first clock edge
+  has set them a slice runs from its random state with random skips from the
+  top, and the slice's own assertion fires at that edge. The fix is to set
+  those registers from the core reset synchronizer's output as soon as it
+  asserts.
+* GDS: the slice cell in the top's GDS differs from the slice's own GDS, and
+  the DRC markers lie inside the slices' outlines, so the merge of the routed
+  slice into the top is the first suspect.
+* Parasitics: the unextracted nets are the trunk and tap nets that the
+  clock stage routes wide.
+* Port buffers: the core data ports run straight to the slices' pins, with no
+  row between the die edge and the slices for a buffer.
+* Slack: the setup miss crosses the whole channel from the AXI registers in
+  the west to the vertex offset in the east; the flow's own timer read the
+  routed top as met, and its clock network delays run 120 to 150 ps later
+  than OpenSTA's on the same parasitics.
 
 Project's scripts
 -----------------
