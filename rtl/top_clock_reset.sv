@@ -55,10 +55,15 @@ module top_clock_reset #(
 
   // Drive one reset register per slice
   // Each register drives its slice's pin and nothing else, so that it can be placed beside
-  // the slice. They load every cycle, which gives the same values as loading only while
-  // set or being set.
-  always_ff @(posedge clk) begin
-    slice_rst_q <= {8{core_rst || !hold_done}};
+  // the slice. The core reset sets them at once, so that no slice runs a clock edge from an
+  // unknown start while the reset is asserted; they release on a clock edge once the hold
+  // count is done.
+  always_ff @(posedge clk or posedge core_rst) begin
+    if (core_rst) begin
+      slice_rst_q <= '1;
+    end else begin
+      slice_rst_q <= {8{!hold_done}};
+    end
   end
 
   always_ff @(posedge clk) begin
