@@ -6,6 +6,13 @@ import sys
 
 import klayout.db as db
 
+
+def fail(message):
+    """Stop with the message and a failing status, which a message alone does not give here."""
+    print(message, file=sys.stderr, flush=True)
+    sys.exit(1)
+
+
 design = os.environ["FLOW_GDS_DESIGN"]
 def_path = os.environ["FLOW_GDS_DEF"]
 lefs = os.environ["FLOW_GDS_LEFS"].split()
@@ -26,7 +33,7 @@ layout = db.Layout()
 layout.read(def_path, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"gds: the DEF holds no cell {design}")
+    fail(f"gds: the DEF holds no cell {design}")
 
 # Empty the cells that the DEF drew from their LEF, so that the cell layouts
 # take their place. Vias keep the geometry that the DEF gave them.
@@ -53,7 +60,7 @@ for cell in merged.each_cell():
         else:
             empty.append(cell.name)
 if empty:
-    sys.exit(f"gds: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:20])}")
+    fail(f"gds: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:20])}")
 
 merged.write(out_path)
 print(f"gds: wrote {out_path} with {merged.cells()} cells")
