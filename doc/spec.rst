@@ -446,8 +446,10 @@ c and c + 4. The north row is placed R0 and the south row MX, so each slice's
 outer edge, with its `wr_`, `cnt_` and `rel_` pins on one segment, faces the
 die edge, and its inner edge faces the centre channel. Each core's pins stand
 on the die edge directly over its slice's outer pins. The slices sit 2.16 um
-inside the die edge, because the top gates the core-facing ready and release
-outputs with its reset and needs room to route from the slice pin to the port.
+inside the die edge. The rows begin 0.27 um inside it, so that four rows run
+between the die edge and each slice's 0.81 um halo: they hold the buffer of every core
+port, and the gates with which the top holds the core-facing ready and release
+outputs in reset.
 
 The east column holds the order queue, wave status, scout, drain select,
 vertex offset and output stage beside the `ord_` and `out_` pins. The west

@@ -352,6 +352,16 @@ foreach net [$block getNets] {
 }
 {*}$::env(FLOW_NET_LAYERS_RESET) $delay_nets
 
+# Keep the nets from the column buffers to the instantiated clock gates, the
+# delay buffers' among them, on the trunk layers, since the trunk ends at
+# those gates
+set feed_nets [top_gate_feed_nets $clock_port $trunk_gate_pattern]
+if {![llength $feed_nets]} {
+  error "no net feeds a clock gate named $trunk_gate_pattern from the column buffers"
+}
+{*}$::env(FLOW_NET_LAYERS) [join $trunk_layers -] [lmap net $feed_nets {get_nets [$net getName]}]
+flow_step "gate feed nets on [join $trunk_layers -]: [llength $feed_nets]"
+
 # Keep the trunks through the repairs
 foreach inst [$block getInsts] {
   if {[string match ${prefix}* [$inst getName]] || [string match ${axi_trunk_prefix}* [$inst getName]]} {

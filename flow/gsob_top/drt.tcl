@@ -21,6 +21,12 @@ set trunk_nets [top_trunk_nets $clock_port $trunk_prefix]
 set axi_trunk_nets [top_trunk_nets $axi_clock_port $axi_trunk_prefix]
 set trunk_handles [lmap net [concat $trunk_nets $axi_trunk_nets] {get_nets [$net getName]}]
 {*}$::env(FLOW_NET_LAYERS) [join $trunk_layers -] $trunk_handles
+set feed_nets [top_gate_feed_nets $clock_port $trunk_gate_pattern]
+if {![llength $feed_nets]} {
+  error "no net feeds a clock gate named $trunk_gate_pattern from the column buffers"
+}
+{*}$::env(FLOW_NET_LAYERS) [join $trunk_layers -] [lmap net $feed_nets {get_nets [$net getName]}]
+flow_step "gate feed nets on [join $trunk_layers -]: [llength $feed_nets]"
 set_dont_touch $trunk_handles
 global_route -verbose
 
@@ -63,5 +69,5 @@ flow_report_timing drt route [flow_clock_figures $clock_port $port_pins]
 top_report_clocks drt route $slice_pins $slice_latency $port_pins
 
 flow_step "trunk layer share from the routed DEF"
-flow_report_trunk $build_dir/drt/$design.def [lmap net $trunk_nets {$net getName}] $trunk_layers \
+flow_report_trunk $build_dir/drt/$design.def [lmap net [concat $trunk_nets $feed_nets] {$net getName}] $trunk_layers \
   $build_dir/drt/trunk.txt

@@ -41,15 +41,13 @@ flow_step [format "die %.3f x %.3f um, %.2f times as wide as tall, %.1f um2 of c
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin_x $outer_gap \
-    [expr {$die_width - $core_margin_x}] [expr {$die_height - $outer_gap}]]
+  -core_area [list $core_margin_x $core_margin_y \
+    [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Place the slices: 0 to 3 west to east in the north row, 4 to 7 mirrored
 # in the south row, so each slice's outer edge lies along the die edge. A
-# strip outside the core is left between them, because the top gates some
-# core outputs and a slice pin that touched the die edge could reach nothing
-# but the port over it.
+# strip of rows is left between them for the buffers of the core ports.
 set index 0
 foreach inst $slices {
   set column [expr {$index % 4}]

@@ -22,11 +22,19 @@ set trunk_nets [top_trunk_nets $clock_port $trunk_prefix]
 set axi_trunk_nets [top_trunk_nets $axi_clock_port $axi_trunk_prefix]
 set trunk_handles [lmap net [concat $trunk_nets $axi_trunk_nets] {get_nets [$net getName]}]
 {*}$::env(FLOW_NET_LAYERS) [join $trunk_layers -] $trunk_handles
+set feed_nets [top_gate_feed_nets $clock_port $trunk_gate_pattern]
+if {![llength $feed_nets]} {
+  error "no net feeds a clock gate named $trunk_gate_pattern from the column buffers"
+}
+{*}$::env(FLOW_NET_LAYERS) [join $trunk_layers -] [lmap net $feed_nets {get_nets [$net getName]}]
+flow_step "gate feed nets on [join $trunk_layers -]: [llength $feed_nets]"
 set_dont_touch $trunk_handles
 flow_step "trunk nets on [join $trunk_layers -]: [llength $trunk_handles]"
 
 flow_step "global route"
 file mkdir $build_dir/grt
+# The router writes the report only where overflow remains, so drop an old one
+file delete -force $build_dir/grt/congestion.rpt
 global_route -congestion_report_file $build_dir/grt/congestion.rpt -verbose
 estimate_parasitics -global_routing
 set slice_pins [lmap inst [flow_macros] {format %s/%s [$inst getName] $clock_port}]
@@ -48,6 +56,7 @@ repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $route_slew_margin
 flow_hold_scan_enable $scan_enable
 detailed_placement
+file delete -force $build_dir/grt/congestion.rpt
 global_route -end_incremental -congestion_report_file $build_dir/grt/congestion.rpt
 check_placement -verbose
 

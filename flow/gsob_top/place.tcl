@@ -44,6 +44,13 @@ if {$stage eq "gpl"} {
   exit [expr {$faults > 0}]
 }
 
+# Give every port that switches a buffer beside it: the core ports' buffers
+# stand in the rows between the die edge and their slice. Clock ports have
+# their trunks, and the scan enable gets its tree from the repair below.
+flow_step "buffering the ports"
+buffer_ports -inputs -outputs
+detailed_placement
+
 # Buffer the scan enable too, which the functional constraints hold low
 flow_step "repairing slew, load and fanout"
 estimate_parasitics -placement

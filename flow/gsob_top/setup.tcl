@@ -39,6 +39,10 @@ set site_step 0.432
 set row_height 0.27
 set core_margin_x 1.08
 set outer_gap 2.16
+# Rows start this far inside the north and south die edges, so that the
+# strip between the die edge and the slices holds four rows for the port
+# buffers of the core pins, outside the slices' halo
+set core_margin_y 0.27
 set centre_channel 11.88
 set slice_channel 11.664
 set column_min 21.6
@@ -50,7 +54,10 @@ set column_logic_factor 2.5
 # into the mouth of the centre channel, and global routing overflowed there.
 set column_span 60
 set macro_halo_x 0.54
-set macro_halo_y 1.08
+# Rows stop this far short of a slice's north and south edges. The row cut
+# keeps the strip's rows between the die edge and a slice at this halo, and
+# removed all of them at 1.08 um.
+set macro_halo_y 0.81
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set row_min_width 0
@@ -131,6 +138,9 @@ set trunk_split_master BUFx16f_ASAP7_75t_SL
 set trunk_step 85
 set trunk_entry_x 12
 set trunk_rule clock_trunk
+# The instantiated clock gates where the trunk ends, beside the slices' clock
+# pins
+set trunk_gate_pattern u_clock_reset.*
 set trunk_rule_width 0.16
 set trunk_rule_spacing 0.072
 

@@ -13,9 +13,10 @@ proc top_place_buffer {name master_name x y} {
   return $inst
 }
 
-# Make a net of a buffer's output, named after the buffer
+# Make a net of a buffer's output, named after the buffer with a suffix, since
+# a netlist cannot give an instance and a net one name
 proc top_output_net {inst} {
-  set net [odb::dbNet_create [ord::get_db_block] [$inst getName]]
+  set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net
@@ -82,6 +83,42 @@ proc top_trunk_nets {port prefix} {
     }
   }
   return $nets
+}
+
+# List the nets that feed the named clock gates from the column buffers,
+# through the repeaters between. The trunk runs on to these gates, so their
+# nets keep to the trunk layers as well.
+proc top_gate_feed_nets {clock_port pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${clock_port}_column* [$inst getName]]} {
+      top_feed_search [[$inst findITerm Y] getNet] $pattern found
+    }
+  }
+  return $found
+}
+
+# Tell whether a net reaches a named clock gate through repeaters, and add
+# each net on the way to the list
+proc top_feed_search {net pattern found_name} {
+  upvar $found_name found
+  set reaches 0
+  foreach load [flow_net_loads $net] {
+    set inst [$load getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      if {[string match $pattern [$inst getName]]} {
+        set reaches 1
+      }
+    } elseif {[flow_is_repeater $inst]} {
+      if {[top_feed_search [[$inst findITerm Y] getNet] $pattern found]} {
+        set reaches 1
+      }
+    }
+  }
+  if {$reaches && $net ni $found} {
+    lappend found $net
+  }
+  return $reaches
 }
 
 # List the clock gates' output nets behind a net
@@ -202,7 +239,7 @@ proc top_delay_pin {iterm count master prefix} {
   lassign [$iterm getAvgXY] found x y
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $master -load_pins [get_pins $name] -buffer_name $prefix -net_name $prefix \
+    insert_buffer -buffer_cell $master -load_pins [get_pins $name] -buffer_name $prefix -net_name ${prefix}_net \
       -location [list [flow_to_um $x] [flow_to_um $y]]
   }
 }
@@ -276,7 +313,7 @@ proc top_balance_root {clock root target master strong_master step rounds} {
         }
         lassign [[lindex $flops 0] getAvgXY] found x y
         insert_buffer -buffer_cell $cell -load_pins [lmap flop $flops {get_pins [$flop getName]}] \
-          -buffer_name $prefix -net_name $prefix -location [list [flow_to_um $x] [flow_to_um $y]]
+          -buffer_name $prefix -net_name ${prefix}_net -location [list [flow_to_um $x] [flow_to_um $y]]
         incr count -1
         incr added
         set buffer [[[[lindex $flops 0] getNet] getFirstOutput] getInst]
