@@ -215,11 +215,12 @@ $(FLOW_TOP_DIR)/place/gsob_top.odb: $(FLOW_TOP_DIR)/place/inputs.sha256
 # corner. These stages run at 8 threads, so that their results repeat.
 FLOW_TOP_GDS = $(FLOW_TOP_DIR)/final/gsob_top.gds
 
-.PHONY: cts-top route-top gds-top
+.PHONY: cts-top route-top eco-top gds-top
 cts-top: $(FLOW_TOP_DIR)/cts/gsob_top.odb
 route-top: $(FLOW_TOP_DIR)/drt/gsob_top.odb
+eco-top: $(FLOW_TOP_DIR)/eco/gsob_top.odb
 gds-top: $(FLOW_TOP_GDS)
-cts-top route-top gds-top: FLOW_THREADS = 8
+cts-top route-top eco-top gds-top: FLOW_THREADS = 8
 
 FLOW_TOP_CLOCK_LIB = $(FLOW_CLOCK_LIB) flow/lib/top_clock.tcl
 FLOW_TOP_ROUTED_ENV = FLOW_SLICE_LEF=$(FLOW_SLICE_DIR)/abstract/gsob_slice_routed.lef \
@@ -255,16 +256,28 @@ $(FLOW_TOP_DIR)/drt/gsob_top.odb: $(FLOW_TOP_DIR)/drt/inputs.sha256
 $(FLOW_TOP_DIR)/drt/gsob_top.def: $(FLOW_TOP_DIR)/drt/gsob_top.odb
 	@test -f $@ || { echo "flow: $@ is missing"; exit 1; }
 
+# Repair on the extracted routes, and route the changes
+$(FLOW_TOP_DIR)/eco/inputs.sha256: $(FLOW_LIB) $(FLOW_TOP_CLOCK_LIB) flow/lib/slice_route.tcl flow/gsob_top/setup.tcl \
+  flow/gsob_top/eco.tcl tools/pnr.mk $(FLOW_TOP_DIR)/drt/gsob_top.odb $(FLOW_SLICE_LIBS) $(TOP_SDC) $(FLOW_GRADE) \
+  $(FLOW_SDC_HELPER) flow-inputs
+	$(flow_stamp)
+
+$(FLOW_TOP_DIR)/eco/gsob_top.odb: $(FLOW_TOP_DIR)/eco/inputs.sha256
+	$(call flow_run,gsob_top,$(FLOW_TOP_DIR),eco,eco,$(FLOW_TOP_ROUTED_ENV))
+
+$(FLOW_TOP_DIR)/eco/gsob_top.def: $(FLOW_TOP_DIR)/eco/gsob_top.odb
+	@test -f $@ || { echo "flow: $@ is missing"; exit 1; }
+
 # Merge the routed DEF with the cells' layouts, the slice left as an empty
 # cell, and then draw the routed slice's own GDS into that cell
-$(FLOW_TOP_DIR)/final/inputs.sha256: flow/lib/gds_merge.py flow/gsob_top/gds.py $(FLOW_TOP_DIR)/drt/gsob_top.def \
+$(FLOW_TOP_DIR)/final/inputs.sha256: flow/lib/gds_merge.py flow/gsob_top/gds.py $(FLOW_TOP_DIR)/eco/gsob_top.def \
   $(FLOW_KIT_LEFS) $(FLOW_CELL_GDS) $(FLOW_SLICE_GDS) $(FLOW_SLICE_LIBS) flow-inputs
 	$(flow_stamp)
 
 $(FLOW_TOP_GDS): $(FLOW_TOP_DIR)/final/inputs.sha256
-	@echo "flow: merging $(FLOW_TOP_DIR)/drt/gsob_top.def and $(FLOW_SLICE_GDS) into $@"
+	@echo "flow: merging $(FLOW_TOP_DIR)/eco/gsob_top.def and $(FLOW_SLICE_GDS) into $@"
 	@mkdir -p $(@D)
-	FLOW_GDS_DESIGN=gsob_top FLOW_GDS_DEF=$(FLOW_TOP_DIR)/drt/gsob_top.def \
+	FLOW_GDS_DESIGN=gsob_top FLOW_GDS_DEF=$(FLOW_TOP_DIR)/eco/gsob_top.def \
 	  FLOW_GDS_TECH=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
 	  FLOW_GDS_LEFS="$(FLOW_KIT_LEFS) $(FLOW_SLICE_DIR)/abstract/gsob_slice_routed.lef" \
 	  FLOW_GDS_CELLS="$(FLOW_CELL_GDS)" FLOW_GDS_ALLOW_EMPTY='^gsob_slice$$' FLOW_GDS_OUT=$(@D)/gsob_top_cells.gds \

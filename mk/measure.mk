@@ -5,7 +5,7 @@
 MEASURE_DIR = build/measure
 MEASURE_THREADS ?= 4
 MEASURE_SLICE ?= build/slice/eco
-MEASURE_TOP ?= build/top/drt
+MEASURE_TOP ?= build/top/eco
 MEASURE_SLICE_LEF ?= build/slice/abstract/gsob_slice_routed.lef
 MEASURE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 MEASURE_GRADE ?= constraints/grade.tcl

@@ -4,7 +4,7 @@ related_clocks = [["clk", "s_axi_aclk"]]
 
 [files]
 synth = "build/top/synth/gsob_top.v"
-def = "build/top/drt/gsob_top.def"
+def = "build/top/eco/gsob_top.def"
 gds = "build/top/final/gsob_top.gds"
 
 [[macro]]

@@ -1,0 +1,132 @@
+# Top ECO on the routed layout
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_root flow lib clock.tcl]
+source [file join $flow_root flow lib top_clock.tcl]
+source [file join $flow_root flow lib slice_route.tcl]
+
+# The ECO's own settings: the slew margin (percent) kept by the repair, the
+# hold slack (ps) that it aims at, and the detailed routing passes
+set eco_slew_margin 10
+set eco_hold_margin 5
+set eco_route_passes 3
+
+top_read_stage drt {slow fast}
+set ::clock_tree_built 1
+set unmatched [flow_read_constraints $::env(FLOW_SDC)]
+flow_step "constraints that match nothing: $unmatched"
+flow_set_wire_rc
+flow_set_extraction_rules
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# Keep both trunks and the gates' feeds on the trunk layers, untouched
+set trunk_layers [dict get $::grade::trunk_layers $design]
+set trunk_nets [concat [top_trunk_nets $clock_port $trunk_prefix] [top_trunk_nets $axi_clock_port $axi_trunk_prefix]]
+set feed_nets [top_gate_feed_nets $clock_port $trunk_gate_pattern]
+if {![llength $feed_nets]} {
+  error "no net feeds a clock gate named $trunk_gate_pattern from the column buffers"
+}
+set trunk_handles [lmap net [concat $trunk_nets $feed_nets] {get_nets [$net getName]}]
+{*}$::env(FLOW_NET_LAYERS) [join $trunk_layers -] $trunk_handles
+set_dont_touch $trunk_handles
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ${trunk_prefix}* [$inst getName]] || [string match ${axi_trunk_prefix}* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+flow_step "trunk and feed nets on [join $trunk_layers -]: [llength $trunk_handles]"
+
+# Time the routed layout on its extracted wires
+flow_step "extracting parasitics of the routed layout"
+file mkdir $build_dir/eco
+set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+extract_parasitics {*}$extraction
+write_spef $build_dir/eco/before.spef
+read_spef $build_dir/eco/before.spef
+set port_pins [flow_port_register_pins [list $clock_port $axi_clock_port $scan_enable]]
+flow_report_timing eco before [flow_clock_figures $clock_port $port_pins]
+
+# Repair on the extracted wires. The routed cells stay where they are, and
+# only new and resized cells are legalized.
+set snapshot [flow_eco_snapshot]
+remove_fillers
+global_route -start_incremental
+
+# The scan enable's tree is repaired too, which the functional constraints
+# hold low everywhere else
+flow_step "repairing slew, load and fanout"
+flow_free_scan_enable $scan_enable
+repair_design -slew_margin $eco_slew_margin
+flow_hold_scan_enable $scan_enable
+
+set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+if {$setup < 0} {
+  flow_step [format "repairing setup from %.1f ps" $setup]
+  repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_pin_swap -skip_gate_cloning
+} else {
+  flow_step [format "setup slack %.1f ps needs no repair" $setup]
+}
+
+flow_free_scan_enable $scan_enable
+set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+if {$hold < $eco_hold_margin} {
+  flow_step [format "repairing hold from %.1f ps" $hold]
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+} else {
+  flow_step [format "hold slack %.1f ps needs no repair" $hold]
+}
+flow_hold_scan_enable $scan_enable
+
+flow_step "legalizing the new and resized cells"
+set locked [flow_eco_lock_unchanged $snapshot]
+detailed_placement
+flow_eco_unlock $locked
+check_placement -verbose
+
+set touched [flow_eco_touched_nets $snapshot]
+flow_step "nets touched by the ECO: [llength $touched]"
+global_route -end_incremental
+
+# Route the changes, and again while violations are left
+for {set pass 1} {$pass <= $eco_route_passes} {incr pass} {
+  flow_step "detailed route, pass $pass"
+  detailed_route -output_drc $build_dir/eco/route_drc.rpt -bottom_routing_layer $min_layer \
+    -top_routing_layer $max_layer -verbose 1
+  set violations [flow_count_violations $build_dir/eco/route_drc.rpt]
+  flow_step "router violations after routing: $violations"
+  if {$violations == 0} {
+    break
+  }
+}
+
+flow_step "filling the rows"
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+{*}$::env(FLOW_ROUTE_CHECK) -output_drc $build_dir/eco/drc.rpt
+set violations [flow_count_violations $build_dir/eco/drc.rpt]
+flow_step "router violations after fill: $violations"
+
+# Save before extraction, which drops the router's patches
+flow_save eco
+flow_write_netlist eco
+
+flow_step "extracting parasitics"
+extract_parasitics {*}$extraction -for_timing
+set slice_pins [lmap inst [flow_macros] {format %s/%s [$inst getName] $clock_port}]
+set slice_latency [top_block_clock_latency [dict get $slice_corner_libs slow] $clock_port \
+  [get_property [get_pins [lindex $slice_pins 0]] slew_max] $::grade::clock_early $::grade::cell_late]
+flow_report_timing eco route [flow_clock_figures $clock_port $port_pins]
+top_report_clocks eco route $slice_pins $slice_latency $port_pins
+
+flow_step "trunk layer share from the routed DEF"
+flow_report_trunk $build_dir/eco/$design.def [lmap net [concat $trunk_nets $feed_nets] {$net getName}] \
+  $trunk_layers $build_dir/eco/trunk.txt
+
+if {$violations > 0} {
+  error "the ECO left $violations router violations"
+}
