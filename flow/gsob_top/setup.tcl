@@ -129,12 +129,13 @@ set place_density 0.60
 # that the 50 ps clock slew limit holds with room at the slow corner. SLVT
 # buffers keep its insertion delay near 250 ps, because the slices' own trees
 # take about as much again of the 600 ps limit. The buffers at the two splits
-# drive twice the wire.
+# drive twice the wire. With BUFx12f and BUFx16f at the splits, two inputs
+# after a split came to 51 and 52 ps.
 set clock_port clk
 set axi_clock_port s_axi_aclk
 set trunk_prefix clk_trunk
-set trunk_master BUFx12f_ASAP7_75t_SL
-set trunk_split_master BUFx16f_ASAP7_75t_SL
+set trunk_master BUFx16f_ASAP7_75t_SL
+set trunk_split_master BUFx24_ASAP7_75t_SL
 set trunk_step 85
 set trunk_entry_x 12
 set trunk_rule clock_trunk
@@ -160,6 +161,10 @@ set branch_master BUFx12f_ASAP7_75t_L
 set column_buffer_offset 20
 set delay_master BUFx4f_ASAP7_75t_L
 set delay_step 20
+# Delay buffers in front of a clock gate stand this far (um) to either side
+# of it, so that each of their nets runs a few microns on the trunk layers.
+# Placed side by side, their nets of 0.1 to 1.2 um had 0 to 88% there.
+set gate_feed_spacing 3
 set level_rounds 2
 
 # The top's registers aim this much (ps) after the slices' own, because the

@@ -235,12 +235,13 @@ proc top_root_net {root} {
 }
 
 # Put a chain of buffers in front of a pin
-proc top_delay_pin {iterm count master prefix} {
+proc top_delay_pin {iterm count master prefix {spacing 0}} {
   lassign [$iterm getAvgXY] found x y
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   for {set index 0} {$index < $count} {incr index} {
+    set offset [expr {$index % 2 ? -$spacing : $spacing}]
     insert_buffer -buffer_cell $master -load_pins [get_pins $name] -buffer_name $prefix -net_name ${prefix}_net \
-      -location [list [flow_to_um $x] [flow_to_um $y]]
+      -location [list [expr {[flow_to_um $x] + $offset}] [flow_to_um $y]]
   }
 }
 
@@ -278,8 +279,16 @@ proc top_leaves {clock root} {
 # gets the larger cell at its end. Groups later than the target stay as they
 # are. Returns the buffers added and the greatest gap left above the target.
 proc top_balance_root {clock root target master strong_master step rounds} {
+  global gate_feed_spacing
   set block [ord::get_db_block]
   set prefix [$root getName]_delay
+
+  # Space the buffers in front of a clock gate, which stand on the trunk, so
+  # that their nets are long enough to keep to the trunk layers
+  set spacing 0
+  if {[string match ICG* [[$root getMaster] getName]]} {
+    set spacing $gate_feed_spacing
+  }
   set leaves [top_leaves $clock $root]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -288,7 +297,7 @@ proc top_balance_root {clock root target master strong_master step rounds} {
     if {$count <= 0} {
       break
     }
-    top_delay_pin [lindex [top_root_pins $root] 0] $count $master $prefix
+    top_delay_pin [lindex [top_root_pins $root] 0] $count $master $prefix $spacing
     incr added $count
     set leaves [top_leaves $clock $root]
   }
@@ -304,8 +313,12 @@ proc top_balance_root {clock root target master strong_master step rounds} {
       }
       set leaf [$block findNet $net]
       set driver [[$leaf getFirstOutput] getInst]
+      set pin_spacing 0
       if {[llength [flow_net_loads $leaf]] == [llength $flops]} {
         set pin [lindex [top_root_pins $driver] 0]
+        if {$driver eq $root} {
+          set pin_spacing $spacing
+        }
       } else {
         set cell $master
         if {[llength $flops] > 1} {
@@ -319,7 +332,7 @@ proc top_balance_root {clock root target master strong_master step rounds} {
         set buffer [[[[lindex $flops 0] getNet] getFirstOutput] getInst]
         set pin [$buffer findITerm A]
       }
-      top_delay_pin $pin $count $master $prefix
+      top_delay_pin $pin $count $master $prefix $pin_spacing
       incr added $count
       incr changed
     }
