@@ -17,6 +17,12 @@ lef = "build/slice/abstract/gsob_slice_routed.lef"
 gds = "build/slice/final/gsob_slice.gds"
 lib = { slow = "build/slice/abstract/gsob_slice_ss.lib", typical = "build/slice/abstract/gsob_slice_tt.lib", fast = "build/slice/abstract/gsob_slice_ff.lib" }
 
+# Bluster-GSOB interface, AXI4-Lite port: every response is OKAY
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "the register block answers every read and write with OKAY, as the interface gives for the AXI4-Lite port"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gsob_top.func.sdc"]
@@ -32,7 +38,24 @@ stage = "layout"
 reason = "scan chains are stitched in the layout flow"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["rst_n", "s_axi_aresetn"]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_core_reset_sync.stage_q"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously into two-flop synchronizers"
+reason = "the core reset is asserted asynchronously into its two-flop synchronizer, which releases it on the second clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+to = ["u_clock_reset.u_axi_reset_sync.stage_q"]
+modes = ["func"]
+reason = "the AXI reset is asserted asynchronously into its two-flop synchronizer, which releases it on the second s_axi_aclk edge"
+
+# The slices' scan outputs have no functional timing in their views: in the
+# functional mode scan_en is held low, which ties each chain's end to 0
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.scan_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "each slice gates its chain ends with scan_en, so in the functional mode its scan outputs stay at 0; the chains shift only in the shift mode"
