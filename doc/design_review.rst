@@ -43,8 +43,9 @@ of the top testbench (`+test=...`), described in the verification guide.
      - serious
      - Read address and enable go to the SRAM through buffers only; the
        bank-select register is the FIFO write stage; the slice promises row
-       k at edge r + 3 + k after its report at edge r, which now leaves at
-       edge 2 so that the top can capture it in a plain register.
+       k at edge r + 3 + k after its report at edge r, which leaves with the
+       prefix sums' second stage so that the top can capture it in a plain
+       register.
      - assertion in `gsob_slice`; run `single` (columns 0 and 3,
        `count_to_row_cycles`)
    * - R4

@@ -315,12 +315,15 @@ reading given here.
 Since the models were run
 -------------------------
 
-The design has moved on in three ways that the models do not follow, and the
+The design has moved on in four ways that the models do not follow, and the
 models were not run again after them.
 
-* The slice now reports at edge 2 and the top captures each report in a plain
-  register at edge 3, which adds one edge on each side of the report and
-  leaves the pull timing unchanged. The pipeline model keeps the report and
+* The slice captures each count word and write at its port and takes it one
+  edge later, so every count word reaches the slots one edge after its
+  handshake. The models take a count word in the edge it arrives.
+* The slice reports with the prefix sums' second stage and the top captures
+  each report in a plain register one edge later, which adds one edge on each
+  side of the report and leaves the pull timing unchanged. The pipeline model keeps the report and
   its capture in one edge and the promise r + 2 + k.
 * The slice of the next wave gets its skip count with that wave's first pull
   and the other slices a cycle later, and a slice retires a pull and its

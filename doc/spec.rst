@@ -89,10 +89,11 @@ row passes them.
 =======================  ====================================================
 Unit                     Function
 =======================  ====================================================
-`slice_ingress`          write port register, slot decode and SRAM write,
-                         committed one cycle after the handshake
-`slice_count_store`      count port register, counts in flops (clock-gated per
-                         slot), slot states, wave totals and empty flags
+`slice_ingress`          slot decode and SRAM write of the captured row,
+                         committed two cycles after the handshake
+`slice_count_store`      counts of the captured count word in flops
+                         (clock-gated per slot), slot states, wave totals and
+                         empty flags
 `slice_order`            this slice's slots in dispatch order, pushed by the
                          top over `ord_`, and the `wave_` reports
 `slice_prefix_sum`       the wave total and the exclusive prefix sums of the
@@ -107,6 +108,13 @@ Unit                     Function
                          release logic
 `slice_clock_ctrl`       always-on wake logic and the root clock gate
 =======================  ====================================================
+
+The slice captures each write and count word at its handshake in registers
+on the free-running clock, and the units take them from there one edge later.
+The root clock gate therefore opens on a register and never on a core port.
+With the ports in its enable, the gate, which is clocked about 230 ps ahead
+of the slice's registers, left the ports no window between their setup and
+hold times at the top.
 
 Order and reports
 ~~~~~~~~~~~~~~~~~
@@ -137,15 +145,16 @@ next in this slice's order, with the pipeline free.
 ======  ======================================================================
 Edge    Event
 ======  ======================================================================
-0       count word registered, counts stored
-1       prefix sums, first stage (the next non-empty slot is chosen; counted
+0       count word captured at the port
+1       counts stored
+2       prefix sums, first stage (the next non-empty slot is chosen; counted
         empty slots ahead of it are counted into the report)
-2       prefix sums, second stage; the `wave_` report leaves with the wave
+3       prefix sums, second stage; the `wave_` report leaves with the wave
         total
-3       compacted lane list stored in the schedule; the drain loads the
+4       compacted lane list stored in the schedule; the drain loads the
         first read address
-4       the SRAM samples the address
-5       the row is registered by the bank select, which is the output FIFO's
+5       the SRAM samples the address
+6       the row is registered by the bank select, which is the output FIFO's
         write stage
 ======  ======================================================================
 
@@ -344,18 +353,19 @@ and every output credit free, the count-word-to-first-row timing is:
 ======  =====================================================================
 Edge    Event
 ======  =====================================================================
-0       count word accepted
-2       `wave_` report leaves the slice
-3       report captured in the top's port register
-4       wave status and head updated from the report
-5       pull registered in the top
-5 + c   pull reaches a column c slice
-6 + c   row on the slice's `drn_` register
-10      row leaves the east merge stage
-11      row on `out_`
+0       count word accepted and captured
+3       `wave_` report leaves the slice
+4       report captured in the top's port register
+5       wave status and head updated from the report
+6       pull registered in the top
+6 + c   pull reaches a column c slice
+7 + c   row on the slice's `drn_` register
+11      row leaves the east merge stage
+12      row on `out_`
 ======  =====================================================================
 
-The requirement is at most 12 edges, so one edge remains. Back to back
+The requirement is at most 12 edges, which this meets with no edge to spare:
+the capture of the core ports took the edge that remained. Back to back
 non-empty waves leave with no idle cycle between them, whichever slices hold
 them and however many empty waves lie between them, once their reports have
 arrived.
@@ -414,7 +424,8 @@ The number of wave slots sets most of the area. The slice's cells were
 counted at its first synthesis and its placed instances (every instance but
 fill and macros, with the taps counted apart) at its first placement, and
 again in the run place-3, after the schedule was rebuilt with compact lane
-lists and the report moved to edge 2.
+lists and the report moved one edge earlier, to edge 2 as the pipeline then
+counted.
 
 ===============================  ============  ============  =============
 Count, `WAVE_SLOTS` = 8          Slice         Top           Whole design

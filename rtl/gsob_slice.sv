@@ -51,6 +51,15 @@ module gsob_slice #(
     logic                         gated_clk;
     logic                         wake;
 
+    logic                         write_valid_q;
+    logic [SLOT_BITS-1:0]         write_slot_q;
+    logic [4:0]                   write_lane_q;
+    logic [2:0]                   write_row_q;
+    logic [127:0]                 write_row_data_q;
+    logic                         count_valid_q;
+    logic [SLOT_BITS-1:0]         count_slot_q;
+    logic [127:0]                 count_data_q;
+
     logic [WAVE_SLOTS-1:0]        write_hit;
     logic [7:0]                   write_address;
     logic [127:0]                 write_data;
@@ -111,8 +120,37 @@ module gsob_slice #(
     // Tie the chain outputs low until the layout flow stitches the chains
     assign scan_out = 2'b00;
 
-    // Open the root gate on any request or any state that is not idle
-    assign wake = wr_valid | cnt_valid | ord_valid | drn_pull | (|drn_skip)
+    // Capture the core's writes and count words on the free-running clock
+    // The root gate then opens on a register, not on the ports, whose hold
+    // and setup would otherwise share one path into the gate's enable.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            write_valid_q <= 1'b0;
+            count_valid_q <= 1'b0;
+        end else begin
+            write_valid_q <= wr_valid & wr_ready;
+            count_valid_q <= cnt_valid & cnt_ready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (wr_valid & wr_ready) begin
+            write_slot_q <= wr_slot;
+            write_lane_q <= wr_lane;
+            write_row_q  <= wr_row;
+            write_row_data_q <= wr_data;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (cnt_valid & cnt_ready) begin
+            count_slot_q <= cnt_slot;
+            count_data_q <= cnt_data;
+        end
+    end
+
+    // Open the root gate on any captured request or any state that is not idle
+    assign wake = write_valid_q | count_valid_q | ord_valid | drn_pull | (|drn_skip)
                 | store_busy | order_busy | schedule_busy | drain_busy | fifo_busy | err_write;
 
     slice_clock_ctrl u_clock_ctrl (
@@ -128,12 +166,12 @@ module gsob_slice #(
     ) u_ingress (
         .clk           (gated_clk),
         .rst           (rst),
-        .wr_valid      (wr_valid),
+        .wr_valid      (write_valid_q),
         .wr_ready      (wr_ready),
-        .wr_slot       (wr_slot),
-        .wr_lane       (wr_lane),
-        .wr_row        (wr_row),
-        .wr_data       (wr_data),
+        .wr_slot       (write_slot_q),
+        .wr_lane       (write_lane_q),
+        .wr_row        (write_row_q),
+        .wr_data       (write_row_data_q),
         .slot_open     (slot_open),
         .write_hit     (write_hit),
         .write_address (write_address),
@@ -146,10 +184,10 @@ module gsob_slice #(
     ) u_count_store (
         .clk             (gated_clk),
         .rst             (rst),
-        .cnt_valid       (cnt_valid),
+        .cnt_valid       (count_valid_q),
         .cnt_ready       (cnt_ready),
-        .cnt_slot        (cnt_slot),
-        .cnt_data        (cnt_data),
+        .cnt_slot        (count_slot_q),
+        .cnt_data        (count_data_q),
         .err_count       (err_count),
         .write_hit       (write_hit),
         .report_taken    (report_taken),
