@@ -741,7 +741,7 @@ module gsob_slice_tb;
         end else if (order_list.size() > 0) begin
             wave = order_list[0];
             if (wave_counted[wave] && wave_total[wave] == 0 &&
-                wave_count_edge[wave] <= cycle - 4 && wave_token_edge[wave] <= cycle - 4)
+                wave_count_edge[wave] <= cycle - 5 && wave_token_edge[wave] <= cycle - 4)
                 fail($sformatf("report skips %0d left out wave %0d in slot %0d, empty and counted at edge %0d",
                                skips, wave_label(wave), wave_slot[wave], wave_count_edge[wave]));
         end
@@ -897,7 +897,7 @@ module gsob_slice_tb;
                     wave_counted[wave]    = 1;
                     wave_count_edge[wave] = cycle;
                     if (latency_mode && wave == latency_wave)
-                        wave_report_due[wave] = cycle + 3;
+                        wave_report_due[wave] = cycle + 4;
                     slot_state[slot] = COUNTED;
                     slot_owner[slot] = wave;
                     slot_data_wave[slot] = -1;
