@@ -13,10 +13,10 @@ set_dont_use $dont_use
 # Estimate the leaf wires on their own layer, not at the kit's clock average
 set_wire_rc -clock -layer $clock_leaf_layer
 
-# Build the tree behind the root gate alone. The tree builder would put a
-# buffer chain in front of the root gate to balance the always-on gate beside
-# it, which adds that chain to every register, so the port's net is buffered
-# here and the always-on gate is delayed on its own branch.
+# Build no tree on the port's net. The tree builder would put a buffer chain
+# in front of the root gate to balance the loads beside it, which adds that
+# chain to every register, so the port's net is buffered here and the loads
+# beside the gate are delayed on their own branch.
 set block [ord::get_db_block]
 set_cts_config -skip_nets [get_nets $clock_port]
 [$block findInst $root_gate] swapMaster [[ord::get_db] findMaster $root_gate_master]
@@ -26,6 +26,35 @@ set_cts_config -skip_nets [get_nets $clock_port]
 flow_move_gates_to_loads [list $root_gate] $gate_distance
 detailed_placement
 flow_size_gates [list $root_gate] $gate_presize_slew $gate_sizes
+detailed_placement
+
+# Hang the loads beside the root gate, the port capture registers and their
+# gates among them, on a buffer of their own, whose net gets a tree. Left on
+# the port's net, which the tree builder skips, their gates saw a slew of 2 ns
+# and the builder delayed the whole tree for them.
+set port_net [[$block findBTerm $clock_port] getNet]
+set side_pins {}
+set side_xs {}
+set side_ys {}
+foreach load [flow_net_loads $port_net] {
+  if {[[$load getInst] getName] ne $root_gate} {
+    lappend side_pins [get_pins [$load getName]]
+    lassign [$load getAvgXY] found x y
+    lappend side_xs $x
+    lappend side_ys $y
+  }
+}
+set side_middle [list [flow_to_um [expr {[tcl::mathop::+ {*}$side_xs] / [llength $side_xs]}]] \
+  [flow_to_um [expr {[tcl::mathop::+ {*}$side_ys] / [llength $side_ys]}]]]
+insert_buffer -load_pins $side_pins -buffer_cell $clock_root_buffer -buffer_name side_root \
+  -net_name side_clock -location $side_middle
+foreach load [flow_net_loads $port_net] {
+  if {[[$load getInst] getName] ne $root_gate} {
+    set side_root [$load getInst]
+    set side_net [[$side_root findITerm Y] getNet]
+  }
+}
+flow_step "side root [$side_root getName] for [llength $side_pins] loads"
 detailed_placement
 
 flow_step "building the clock tree"
@@ -52,7 +81,38 @@ detailed_placement
 set ::clock_tree_built 1
 incr unmatched [flow_read_constraints $::env(FLOW_SDC)]
 
-# Bring the always-on gate's registers to the mean arrival, and read the
+# Delay the side tree as a whole until its registers meet the mean arrival
+set side_registers {}
+set queue [list $side_net]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach load [flow_net_loads $net] {
+    set inst [$load getInst]
+    if {[flow_is_repeater $inst]} {
+      lappend queue [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend queue [[$inst findITerm GCLK] getNet]
+    } elseif {[flow_is_flop $inst]} {
+      lappend side_registers [$load getName]
+    }
+  }
+}
+for {set count 0} {$count < 40} {incr count} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival $clock_name slow]
+  set times [dict values [dict get [flow_clock_arrivals $clock_name [get_pins $side_registers]] slow]]
+  set gap [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+  if {$gap < $side_delay_step / 2} {
+    break
+  }
+  insert_buffer -buffer_cell $side_delay_buffer -load_pins [get_pins [$side_root getName]/A] \
+    -buffer_name side_delay -net_name side_delay
+}
+flow_step [format "delayed the side tree's %d registers by %d repeaters, %.1f ps from the mean" \
+  [llength $side_registers] $count $gap]
+detailed_placement
+
+# Bring each side gate's registers to the mean arrival, and read the
 # constraints again for the mean that results
 flow_delay_side_gates $clock_name $clock_port $root_gate $side_delay_buffer $side_delay_step
 detailed_placement
