@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_root flow lib clock.tcl]
 source [file join $flow_root flow lib slice_route.tcl]
 
+# Clock slew (ps) that the upsized clock buffers keep under
+set eco_clock_slew 45
+
 flow_read_stage drt {slow fast}
 set ::clock_tree_built 1
 set unmatched [flow_read_constraints $::env(FLOW_SDC)]
@@ -38,6 +41,10 @@ flow_step "repairing slew, load and fanout"
 flow_free_scan_enable $scan_enable
 repair_design -slew_margin $eco_slew_margin
 flow_hold_scan_enable $scan_enable
+
+# The clock tree's slew is left to the tree builder, which aims at 40 ps, and
+# a few of its routed wires reach the 50 ps limit
+flow_upsize_clock_drivers $clock_buffers $eco_clock_slew 3
 
 # Repair setup and hold only where they miss, because each change costs a
 # route, and the repairs also touch ends that meet narrowly. A lone resized

@@ -231,3 +231,47 @@ proc flow_layer_range {range} {
   }
   return $layers
 }
+
+# Give the next size to each clock buffer whose clock loads see more than the
+# limit (ps), a few passes over. Buffers held by dont_touch keep their size.
+proc flow_upsize_clock_drivers {sizes limit passes} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set upsized {}
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set pin CLK
+      } elseif {[flow_is_repeater $inst] || [flow_is_flop $inst]} {
+        set pin [expr {[flow_is_flop $inst] ? "CLK" : "A"}]
+      } else {
+        continue
+      }
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver_term [[$iterm getNet] getFirstOutput]
+      if {$driver_term eq "NULL"} {
+        continue
+      }
+      set driver [$driver_term getInst]
+      set index [lsearch -exact $sizes [[$driver getMaster] getName]]
+      if {$index < 0 || $index == [llength $sizes] - 1 || [$driver isDoNotTouch]} {
+        continue
+      }
+      if {[get_property [get_pins [$inst getName]/$pin] slew_max] <= $limit} {
+        continue
+      }
+      $driver swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+      dict set upsized [$driver getName] 1
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  flow_step "gave [dict size $upsized] clock buffers a larger size for slew over $limit ps"
+}
