@@ -6,10 +6,12 @@ source [file join $flow_root flow lib top_clock.tcl]
 source [file join $flow_root flow lib slice_route.tcl]
 
 # The ECO's own settings: the slew margin (percent) kept by the repair, the
-# hold slack (ps) that it aims at, and the detailed routing passes
+# hold slack (ps) that it aims at, the detailed routing passes and the clock
+# slew (ps) that upsized clock buffers keep under
 set eco_slew_margin 10
 set eco_hold_margin 5
 set eco_route_passes 3
+set eco_clock_slew 45
 
 top_read_stage drt {slow fast}
 set ::clock_tree_built 1
@@ -61,6 +63,10 @@ flow_step "repairing slew, load and fanout"
 flow_free_scan_enable $scan_enable
 repair_design -slew_margin $eco_slew_margin
 flow_hold_scan_enable $scan_enable
+
+# The local trees aim at 40 ps of slew, and a few routed wires reach the
+# 50 ps limit
+flow_upsize_clock_drivers $clock_buffers $eco_clock_slew 3
 
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 if {$setup < 0} {
