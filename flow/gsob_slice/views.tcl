@@ -26,11 +26,6 @@ close $file
 set ::clock_tree_built 1
 flow_read_constraints $work/views_$corner.sdc
 
-# Leave the scan enable free, so that the views keep the scan chains' arcs
-# for the top's shift mode. Held low, they had none to the scan outputs,
-# which the top then left unconstrained in both modes.
-flow_free_scan_enable $scan_enable
-
 flow_step "extracting parasitics at the $corner corner"
 flow_set_wire_rc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
