@@ -41,9 +41,46 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 flow_step "trunk and feed nets on [join $trunk_layers -]: [llength $trunk_handles]"
 
+# Route every signal net again where the detailed route left violations,
+# which can hold an open net that stops extraction. Routing only the marked
+# nets again left five of six open, because a net with no new guide gets no
+# new wire.
+file mkdir $build_dir/eco
+{*}$::env(FLOW_ROUTE_CHECK) -output_drc $build_dir/eco/start_drc.rpt
+set marked {}
+set file [open $build_dir/eco/start_drc.rpt]
+foreach line [split [read $file] \n] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    if {$name ni $marked} {
+      lappend marked $name
+    }
+  }
+}
+close $file
+if {[llength $marked]} {
+  flow_step "routing every signal net again for [llength $marked] nets with router violations: [join $marked]"
+  remove_fillers
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -verbose
+  detailed_route -output_drc $build_dir/eco/start_route_drc.rpt -bottom_routing_layer $min_layer \
+    -top_routing_layer $max_layer -verbose 1
+  set left [{*}$::env(FLOW_FINISH_ROUTE)]
+  flow_step "router violations after routing again: $left"
+  filler_placement $fill_masters
+  global_connect
+  {*}$::env(FLOW_ROUTE_CHECK) -output_drc $build_dir/eco/start_drc.rpt
+  set violations [flow_count_violations $build_dir/eco/start_drc.rpt]
+  if {$violations > 0} {
+    error "$violations router violations are left before the ECO, see $build_dir/eco/start_drc.rpt"
+  }
+}
+
 # Time the routed layout on its extracted wires
 flow_step "extracting parasitics of the routed layout"
-file mkdir $build_dir/eco
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 extract_parasitics {*}$extraction
 write_spef $build_dir/eco/before.spef
@@ -96,8 +133,18 @@ set touched [flow_eco_touched_nets $snapshot]
 flow_step "nets touched by the ECO: [llength $touched]"
 global_route -end_incremental
 
-# Route the changes, and again while violations are left
+# Route the changes, and again while violations are left. The last pass
+# routes every signal net afresh, as above.
 for {set pass 1} {$pass <= $eco_route_passes} {incr pass} {
+  if {$pass == $eco_route_passes && $pass > 1} {
+    flow_step "taking the wires off every signal net"
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -verbose
+  }
   flow_step "detailed route, pass $pass"
   detailed_route -output_drc $build_dir/eco/route_drc.rpt -bottom_routing_layer $min_layer \
     -top_routing_layer $max_layer -verbose 1

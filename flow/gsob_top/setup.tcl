@@ -161,10 +161,12 @@ set branch_master BUFx12f_ASAP7_75t_L
 set column_buffer_offset 20
 set delay_master BUFx4f_ASAP7_75t_L
 set delay_step 20
-# Delay buffers in front of a clock gate stand this far (um) to either side
-# of it, so that each of their nets runs a few microns on the trunk layers.
-# Placed side by side, their nets of 0.1 to 1.2 um had 0 to 88% there.
-set gate_feed_spacing 3
+# Delay buffers in front of a clock gate can stand this far (um) to either
+# side of it, so that each of their nets runs a few microns on the trunk
+# layers. At 3 um their via stacks crowded the centre channel at the trunk,
+# where the detailed route then left 6 violations and an open net, so they
+# stand side by side, and their nets of 0.1 to 1.2 um keep 0 to 88% there.
+set gate_feed_spacing 0
 set level_rounds 2
 
 # The top's registers aim this much (ps) after the slices' own, because the
