@@ -565,3 +565,11 @@ releases, the error bits and the registers. The top testbench scores the
 design against it. The ordering protocol is model-checked in Murphi at two
 slices and two slots (`make model`), and the compactor is proved equal to a
 reference compaction (`make prove`).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5004999, which captures the core ports' writes
+and count words one edge ahead of the slice's units. Any later change to the
+RTL needs a reason from a report, a review or a failing test, given in its
+commit.
