@@ -6,6 +6,9 @@ folder. Slack is at SS in `func` with the grade applied, hold at FF, and the
 area is the die's. A dash means that the stage was not reached or the figure
 not taken.
 
+`signoff.csv` is written by the sign-off command (`signoff run ... --record`)
+and compared by its `record` check; it is not edited by hand.
+
 .. list-table::
    :header-rows: 1
 
@@ -135,3 +138,39 @@ not taken.
      - 0
      - 11 rules
      - 293,210 die
+   * - `signoff-2 <signoff-2.rst>`_
+     - slice
+     - whole sign-off, recorded
+     - +3.37
+     - 0
+     - +9.94
+     - 0
+     - 0
+     - 28,527 die
+   * - `signoff-2 <signoff-2.rst>`_
+     - top
+     - whole sign-off
+     - -42.1
+     - -424.6
+     - -4.2
+     - 0
+     - 3
+     - 293,210 die
+   * - `signoff-3 <signoff-3.rst>`_
+     - slice
+     - whole sign-off, port capture
+     - +11.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 28,847 die
+   * - `signoff-3 <signoff-3.rst>`_
+     - top
+     - whole sign-off
+     - +21.3
+     - 0
+     - +3.4
+     - 0
+     - 153
+     - 295,886 die
