@@ -30,3 +30,8 @@ macro_mw = { fakeram_256x128 = 4.0 }
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Slice outline at 52% utilization, from the frozen RTL's routed cell area
+[[goal]]
+figure = "die_area_um2"
+max = 29400

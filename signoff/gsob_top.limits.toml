@@ -77,3 +77,9 @@ max = 0
 [[goal]]
 figure = "bench_count_to_row_cycles"
 max = 12
+
+# Top outline: four slices at their 52% outline across, channels of at most
+# 12 um, and the east and west columns as sized at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 301000
