@@ -17,7 +17,7 @@ ci-signoff:
 ci-layout:
 	@echo "ci: slice through global placement, its equivalence and floorplan checks"
 	$(MAKE) gpl-slice
-	$(MAKE) eqcheck-gpl-slice
+	$(MAKE) equivalence-gpl-slice
 	$(MAKE) place-slice
 	$(MAKE) check-floorplan-slice
 	$(MAKE) check-floorplan-selftest

@@ -22,7 +22,7 @@ FLOW_KIT_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(FLOW_PLATFORM)/lef/fakeram_256x128.lef
 
-.PHONY: floorplan-slice gpl-slice place-slice abstract-slice floorplan-top place-top eqcheck-gpl-slice
+.PHONY: floorplan-slice gpl-slice place-slice abstract-slice floorplan-top place-top equivalence-gpl-slice
 .PHONY: cts-slice route-slice eco-slice gds-slice views-slice
 .PHONY: pictures check-floorplan-slice check-floorplan-top check-floorplan-selftest flow-inputs
 
@@ -88,8 +88,8 @@ $(FLOW_SLICE_DIR)/gpl/gsob_slice.v: $(FLOW_SLICE_DIR)/gpl/gsob_slice.odb
 	@test -f $@ || { echo "flow: $@ is missing"; exit 1; }
 
 # Prove the netlist after global placement equal to the RTL
-eqcheck-gpl-slice: $(FLOW_SLICE_DIR)/gpl/gsob_slice.v
-	@$(MAKE) --no-print-directory eqcheck-slice SLICE_EQUIVALENCE_NETLIST=$<
+equivalence-gpl-slice: $(FLOW_SLICE_DIR)/gpl/gsob_slice.v
+	@$(MAKE) --no-print-directory equivalence-slice SLICE_EQUIVALENCE_NETLIST=$<
 
 $(FLOW_SLICE_DIR)/place/gsob_slice.odb: $(FLOW_SLICE_DIR)/place/inputs.sha256
 	$(call flow_run,gsob_slice,$(FLOW_SLICE_DIR),place,place,FLOW_STAGE=place FLOW_SDC=$(SLICE_SDC))

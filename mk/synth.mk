@@ -1,6 +1,6 @@
 # Synthesis, equivalence and early sign-off
 
-.PHONY: synth-slice synth-top eqcheck-slice early early-slice early-top synth-stamps
+.PHONY: synth-slice synth-top equivalence-slice early early-slice early-top synth-stamps
 
 # Sources of each level
 RTL_PACKAGES ?= $(sort $(wildcard rtl/*_pkg.sv))
@@ -56,17 +56,17 @@ SLICE_EQUIVALENCE = build/slice/equivalence
 SLICE_EQUIVALENCE_INPUTS = $(SLICE_RTL) $(SLICE_EQUIVALENCE_NETLIST) $(SLICE_SYNTH)/hints/hints.lec \
 	$(EQUIVALENCE_FILES)
 
-eqcheck-slice: $(SLICE_EQUIVALENCE)/passed
+equivalence-slice: $(SLICE_EQUIVALENCE)/passed
 
 $(SLICE_EQUIVALENCE)/inputs.sha256: synth-stamps $(SLICE_EQUIVALENCE_NETLIST)
 	$(call content_stamp,$@,$(SLICE_EQUIVALENCE_INPUTS),$(equivalence_version); echo $(SYNTH_LIBS))
 
 $(SLICE_EQUIVALENCE)/passed: $(SLICE_EQUIVALENCE)/inputs.sha256
-	@echo "eqcheck-slice: proving $(SLICE_EQUIVALENCE_NETLIST) against the RTL"
+	@echo "equivalence-slice: proving $(SLICE_EQUIVALENCE_NETLIST) against the RTL"
 	@rm -f $@
 	$(call run_equivalence,$(realpath $(SLICE_EQUIVALENCE)),gsob_slice,$(SLICE_EQUIVALENCE_NETLIST),$(SLICE_SYNTH)/hints,$(SLICE_RTL))
 	@cp $(SLICE_EQUIVALENCE)/inputs.sha256 $@
-	@echo "eqcheck-slice: passed"
+	@echo "equivalence-slice: passed"
 
 # Early sign-off of each level, on its placed DEF once there is one
 SLICE_PLACED_DEF ?= build/slice/place/gsob_slice.def

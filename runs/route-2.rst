@@ -17,7 +17,7 @@ slice least trunk share     95.2%        99.8%        >= 90%
 ==========================  ===========  ===========  ===========
 
 Sign-off's `slack`, `electrical`, `clocks` and `routing` checks pass on the
-slice, and eqcheck proves its routed netlist equal to the RTL.
+slice, and the equivalence check proves its routed netlist equal to the RTL.
 
 The top, routed on the new slice's views, meets setup at SS but misses hold
 at FF in the flow's own report by 16.2 ps, on the eight paths from
