@@ -110,7 +110,7 @@ Unit                     Function
 =======================  ====================================================
 
 The slice captures each write and count word at its handshake in registers
-on the free-running clock, and the units take them from there one edge later.
+ahead of the root gate, and the units take them from there one edge later.
 The root clock gate therefore opens on a register and never on a core port.
 With the ports in its enable, the gate, which is clocked about 230 ps ahead
 of the slice's registers, left the ports no window between their setup and
@@ -246,7 +246,10 @@ is `rst`, `scan_en`, any incoming request (`wr_valid`, `cnt_valid`,
 (a counted or written wave, an unreported or unretired wave, the read
 pipeline, the output FIFO, a pending release, and every registered output
 pulse). An always-on counter keeps the gate open for four cycles after the
-last activity. Finer gates follow the register enables (the counts of each
+last activity. The capture registers of the core ports sit on a gate of their
+own beside the root gate, `u_capture_gate`, which opens on `rst`, `wr_valid`,
+`cnt_valid` or a captured valid bit. On the free-running clock they raised
+the idle power from 12.7% to 15.7% of full load (signoff-3). Finer gates follow the register enables (the counts of each
 slot, the pipeline stages and the FIFO entries). Every gate's test enable is
 `scan_en`.
 
@@ -573,3 +576,10 @@ The RTL is frozen at commit 5004999, which captures the core ports' writes
 and count words one edge ahead of the slice's units. Any later change to the
 RTL needs a reason from a report, a review or a failing test, given in its
 commit.
+
+==========================  ================================================
+Change after the freeze     Reason
+==========================  ================================================
+capture registers gated     idle power 15.7% of full load against 15%
+by `u_capture_gate`         (signoff-3, idle-power script)
+==========================  ================================================

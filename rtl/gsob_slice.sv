@@ -59,6 +59,8 @@ module gsob_slice #(
     logic                         count_valid_q;
     logic [SLOT_BITS-1:0]         count_slot_q;
     logic [127:0]                 count_data_q;
+    logic                         capture_enable;
+    logic                         capture_clk;
 
     logic [WAVE_SLOTS-1:0]        write_hit;
     logic [7:0]                   write_address;
@@ -120,10 +122,21 @@ module gsob_slice #(
     // Tie the chain outputs low until the layout flow stitches the chains
     assign scan_out = 2'b00;
 
-    // Capture the core's writes and count words on the free-running clock
+    // Capture the core's writes and count words ahead of the root gate
     // The root gate then opens on a register, not on the ports, whose hold
-    // and setup would otherwise share one path into the gate's enable.
-    always_ff @(posedge clk) begin
+    // and setup would otherwise share one path into the gate's enable. The
+    // capture registers' own gate opens on a request or a captured valid, and
+    // through reset, so that they stop with the slice idle.
+    assign capture_enable = rst | wr_valid | cnt_valid | write_valid_q | count_valid_q;
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (capture_enable),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
         if (rst) begin
             write_valid_q <= 1'b0;
             count_valid_q <= 1'b0;
@@ -133,7 +146,7 @@ module gsob_slice #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge capture_clk) begin
         if (wr_valid & wr_ready) begin
             write_slot_q <= wr_slot;
             write_lane_q <= wr_lane;
@@ -142,7 +155,7 @@ module gsob_slice #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge capture_clk) begin
         if (cnt_valid & cnt_ready) begin
             count_slot_q <= cnt_slot;
             count_data_q <= cnt_data;
