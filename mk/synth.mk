@@ -33,22 +33,23 @@ $(SLICE_SYNTH)/gsob_slice.v: $(SLICE_SYNTH)/inputs.sha256
 	@echo "synth-slice: synthesizing gsob_slice"
 	$(call run_synthesis,gsob_slice,$(SLICE_SYNTH),constraints/gsob_slice.func.sdc,,$(SLICE_RTL))
 
-# Top synthesis, with the slice as a black box that takes the slice's SS
-# timing view once the layout has written one
+# Top synthesis, with the slice as a black box timed by the SS view of the
+# placed slice. The view is a prerequisite, so that make brings it up to date
+# before the stamp sums it. Without that, a run rewrote the view after the
+# top's synthesis and left the top with a netlist made for the old view.
 TOP_SYNTH = build/top/synth
 SLICE_VIEW ?= build/slice/abstract/gsob_slice.lib
-TOP_SLICE_VIEW = $(wildcard $(SLICE_VIEW))
 TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/gsob_top.func.sdc constraints/grade.tcl \
-	/opt/signoff/sdc.tcl $(SYNTHESIS_FILES) $(TOP_SLICE_VIEW)
+	/opt/signoff/sdc.tcl $(SYNTHESIS_FILES) $(SLICE_VIEW)
 
 synth-top: $(TOP_SYNTH)/gsob_top.v
 
-$(TOP_SYNTH)/inputs.sha256: synth-stamps
+$(TOP_SYNTH)/inputs.sha256: synth-stamps $(SLICE_VIEW)
 	$(call content_stamp,$@,$(TOP_SYNTH_INPUTS),$(synthesis_version); echo $(SYNTH_LIBS) $(TOOL_THREADS))
 
 $(TOP_SYNTH)/gsob_top.v: $(TOP_SYNTH)/inputs.sha256
 	@echo "synth-top: synthesizing gsob_top"
-	$(call run_synthesis,gsob_top,$(TOP_SYNTH),constraints/gsob_top.func.sdc,gsob_slice,$(TOP_RTL),$(TOP_SLICE_VIEW))
+	$(call run_synthesis,gsob_top,$(TOP_SYNTH),constraints/gsob_top.func.sdc,gsob_slice,$(TOP_RTL),$(SLICE_VIEW))
 
 # Slice equivalence, of the synthesized netlist unless another one is named
 SLICE_EQUIVALENCE_NETLIST ?= $(SLICE_SYNTH)/gsob_slice.v

@@ -35,9 +35,14 @@ more hold time there. Asking the slice to hold its core inputs 30 ps early
 (an input minimum delay of -30 ps) put hold buffers on `wr_valid`, whose
 setup path into the root clock gate has only 3.4 ps to spare, and the
 slice's global route then missed setup by 33.6 ps; that constraint was taken
-back. A rerun of the top's clock tree and global route from the same inputs
-stopped at its global-route gate (setup -45.4 ps, hold -11.8 ps) where the
-first run had passed it, which is not yet explained.
+back. A rerun of the top's clock tree and global route stopped at its global-route
+gate on hold (setup -45.4 ps, hold -11.8 ps) where the first run had passed
+it. The rerun did not start from the same inputs. The first run had
+synthesized the top for the slice's earlier placed view, which the same run
+then rewrote, and the rerun synthesized the top again for the new view
+(18,500 cells against 18,698). The top's synthesis now waits for the view.
+Repeated from equal inputs at 4 threads, the top's synthesis, placement,
+clock tree and global route gave identical databases.
 
 The fix that follows is in the slice: capture the core request ports on the
 ungated clock, so that the root gate's enable comes from a register and the
