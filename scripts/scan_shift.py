@@ -14,6 +14,7 @@ from pathlib import Path
 # Bits shifted beyond the longest chain, all of which must match
 COMPARED_BITS = 256
 STIMULUS_SEED = 7
+HOLD_CYCLES = 64
 
 
 def say(message):
@@ -55,6 +56,80 @@ def defined_modules(paths):
         modules.update(re.findall(r"^\s*(?:module|primitive)\s+([A-Za-z_]\w*)", path.read_text(errors="replace"),
                                   re.MULTILINE))
     return modules
+
+
+def hold_groups(level, width):
+    # Map each checker label to its width, whether it must stay low, and a name for each bit
+    groups = {
+        "scan_out": (width, True, lambda bit: f"scan output {bit}"),
+        "scan_in_gated": (2, True, lambda bit: f"scan_in_gated_{bit}"),
+        "scan_in": (width, False, lambda bit: f"scan input {bit}"),
+        "chain_end": (2, False, lambda bit: f"chain {bit} end"),
+    }
+    if level == "top":
+        groups["slice_scan_out"] = (16, True, lambda bit: f"slice {bit // 2} scan output {bit % 2}")
+        groups["slice_chain_end"] = (16, False, lambda bit: f"slice {bit // 2} chain {bit % 2} end")
+    return groups
+
+
+def check_hold(level, width, log_text, log_path):
+    # Return the number of errors in the hold phases with scan_en low
+    done = re.search(r"^SCAN HOLD DONE (\d+) checks", log_text, re.MULTILINE)
+    if not done or int(done.group(1)) == 0:
+        fail(f"missing hold phase: the bench reported no checks with scan_en low, see {log_path}")
+        return 1
+    total = int(done.group(1))
+    errors = 0
+    reports = {}
+    for line in log_text.splitlines():
+        if not line.startswith("SCAN HOLD BIT"):
+            continue
+        match = re.fullmatch(r"SCAN HOLD BIT (\w+) (\d+) checks (\d+) high (\d+) unknown (\d+) first (-?[\d.]+)",
+                             line.strip())
+        if not match:
+            fail(f"unparsed hold report: {line.strip()}")
+            errors += 1
+            continue
+        label, bit, checks, high, unknown = match.group(1), *(int(match.group(n)) for n in range(2, 6))
+        reports[(label, bit)] = (checks, high, unknown, float(match.group(6)))
+
+    # Hold each bit to the driver's count of checks and to its rule
+    groups = hold_groups(level, width)
+    expected = set()
+    for label, (bits, must_stay_low, name) in groups.items():
+        for bit in range(bits):
+            expected.add((label, bit))
+            if (label, bit) not in reports:
+                fail(f"missing hold report of {label} bit {bit}, see {log_path}")
+                errors += 1
+                continue
+            checks, high, unknown, first = reports[(label, bit)]
+            if checks != total:
+                fail(f"hold report of {label} bit {bit}: {checks} checks, {total} made by the driver")
+                errors += 1
+            elif must_stay_low and (high or unknown):
+                fail(f"{name(bit)} while scan_en low: high in {high} and unknown in {unknown} of {checks} checks, "
+                     f"first at {first:.1f} ns")
+                errors += 1
+            elif not must_stay_low and not high:
+                fail(f"hold stimulus: {name(bit)} never high in {checks} checks with scan_en low, "
+                     f"so the checks prove nothing for it")
+                errors += 1
+    for label, bit in sorted(set(reports) - expected):
+        fail(f"hold report of {label} bit {bit}, which the {level} bench does not have")
+        errors += 1
+    if errors:
+        return errors
+
+    # Show how often the stimulus and the chain ends were high
+    for label, (bits, must_stay_low, name) in groups.items():
+        if must_stay_low:
+            continue
+        highs = [reports[(label, bit)][1] for bit in range(bits)]
+        say(f"{level}: {label} high in {min(highs)} to {max(highs)} of {total} checks per bit")
+    low = [label for label, (_, must_stay_low, _) in groups.items() if must_stay_low]
+    say(f"{level}: {', '.join(low)} low at all {total} checks with scan_en low")
+    return 0
 
 
 def find_delay(response, source, first_delay, last_delay):
@@ -171,10 +246,12 @@ def main():
     file_list.write_text("".join(f"{path.resolve()}\n" for path in [*args.models, args.netlist, *args.bench]))
 
     # Run the simulation
-    plusargs = f"+stimulus={stimulus.resolve()} +response={response.resolve()} +cycles={cycles}"
+    plusargs = (f"+stimulus={stimulus.resolve()} +response={response.resolve()} +cycles={cycles} "
+                f"+load_cycles={longest} +hold_cycles={HOLD_CYCLES} +hold_seed={STIMULUS_SEED}")
     command = args.simulate.format(files=file_list.resolve(), top=args.top, plusargs=plusargs)
     log_path = args.work / "sim.log"
-    say(f"{args.level}: shifting {cycles} cycles, log in {log_path}")
+    say(f"{args.level}: shifting {cycles} cycles, then holding 3 loads for {HOLD_CYCLES} cycles each with scan_en low, "
+        f"log in {log_path}")
     with log_path.open("w") as log:
         try:
             process = subprocess.Popen(shlex.split(command), stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -187,7 +264,7 @@ def main():
         timer.start()
         for line in process.stdout:
             log.write(line)
-            if line.startswith("SCAN"):
+            if line.startswith("SCAN") and not line.startswith("SCAN HOLD BIT"):
                 say(f"{args.level}: {line.strip()}")
         status = process.wait()
         timer.cancel()
@@ -195,22 +272,14 @@ def main():
         fail(f"simulation timeout after {args.timeout} s")
         return 1
     log_text = log_path.read_text()
-    if status != 0 or f"SCAN DONE {cycles} cycles" not in log_text:
-        fail(f"simulation ended with status {status} before shifting every cycle, see {log_path}")
+    if status != 0 or f"SCAN DONE {cycles} cycles" not in log_text or "SCAN HOLD DONE" not in log_text:
+        fail(f"simulation ended with status {status} before the shift and the hold phases, see {log_path}")
         for line in log_text.splitlines()[-10:]:
             say(f"  {line}")
         return 1
 
-    # Expect the outputs held low once scan_en falls
-    match = re.search(r"^SCAN FUNCTIONAL scan_out ([01xzXZ]+)$", log_text, re.MULTILINE)
-    if not match:
-        fail(f"missing report of the outputs in functional mode, see {log_path}")
-        errors += 1
-    elif match.group(1) != "0" * width:
-        fail(f"gating: scan_out is {match.group(1)} with scan_en low")
-        errors += 1
-    else:
-        say(f"{args.level}: every scan output is low with scan_en low")
+    # Expect every scan output and gated scan input low while scan_en is low
+    errors += check_hold(args.level, width, log_text, log_path)
 
     # Compare each output with its own input
     lines = response.read_text().split()

@@ -39,6 +39,7 @@ module gsob_slice (
     localparam int MAX_STAGES = 16;
 
     logic [MAX_STAGES-1:0] stage_qn [2];
+    logic [1:0]            chain_end;
     int                    slice;
     int                    length [2];
 
@@ -76,7 +77,8 @@ module gsob_slice (
         end
     end
 
-    assign scan_out[0] = stage_qn[0][length[0] - 1] & scan_en;
-    assign scan_out[1] = stage_qn[1][length[1] - 1] & scan_en;
+    assign chain_end[0] = stage_qn[0][length[0] - 1];
+    assign chain_end[1] = stage_qn[1][length[1] - 1];
+    assign scan_out = chain_end & {2{scan_en}};
 
 endmodule
