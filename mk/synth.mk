@@ -21,7 +21,7 @@ synth-stamps:
 
 # Slice synthesis
 SLICE_SYNTH = build/slice/synth
-SLICE_SYNTH_INPUTS = $(SLICE_RTL) constraints/gsob_slice.func.sdc constraints/grade.tcl \
+SLICE_SYNTH_INPUTS = $(SLICE_RTL) constraints/gsob_slice.synth.sdc constraints/gsob_slice.func.sdc constraints/grade.tcl \
 	/opt/signoff/sdc.tcl $(SYNTHESIS_FILES)
 
 synth-slice: $(SLICE_SYNTH)/gsob_slice.v
@@ -31,7 +31,7 @@ $(SLICE_SYNTH)/inputs.sha256: synth-stamps
 
 $(SLICE_SYNTH)/gsob_slice.v: $(SLICE_SYNTH)/inputs.sha256
 	@echo "synth-slice: synthesizing gsob_slice"
-	$(call run_synthesis,gsob_slice,$(SLICE_SYNTH),constraints/gsob_slice.func.sdc,,$(SLICE_RTL))
+	$(call run_synthesis,gsob_slice,$(SLICE_SYNTH),constraints/gsob_slice.synth.sdc,,$(SLICE_RTL))
 
 # Top synthesis, with the slice as a black box timed by the SS view of the
 # placed slice. The view is a prerequisite, so that make brings it up to date

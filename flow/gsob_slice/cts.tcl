@@ -19,7 +19,9 @@ set_wire_rc -clock -layer $clock_leaf_layer
 # beside the gate are delayed on their own branch.
 set block [ord::get_db_block]
 set_cts_config -skip_nets [get_nets $clock_port]
-[$block findInst $root_gate] swapMaster [[ord::get_db] findMaster $root_gate_master]
+foreach gate [list $root_gate $capture_gate] {
+  [$block findInst $gate] swapMaster [[ord::get_db] findMaster $root_gate_master]
+}
 
 # Bring the clock gates to their registers, and size them for the registers
 # that they drive, so that the tree is balanced for their final sizes
@@ -28,16 +30,19 @@ detailed_placement
 flow_size_gates [list $root_gate] $gate_presize_slew $gate_sizes
 detailed_placement
 
-# Hang the loads beside the root gate, the port capture registers and their
-# gates among them, on a buffer of their own, whose net gets a tree. Left on
-# the port's net, which the tree builder skips, their gates saw a slew of 2 ns
-# and the builder delayed the whole tree for them.
+# Hang the other loads of the port's net, the always-on counter of the clock
+# control, on a buffer of their own, whose net gets a tree. Left on the port's
+# net, which the tree builder skips, such loads saw a slew of 2 ns and the
+# builder delayed the whole tree for them. The capture gate stays on the
+# port's net like the root gate. Behind the side root, its registers came
+# through one gate more than the rest, and the builder deepened the whole
+# tree by 40 ps to match them.
 set port_net [[$block findBTerm $clock_port] getNet]
 set side_pins {}
 set side_xs {}
 set side_ys {}
 foreach load [flow_net_loads $port_net] {
-  if {[[$load getInst] getName] ne $root_gate} {
+  if {[[$load getInst] getName] ni [list $root_gate $capture_gate]} {
     lappend side_pins [get_pins [$load getName]]
     lassign [$load getAvgXY] found x y
     lappend side_xs $x
@@ -49,7 +54,7 @@ set side_middle [list [flow_to_um [expr {[tcl::mathop::+ {*}$side_xs] / [llength
 insert_buffer -load_pins $side_pins -buffer_cell $clock_root_buffer -buffer_name side_root \
   -net_name side_clock -location $side_middle
 foreach load [flow_net_loads $port_net] {
-  if {[[$load getInst] getName] ne $root_gate} {
+  if {[[$load getInst] getName] ni [list $root_gate $capture_gate]} {
     set side_root [$load getInst]
     set side_net [[$side_root findITerm Y] getNet]
   }
@@ -69,6 +74,15 @@ set middle [list [flow_to_um [expr {([$pin_box xCenter] + $gate_x) / 2}]] \
   [flow_to_um [expr {([$pin_box yCenter] + $gate_y) / 2}]]]
 insert_buffer -net [get_nets $clock_port] -buffer_cell $clock_root_buffer -buffer_name clock_port \
   -net_name clock_port -location $middle
+
+# Buffer the capture gate's branch three quarters of the way from the clock
+# pin, because the tree builder moves that gate to its registers at the outer
+# edge, where the port's net alone gave its delay buffers a slew of 63 ps
+lassign [[[$block findInst $capture_gate] findITerm CLK] getAvgXY] found capture_x capture_y
+set middle [list [flow_to_um [expr {([$pin_box xCenter] + 3 * $capture_x) / 4}]] \
+  [flow_to_um [expr {([$pin_box yCenter] + 3 * $capture_y) / 4}]]]
+insert_buffer -load_pins [get_pins $capture_gate/CLK] -buffer_cell $clock_root_buffer -buffer_name capture_port \
+  -net_name capture_port -location $middle
 
 # Size the gates again for the wires that the tree left them, and even out
 # the tree around them

@@ -64,6 +64,10 @@ if {$hold < $eco_hold_margin} {
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
   set_dont_use $hold_cells
+
+  # Repair the slew of the new hold buffers, which reached 119 ps on scan
+  # paths, with twice the margin, since 10% left two pins 2 ps over once routed
+  repair_design -slew_margin [expr {2 * $eco_slew_margin}]
 } else {
   flow_step [format "hold slack %.1f ps needs no repair" $hold]
 }

@@ -103,6 +103,7 @@ set clock_name clk
 set clock_port clk
 set root_gate u_clock_ctrl.u_root_gate.u_cell
 set root_gate_master ICGx5_ASAP7_75t_L
+set capture_gate u_capture_gate.u_cell
 set clock_leaf_layer M3
 set clock_buffers [lmap size {4f 6f 8 10 12f 16f 24} {format BUFx%s_ASAP7_75t_L $size}]
 set clock_root_buffer BUFx24_ASAP7_75t_L
@@ -136,9 +137,10 @@ set outer_band_depth 27
 
 # ECO on the routed layout. The slew limits keep a share (percent) in hand,
 # hold keeps a margin (ps) for flat timing across the top, and the router
-# may take several passes.
+# may take several passes. At 8 ps, hold read 8.2 ps before the clock
+# buffers' upsizing and its route, and -2.0 ps after.
 set eco_slew_margin 10
-set eco_hold_margin 8
+set eco_hold_margin 15
 set eco_route_passes 3
 
 # Fill
