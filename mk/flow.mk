@@ -169,7 +169,7 @@ $(FLOW_SLICE_GDS): $(FLOW_SLICE_DIR)/final/inputs.sha256
 	@cat $(@D)/gds.log
 
 # Timing views of the routed slice, one corner a session, and its abstract
-$(FLOW_SLICE_DIR)/views/inputs.sha256: $(FLOW_LIB) flow/gsob_slice/setup.tcl flow/gsob_slice/views.tcl \
+$(FLOW_SLICE_DIR)/views/inputs.sha256: $(FLOW_LIB) flow/lib/handoff.tcl flow/gsob_slice/setup.tcl flow/gsob_slice/views.tcl \
   $(FLOW_SLICE_DIR)/eco/gsob_slice.odb $(SLICE_SDC) $(FLOW_GRADE) $(FLOW_SDC_HELPER) flow-inputs
 	$(flow_stamp)
 

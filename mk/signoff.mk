@@ -2,11 +2,11 @@
 
 .PHONY: signoff signoff-slice signoff-top signoff-scripts
 
-# Run the sign-off of each level and every script of the project's own, and
-# fail at the end if any of them failed
+# Build the hand-off views, run the sign-off of each level and every script
+# of the project's own, and fail at the end if any of them failed
 signoff:
 	@failed=""; \
-	for step in signoff-slice signoff-top signoff-scripts; do \
+	for step in handoff signoff-slice signoff-top signoff-scripts; do \
 		echo "signoff: $$step"; \
 		$(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
@@ -16,7 +16,8 @@ signoff:
 signoff-slice: eco-slice gds-slice views-slice
 	signoff run signoff/gsob_slice.toml
 
-signoff-top: gds-top
+# The top's sign-off reads the slice's views from its hand-off
+signoff-top: gds-top handoff-slice
 	signoff run signoff/gsob_top.toml
 
 # The project's own checks of what the command does not judge

@@ -13,9 +13,9 @@ model = ["sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "gsob_slice"
-lef = "build/slice/abstract/gsob_slice_routed.lef"
-gds = "build/slice/final/gsob_slice.gds"
-lib = { slow = "build/slice/abstract/gsob_slice_ss.lib", typical = "build/slice/abstract/gsob_slice_tt.lib", fast = "build/slice/abstract/gsob_slice_ff.lib" }
+lef = "build/handoff/gsob_slice/gsob_slice.lef"
+gds = "build/handoff/gsob_slice/gsob_slice.gds"
+lib = { slow = "build/handoff/gsob_slice/gsob_slice_ss.lib", typical = "build/handoff/gsob_slice/gsob_slice_tt.lib", fast = "build/handoff/gsob_slice/gsob_slice_ff.lib" }
 
 # Bluster-GSOB interface, AXI4-Lite port: every response is OKAY
 [[allow]]
@@ -51,11 +51,11 @@ to = ["u_clock_reset.u_axi_reset_sync.stage_q"]
 modes = ["func"]
 reason = "the AXI reset is asserted asynchronously into its two-flop synchronizer, which releases it on the second s_axi_aclk edge"
 
-# The slices' scan outputs have no functional timing in their views: in the
-# functional mode scan_en is held low, which ties each chain's end to 0
+# The functional constraints cut the slices' scan paths, whose chain ends
+# each slice gates with scan_en
 [[crossing]]
 scheme = "static"
 from = ["u_slice*.scan_out"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "each slice gates its chain ends with scan_en, so in the functional mode its scan outputs stay at 0; the chains shift only in the shift mode"
+reason = "each slice passes its last flop through an AND gate with scan_en to its scan output, so with scan_en held low in the functional mode the output stays at 0; the scan shift run asserts it at gate level on every slice, and the chains shift only in the shift mode"

@@ -1,0 +1,57 @@
+# Top abstract and timing views of the final layout
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_root flow lib handoff.tcl]
+
+set out $build_dir/abstract
+set work $build_dir/views
+file mkdir $out $work
+
+if {[info exists ::env(FLOW_MODE)]} {
+  # Write one mode's constraints, timed on the extracted wires at every
+  # corner, so that each reference pin is the register nearest the mean
+  # arrival at all three
+  set mode $::env(FLOW_MODE)
+  top_read_stage eco {slow typical fast}
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $work/$corner.spef
+  }
+  set ::clock_tree_built 1
+  handoff_write_sdc $::env(FLOW_SDC) $work/$design.$mode.sdc
+} else {
+  # Read one corner alone, with the slice's view of that corner
+  set corner $::env(FLOW_CORNER)
+  top_read_stage eco [list $corner]
+  set ::clock_tree_built 1
+  handoff_read_view_constraints $::env(FLOW_SDC) $work/views_$corner.sdc
+
+  # Leave the scan enable free, so that the view keeps the scan chains'
+  # arcs, those through the slices too. The functional constraints take the
+  # paths through the slices' scan pins as false, which holds only while the
+  # enable is low, so those exceptions are taken back with it.
+  flow_free_scan_enable $scan_enable
+  set slices [lmap inst [flow_macros] {$inst getName}]
+  unset_path_exceptions -through [get_pins [lmap slice $slices {string cat $slice /scan_out*}]]
+  unset_path_exceptions -to [get_pins [lmap slice $slices {string cat $slice /scan_in*}]]
+
+  flow_step "extracting parasitics at the $corner corner"
+  flow_set_wire_rc
+  set_layer_rc -layer M8 -resistance $m8_resistance
+  set_layer_rc -layer M9 -resistance $m9_resistance
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $work/$corner.spef
+  read_spef $work/$corner.spef
+
+  set flavour [string tolower [dict get $flow_flavours $corner]]
+  write_timing_model -library_name ${design}_$flavour -cell_name $design $out/${design}_$flavour.lib
+  flow_step "wrote $out/${design}_$flavour.lib"
+  handoff_check_arcs $out/${design}_$flavour.lib $clock_port [flow_ports scan_out*]
+
+  # The abstract and the netlists do not depend on the corner, so the slow
+  # session writes them
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/${design}_routed.lef
+    flow_step "wrote $out/${design}_routed.lef"
+    handoff_write_netlists $work $design
+  }
+}
