@@ -2,6 +2,7 @@
 """Idle standard-cell power against full load, on the laid-out netlists"""
 
 import argparse
+import collections
 import concurrent.futures
 import json
 import re
@@ -119,7 +120,11 @@ def write_group(group, handle):
 # Netlist reading
 
 def netlist_module(path, masters, hierarchy):
-    """Ports, and the cell output pin that drives each net, of the netlist's one module."""
+    """Ports, cells and connections of the netlist's one module.
+
+    A net's driver is the cell output pin on it, and its loads are every
+    other scalar pin on it, those of the module instances included.
+    """
     text = Path(path).read_text(errors="replace")
     header = re.search(r"^\s*module\s+(\w+)\s*\(", text, re.MULTILINE)
     if not header:
@@ -128,19 +133,28 @@ def netlist_module(path, masters, hierarchy):
     for kind, names in re.findall(r"^\s*(input|output|inout)\s+(?:\[[^\]]*\]\s*)?([^;]+);", text, re.MULTILINE):
         ports.update(name.strip().lstrip("\\") for name in names.split(","))
     drivers = {}
+    loads = {}
     children = {}
+    cells = {}
     for master, instance, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text,
                                               re.MULTILINE | re.DOTALL):
         if master in ("module", "input", "output", "inout", "wire", "assign"):
             continue
         instance = instance.lstrip("\\")
-        if master in hierarchy or master not in masters:
+        pins = {pin: net.strip().lstrip("\\")
+                for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", body)}
+        leaf = master not in hierarchy and master in masters
+        if leaf:
+            cells[instance] = (master, pins)
+        else:
             children[instance] = master
-            continue
-        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", body):
-            if masters[master].get(pin) == "OUTPUT":
-                drivers[net.strip().lstrip("\\")] = (instance, pin)
-    return {"name": header.group(1), "ports": ports, "drivers": drivers, "children": children}
+        for pin, net in pins.items():
+            if leaf and masters[master].get(pin) == "OUTPUT":
+                drivers[net] = (instance, pin)
+            else:
+                loads.setdefault(net, []).append((instance, pin))
+    return {"name": header.group(1), "ports": ports, "drivers": drivers, "loads": loads, "children": children,
+            "cells": cells}
 
 
 def unknown(values):
@@ -217,6 +231,266 @@ def window_ticks(tree, path):
     return duration * float(number) * scale
 
 
+# Power by unit
+
+SLICE = "gsob_slice"
+CLOCK_PORTS = ("clk", "s_axi_aclk")
+ROOT_GATE = "u_clock_ctrl.u_root_gate.u_cell"
+REPEATER_MASTERS = ("BUF", "HB", "INV", "CKINV")
+GATE_MASTERS = ("ICG",)
+SEQUENTIAL_MASTERS = ("DFF", "SDF", "DHL", "DLL", "ICG", "ASYNC_DFF")
+REPORT_GROUPS = {"clock": "Clock", "sequential": "Sequential", "combinational": "Combinational", "macro": "Macro"}
+REST = "the rest"
+CAPTURE_TREE = "side_root, its tree and gates"
+CAPTURE_REGISTERS = "capture registers"
+TOP_CLOCK_ROWS = ("clock trunk to the slices", "free-running clk tree", "free-running s_axi_aclk tree",
+                  "top clock gates", "trees below the top gates")
+
+
+def cell_kind(module, instance):
+    if instance not in module["cells"]:
+        return "module"
+    master = module["cells"][instance][0]
+    if master.startswith(GATE_MASTERS):
+        return "gate"
+    if master.startswith(REPEATER_MASTERS):
+        return "repeater"
+    return "cell"
+
+
+def cell_nets(module, masters, instance, direction):
+    master, pins = module["cells"][instance]
+    return [net for pin, net in pins.items() if masters[master].get(pin) == direction]
+
+
+def clock_tree(module, masters, nets, through_gates):
+    """The repeaters, and the gates where asked, that clock nets reach, and the pins where they end."""
+    tree = set()
+    ends = []
+    queue = list(nets)
+    while queue:
+        net = queue.pop()
+        for instance, pin in module["loads"].get(net, []):
+            kind = cell_kind(module, instance)
+            if kind == "repeater" or (kind == "gate" and through_gates and pin == "CLK"):
+                if instance not in tree:
+                    tree.add(instance)
+                    queue.extend(cell_nets(module, masters, instance, "OUTPUT"))
+            else:
+                ends.append((instance, pin, net))
+    return tree, ends
+
+
+def repeaters_above(module, masters, net, stop):
+    """The chain of repeaters that drives a net, up to the first that stop accepts."""
+    chain = []
+    while net in module["drivers"]:
+        driver = module["drivers"][net][0]
+        if cell_kind(module, driver) != "repeater" or stop(driver):
+            break
+        chain.append(driver)
+        net = cell_nets(module, masters, driver, "INPUT")[0]
+    return chain
+
+
+def matching(label, names, pattern, where):
+    """The names that a pattern matches, in which only * is a wildcard."""
+    expression = re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+    matched = {name for name in names if expression.fullmatch(name)}
+    if not matched:
+        raise Failure(f"power by unit: no instance for the {label} group ({pattern}) in {where}")
+    return matched
+
+
+def single(label, names, pattern, where):
+    matched = matching(label, names, pattern, where)
+    if len(matched) != 1:
+        raise Failure(f"power by unit: {len(matched)} instances match {pattern} of the {label} group in {where}, "
+                      f"one expected")
+    return matched.pop()
+
+
+def slice_groups(module, masters, where):
+    names = set(module["cells"])
+    port_buffer = matching("port clock buffer", names, "clock_port*", where)
+    groups = [("port clock buffer", port_buffer),
+              ("u_clock_ctrl and root gate", matching("u_clock_ctrl and root gate", names, "u_clock_ctrl.*", where))]
+
+    # Split the capture branch at side_root
+    side_root = single("capture branch", names, "side_root*", where)
+    side_tree, side_ends = clock_tree(module, masters, cell_nets(module, masters, side_root, "OUTPUT"), True)
+    side_input = cell_nets(module, masters, side_root, "INPUT")[0]
+    side_delay = set(repeaters_above(module, masters, side_input, lambda name: name in port_buffer))
+    # The flow can leave no delay above side_root, so that row may be absent
+    if side_delay:
+        groups.append(("side delay above side_root", side_delay))
+    groups.append((CAPTURE_TREE, {side_root} | side_tree))
+
+    # Take any other branch of the port's clock, such as a gate of its own
+    # beside the root gate. It is absent from a slice without one.
+    root_gate = single("clock tree below the root gate", names, ROOT_GATE, where)
+    port_nets = [net for buffer in port_buffer for net in cell_nets(module, masters, buffer, "OUTPUT")]
+    port_tree, port_ends = clock_tree(module, masters, port_nets, False)
+    heads = {instance for instance, pin, net in port_ends
+             if cell_kind(module, instance) == "gate" and pin == "CLK" and instance != root_gate}
+    head_nets = [net for head in heads for net in cell_nets(module, masters, head, "OUTPUT")]
+    branches = port_tree | heads | clock_tree(module, masters, head_nets, True)[0]
+    branches -= side_delay | {side_root} | side_tree
+    if branches:
+        groups.append(("other branches of the port clock", branches))
+
+    registers = (matching(CAPTURE_REGISTERS, names, "write_*_q*", where)
+                 | matching(CAPTURE_REGISTERS, names, "count_*_q*", where))
+    groups.append((CAPTURE_REGISTERS, registers))
+    groups.append(("u_ingress", matching("u_ingress", names, "u_ingress.*", where)))
+    groups.append(("u_count_store", matching("u_count_store", names, "u_count_store.*", where)))
+    groups.append(("SRAMs", matching("SRAMs", names, "g_slot*.u_sram.*", where)))
+    below = clock_tree(module, masters, cell_nets(module, masters, root_gate, "OUTPUT"), True)[0]
+    groups.append(("clock tree below the root gate", below))
+
+    # Tell what the side tree clocks besides the capture registers
+    clocked = {instance for instance, pin, net in side_ends if cell_kind(module, instance) == "cell"}
+    notes = [f"side_root ({side_root}) clocks {len(clocked & registers)} of the {len(registers)} capture registers"]
+    others = sorted(clocked - registers)
+    if others:
+        notes.append(f"side_root also clocks {len(others)} other cells: {', '.join(others[:4])}"
+                     + (" and more" if len(others) > 4 else ""))
+    return groups, notes, bool(clocked & registers)
+
+
+def top_groups(module, masters, slices, where):
+    for port in CLOCK_PORTS:
+        if port not in module["ports"]:
+            raise Failure(f"power by unit: no clock port {port} in {where}")
+
+    # Find both domains' trees up to their first gates
+    free = {}
+    gates = set()
+    slice_nets = {}
+    for port in CLOCK_PORTS:
+        free[port], ends = clock_tree(module, masters, [port], False)
+        for instance, pin, net in ends:
+            if cell_kind(module, instance) == "gate" and pin == "CLK":
+                gates.add(instance)
+            elif port == "clk" and instance in slices and pin == "clk":
+                slice_nets[instance] = net
+    missing = sorted(set(slices) - set(slice_nets))
+    if missing:
+        raise Failure(f"power by unit: the clk tree in {where} reaches no clock pin of {', '.join(missing)}")
+    trunk = set()
+    for net in slice_nets.values():
+        trunk.update(repeaters_above(module, masters, net, lambda name: name not in free["clk"]))
+    gated = [net for gate in gates for net in cell_nets(module, masters, gate, "OUTPUT")]
+    below = clock_tree(module, masters, gated, True)[0]
+
+    names = set(module["cells"])
+    groups = list(zip(TOP_CLOCK_ROWS, (trunk, free["clk"] - trunk, free["s_axi_aclk"], gates, below)))
+    for label in ("u_clock_reset", "u_axi_regs"):
+        groups.append((label, matching(label, names, f"{label}.*", where)))
+    groups.append(("u_merge*", matching("u_merge*", names, "u_merge*", where)))
+    return groups
+
+
+def assign(groups, names, where):
+    """Give each name the first group that holds it, and the rest to the last group."""
+    owner = {}
+    for label, members in groups:
+        fresh = [name for name in members if name not in owner]
+        if not fresh:
+            raise Failure(f"power by unit: the {label} group in {where} holds no instance of its own")
+        owner.update((name, label) for name in fresh)
+    owner.update((name, REST) for name in names if name not in owner)
+    return owner
+
+
+def instance_power(path, names):
+    """Power of every instance from the timer's listing, checked against the netlists' instances."""
+    power = {}
+    for number, line in enumerate(need(path).read_text(errors="replace").splitlines(), 1):
+        fields = line.split("\t")
+        try:
+            values = tuple(float(value) for value in fields[4:])
+        except ValueError:
+            values = ()
+        if len(fields) != 8 or len(values) != 4:
+            raise Failure(f"unparsed report: line {number} of {path}")
+        power[fields[0]] = (fields[1], fields[2] == "1", fields[3] == "1") + values
+    absent = sorted(names - set(power))
+    extra = sorted(set(power) - names)
+    if absent or extra:
+        raise Failure(f"power by unit: {len(absent)} netlist instances have no power in {path} "
+                      f"({', '.join(absent[:3])}) and {len(extra)} of its instances are in no netlist "
+                      f"({', '.join(extra[:3])})")
+    return power
+
+
+def power_class(master, clock, memory):
+    if memory:
+        return "macro"
+    if clock:
+        return "clock"
+    if master.startswith(SEQUENTIAL_MASTERS):
+        return "sequential"
+    return "combinational"
+
+
+def unit_sums(owner, power, prefix=""):
+    sums = {}
+    for name, label in owner.items():
+        master, clock, memory, internal, switching, leakage, total = power[prefix + name]
+        entry = sums.setdefault(label, dict(cells=0, total=0.0, leakage=0.0, clock=0.0, sequential=0.0,
+                                             combinational=0.0, macro=0.0))
+        entry["cells"] += 1
+        entry["total"] += total
+        entry["leakage"] += leakage
+        entry[power_class(master, clock, memory)] += total
+    return sums
+
+
+def check_classes(power, groups, log):
+    """Compare the instances' sums by class with the timer's own report, to catch a class taken wrongly."""
+    sums = dict.fromkeys(REPORT_GROUPS, 0.0)
+    for master, clock, memory, internal, switching, leakage, total in power.values():
+        sums[power_class(master, clock, memory)] += total
+    for name, group in REPORT_GROUPS.items():
+        reported = float(groups[group]["total"])
+        if abs(sums[name] - reported) > max(1e-6, 1e-3 * reported):
+            raise Failure(f"power by unit: the instances' {name} power adds to {1000 * sums[name]:.4f} mW, "
+                          f"the report in {log} gives {1000 * reported:.4f} mW")
+
+
+def mean_sums(per_slice):
+    mean = {}
+    for sums in per_slice.values():
+        for label, entry in sums.items():
+            target = mean.setdefault(label, dict.fromkeys(entry, 0.0))
+            for key, value in entry.items():
+                target[key] += value / len(per_slice)
+    return mean
+
+
+def unit_table(title, labels, sums):
+    """Lines of a table of the units' power in both windows, in mW."""
+    idle_total = sum(entry["total"] for entry in sums["idle"].values())
+    lines = [title,
+             f"{'unit':<32} {'cells':>6} {'idle':>8} {'leakage':>8} {'clock':>8} {'clock%':>6} {'share%':>6} "
+             f"{'full':>8} {'clock':>8} {'clock%':>6}"]
+    for label in labels + ["total"]:
+        if label == "total":
+            rows = {window: {key: sum(entry[key] for entry in sums[window].values())
+                             for key in ("cells", "total", "leakage", "clock")} for window in WINDOWS}
+        elif label in sums["idle"]:
+            rows = {window: sums[window][label] for window in WINDOWS}
+        else:
+            continue
+        idle, full = rows["idle"], rows["full"]
+        lines.append(f"{label:<32} {idle['cells']:>6.0f} {1000 * idle['total']:>8.3f} {1000 * idle['leakage']:>8.3f} "
+                     f"{1000 * idle['clock']:>8.3f} {100 * idle['clock'] / max(idle['total'], 1e-12):>6.1f} "
+                     f"{100 * idle['total'] / max(idle_total, 1e-12):>6.1f} {1000 * full['total']:>8.3f} "
+                     f"{1000 * full['clock']:>8.3f} {100 * full['clock'] / max(full['total'], 1e-12):>6.1f}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Measure idle against full-load standard-cell power")
     add_layout_arguments(parser)
@@ -251,6 +525,28 @@ def main():
         top = "gsob_top"
         if top not in modules:
             raise Failure(f"no module {top} in {inputs['MEASURE_TOP_NETLIST']}")
+        if SLICE not in modules:
+            raise Failure(f"no module {SLICE} in {inputs['MEASURE_SLICE_NETLIST']}")
+
+        # Group the instances of both levels by unit, before the long runs
+        slices = sorted(name for name, master in modules[top]["children"].items() if master == SLICE)
+        if not slices:
+            raise Failure(f"power by unit: no instance of {SLICE} in {inputs['MEASURE_TOP_NETLIST']}")
+        slice_cells = set(modules[SLICE]["cells"])
+        units, notes, side_captures = slice_groups(modules[SLICE], masters, inputs["MEASURE_SLICE_NETLIST"])
+        slice_owner = assign(units, slice_cells, inputs["MEASURE_SLICE_NETLIST"])
+        slice_labels = [label for label, members in units] + [REST]
+        units = [(name, {f"{name}/{cell}" for cell in slice_cells}) for name in slices]
+        units += top_groups(modules[top], masters, slices, inputs["MEASURE_TOP_NETLIST"])
+        flat_names = set(modules[top]["cells"]).union(*(members for label, members in units[:len(slices)]))
+        top_owner = assign(units, flat_names, inputs["MEASURE_TOP_NETLIST"])
+        top_labels = [label for label, members in units] + [REST]
+        counts = collections.Counter(slice_owner.values())
+        reporter.say("slice groups: " + ", ".join(f"{label} {counts[label]}" for label in slice_labels))
+        counts = collections.Counter(top_owner.values())
+        reporter.say("top groups: " + ", ".join(f"{label} {counts[label]}" for label in top_labels[len(slices):]))
+        for note in notes:
+            reporter.say(note)
 
         work = arguments.work
         saifs = {}
@@ -331,8 +627,11 @@ def main():
             reporter.figure(f"activity_coverage_{window}_pct", f"{coverage:.1f}")
             reporter.check(coverage >= LEAST_COVERAGE_PCT,
                            f"activity coverage of the {window} window: {coverage:.1f} % (at least {LEAST_COVERAGE_PCT:.0f} %)")
+            listing = work / f"{window}_instances.tsv"
+            listing.unlink(missing_ok=True)
             settings = dict(inputs, MEASURE_SDC=str(sdc), MEASURE_CORNER=arguments.corner,
-                            MEASURE_ACTIVITY=str(pins), MEASURE_SCOPE=f"{BENCH_TOP}/{DUT}")
+                            MEASURE_ACTIVITY=str(pins), MEASURE_SCOPE=f"{BENCH_TOP}/{DUT}",
+                            MEASURE_INSTANCE_POWER=str(listing))
             sessions[window] = settings
             written[window] = counts["written"]
 
@@ -343,6 +642,9 @@ def main():
                                            sessions[window], work / f"{window}_power.log", None, f"{window}: ")
                        for window in WINDOWS}
         results = {window: outputs[window].result() for window in WINDOWS}
+        top_sums = {}
+        slice_sums = {}
+        root_gates = {}
         for window in WINDOWS:
             lines = results[window]
             log = work / f"{window}_power.log"
@@ -373,6 +675,14 @@ def main():
             reporter.say(f"{window}: standard cells {1000 * powers[window]:.3f} mW, macros {1000 * macro:.3f} mW")
             reporter.figure(f"{window}_cell_power_mw", f"{1000 * powers[window]:.3f}")
 
+            # Sum each unit's instances
+            power = instance_power(work / f"{window}_instances.tsv", flat_names)
+            check_classes(power, groups, log)
+            top_sums[window] = unit_sums(top_owner, power)
+            slice_sums[window] = {name: unit_sums(slice_owner, power, f"{name}/") for name in slices}
+            root_gates[window] = sum(power[f"{name}/{ROOT_GATE}"][6] - power[f"{name}/{ROOT_GATE}"][5]
+                                     for name in slices) / len(slices)
+
         check_unchanged(stamps)
         if powers["full"] <= 0:
             raise Failure("no standard-cell power under full load")
@@ -380,6 +690,56 @@ def main():
         reporter.figure("idle_power_pct", f"{ratio:.1f}")
         reporter.check(ratio <= arguments.most_pct,
                        f"idle standard-cell power: {ratio:.1f} % of full load (at most {arguments.most_pct:.0f} %)")
+
+        # Tabulate the power by unit at both levels
+        slice_means = {window: mean_sums(slice_sums[window]) for window in WINDOWS}
+        lines = [f"Power by unit at the {arguments.corner} corner, from {saifs['full']} and {saifs['idle']} "
+                 f"on {inputs['MEASURE_TOP_NETLIST']} and {inputs['MEASURE_SLICE_NETLIST']}",
+                 "Clock is the power of the clock network's own cells (the timer's Clock group). The registers' "
+                 "clock pins count with the registers.",
+                 "Clock repeaters and gates of the top count in its clock rows even where their names lie under "
+                 "u_clock_reset. Cells that synthesis left unnamed count in the rest.", ""]
+        lines += unit_table("Top, share of the design's idle power", top_labels, top_sums)
+        lines += [""] + unit_table(f"One slice, mean of the {len(slices)} slices, share of the slice's idle power",
+                                   slice_labels, slice_means)
+
+        # Estimate a gate at the head of side_root's tree, which keeps the leakage and adds one gate
+        idle = slice_means["idle"]
+        capture = sum(idle[label]["total"] - idle[label]["leakage"] for label in (CAPTURE_TREE, CAPTURE_REGISTERS))
+        saving = len(slices) * (capture - root_gates["idle"])
+        gated = 100.0 * (powers["idle"] - saving) / powers["full"]
+        lines.append("")
+        if side_captures:
+            lines += [f"Capture branch of one slice in the idle window: {1000 * capture:.3f} mW switched "
+                      f"({CAPTURE_TREE} and {CAPTURE_REGISTERS}), and {1e6 * root_gates['idle']:.2f} uW "
+                      f"for the closed root gate, taken as the new gate's own",
+                      f"A gate at the head of side_root's tree would save about {1000 * saving:.3f} mW over "
+                      f"{len(slices)} slices, so the idle standard-cell power would fall from {ratio:.1f} % to "
+                      f"{gated:.1f} % of full load, with the full load taken as unchanged"]
+        else:
+            lines.append("side_root clocks none of the capture registers, so no gate on its tree is estimated")
+        top_idle = top_sums["idle"]
+        top_clock = sum(top_idle[label]["total"] for label in TOP_CLOCK_ROWS)
+        free_running = sum(top_idle[label]["total"] for label in TOP_CLOCK_ROWS[1:4])
+        lines += [f"Clock rows of the top in the idle window: {1000 * top_clock:.3f} mW, of which the trunk to "
+                  f"the slices is {1000 * top_idle[TOP_CLOCK_ROWS[0]]['total']:.3f} mW and the free-running trees "
+                  f"and top gates {1000 * free_running:.3f} mW "
+                  f"({100 * free_running / powers['idle']:.1f} % of the idle standard-cell power)"]
+        for line in lines:
+            reporter.say(line)
+        table = work / "power_by_unit.txt"
+        table.write_text("\n".join(lines) + "\n")
+        (work / "power_by_unit.json").write_text(json.dumps(
+            {"corner": arguments.corner, "activity": {window: str(saifs[window]) for window in WINDOWS},
+             "top": top_sums, "slice_mean": slice_means, "slices": slice_sums,
+             "root_gate_idle_dynamic": root_gates["idle"], "idle_power_pct": ratio,
+             "capture_gate_saving": saving if side_captures else None,
+             "idle_power_pct_capture_gate": gated if side_captures else None}, indent=1) + "\n")
+        reporter.say(f"wrote the power by unit to {table} and {work / 'power_by_unit.json'}")
+        if side_captures:
+            reporter.figure("idle_capture_branch_mw", f"{1000 * len(slices) * capture:.3f}")
+        reporter.figure("idle_top_clock_trunk_mw", f"{1000 * top_idle[TOP_CLOCK_ROWS[0]]['total']:.3f}")
+        reporter.figure("idle_top_free_clock_mw", f"{1000 * free_running:.3f}")
     except Failure as failure:
         reporter.say(f"FAIL {failure}")
         return 1
