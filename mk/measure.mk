@@ -31,13 +31,16 @@ measure: flat-timing clock-skew trunk-share idle-power targets
 measure-parasitics:
 	python3 scripts/flat_timing.py $(MEASURE_LAYOUT) --parasitics-only --work $(MEASURE_DIR)/parasitics
 
-# Flat timing in every mode and corner
+# Flat timing in every mode and corner. Where sign-off has timed the same
+# netlist of the top, the top's registers must meet its clock arrivals.
 FLAT_TIMING_MODES ?= func shift
 FLAT_TIMING_CORNERS ?= slow fast
+FLAT_TIMING_SIGNOFF ?= build/signoff/gsob_top
 
 flat-timing: measure-parasitics
 	python3 scripts/flat_timing.py $(MEASURE_LAYOUT) --work $(MEASURE_DIR)/flat_timing \
-	  --modes $(FLAT_TIMING_MODES) --corners $(FLAT_TIMING_CORNERS)
+	  --modes $(FLAT_TIMING_MODES) --corners $(FLAT_TIMING_CORNERS) \
+	  $(if $(FLAT_TIMING_SIGNOFF),--signoff $(FLAT_TIMING_SIGNOFF))
 
 # Insertion delay and skew of both domains at the slow corner
 clock-skew: measure-parasitics

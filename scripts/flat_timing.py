@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import hashlib
 import os
 import re
 import shlex
@@ -62,6 +63,10 @@ def add_layout_arguments(parser):
     parser.add_argument("--parasitics", type=Path, required=True, help="folder for the parasitics that are extracted")
     parser.add_argument("--estimate", action="store_true",
                         help="estimate the parasitics of a level that has no routed wires")
+    parser.add_argument("--signoff", type=Path,
+                        help="sign-off's output folder of the top, whose clock arrivals the top's registers must meet")
+    parser.add_argument("--arrival-tolerance", type=float, default=3.0,
+                        help="ps by which a register of the top may stand from its clock arrival in sign-off")
 
 
 def need(path):
@@ -120,11 +125,12 @@ def has_routed_wires(def_path):
 
 
 def level_parasitics(reporter, arguments, folder, design, lefs):
-    """Take the level's SPEF, or extract one from its DEF into the work folder."""
-    spef = folder / f"{design}.spef"
-    if spef.is_file():
-        reporter.say(f"{design}: parasitics from {spef}")
-        return spef, "extracted"
+    """Extract the level's parasitics from its DEF into the work folder, as sign-off does.
+
+    A SPEF beside the level's DEF is the layout flow's, from the router's own
+    extractor, and is not read: on the top's clock trunks it had 1.5 times
+    sign-off's capacitance and a third to a half of its resistance.
+    """
     def_path = need(folder / f"{design}.def")
     kind = "extract"
     if not has_routed_wires(def_path):
@@ -134,7 +140,11 @@ def level_parasitics(reporter, arguments, folder, design, lefs):
     arguments.parasitics.mkdir(parents=True, exist_ok=True)
     made = arguments.parasitics / f"{design}.spef"
     stamp = arguments.parasitics / f"{design}.spef.source"
-    source = f"{def_path.resolve()} {def_path.stat().st_mtime_ns} {def_path.stat().st_size} {kind}\n"
+    # The stamp holds the extractor and the script that drives it, so that a
+    # SPEF made another way is made again
+    recipe = hashlib.sha256((SCRIPT_DIR / "flat_timing.tcl").read_bytes()).hexdigest()[:16]
+    source = (f"{def_path.resolve()} {def_path.stat().st_mtime_ns} {def_path.stat().st_size} {kind} "
+              f"{arguments.extractor} {recipe}\n")
     if made.is_file() and stamp.is_file() and stamp.read_text() == source:
         reporter.say(f"{design}: parasitics from {made}, made earlier from {def_path}")
     else:
@@ -179,6 +189,58 @@ def check_unchanged(stamps):
             raise Failure(f"inputs changed during the run: {path}")
 
 
+def netlist_instances(path):
+    """The instances of a netlist as (master, name) pairs, which sign-off's export keeps."""
+    found = set()
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            match = re.match(r"\s*(\w+)\s+(\\?\S+)\s*\(", line)
+            if match and match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
+                found.add(match.groups())
+    return found
+
+
+def signoff_arrivals(reporter, arguments, mode, corner):
+    """Sign-off's clock arrival (ps) at each register clock pin of the top, or None where it timed another netlist."""
+    if arguments.signoff is None:
+        return None
+    flavour = {"slow": "SS", "fast": "FF", "typical": "TT"}[corner]
+    record = arguments.signoff / "timing" / mode / flavour / "sta.tsv"
+    netlist = arguments.signoff / "layout" / "final.v"
+    if not record.is_file() or not netlist.is_file():
+        reporter.say(f"NOTE no sign-off record {record}, so the clock arrivals are not compared")
+        return None
+    if netlist_instances(netlist) != netlist_instances(arguments.top / f"{TOP}.v"):
+        reporter.say(f"NOTE sign-off timed another netlist than {arguments.top / f'{TOP}.v'}, so the clock arrivals "
+                     f"are not compared")
+        return None
+    found = {}
+    with open(record) as handle:
+        for line in handle:
+            words = line.rstrip("\n").split("\t")
+            if words[0] == "sink" and len(words) == 4:
+                found[(words[1], words[2])] = float(words[3]) * 1000.0
+    return found
+
+
+def compare_arrivals(reporter, arguments, label, theirs, arrivals_file):
+    """Check the flat session's clock arrivals at the top's registers against sign-off's."""
+    ours = {}
+    with open(arrivals_file) as handle:
+        for line in handle:
+            clock, pin, time = line.split()
+            ours[(clock, pin)] = float(time)
+    shared = sorted(set(ours) & set(theirs))
+    if not shared:
+        raise Failure(f"no register of the top in both {arrivals_file} and sign-off's record")
+    gaps = sorted(((ours[key] - theirs[key], key) for key in shared), key=lambda item: -abs(item[0]))
+    worst, (clock, pin) = gaps[0]
+    reporter.figure(f"flat_arrival_gap_{label}_ps", round(worst, 1))
+    reporter.check(abs(worst) <= arguments.arrival_tolerance,
+                   f"clock arrivals against sign-off's in {label}: {worst:+.1f} ps at {pin} ({clock}) of {len(shared)} "
+                   f"registers (at most {arguments.arrival_tolerance} ps)")
+
+
 def result_value(lines, pattern, what, log):
     for line in lines:
         found = re.fullmatch(pattern, line.strip())
@@ -205,13 +267,16 @@ def main():
 
         # Time each mode at each corner
         sessions = []
+        theirs = {}
         for mode in arguments.modes:
             sdc = need(Path(arguments.sdc.format(mode=mode)))
             for corner in arguments.corners:
                 label = f"{mode}_{corner}"
                 settings = dict(inputs, MEASURE_SDC=str(sdc), MEASURE_CORNER=corner,
-                                MEASURE_REPORT=str(arguments.work / f"{label}_paths.rpt"))
+                                MEASURE_REPORT=str(arguments.work / f"{label}_paths.rpt"),
+                                MEASURE_ARRIVALS=str(arguments.work / f"{label}_arrivals.txt"))
                 sessions.append((label, settings, arguments.work / f"{label}.log"))
+                theirs[label] = signoff_arrivals(reporter, arguments, mode, corner)
         reporter.say(f"timing {len(sessions)} sessions, {arguments.jobs} at once")
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             outputs = {label: pool.submit(run_session, reporter, arguments, SCRIPT_DIR / "flat_timing.tcl", settings,
@@ -231,6 +296,8 @@ def main():
             reporter.figure(f"flat_setup_tns_{label}_ps", setup_tns)
             reporter.figure(f"flat_hold_wns_{label}_ps", hold_wns)
             reporter.check(unannotated == 0, f"drivers without parasitics in {label}: {unannotated:.0f}")
+            if theirs[label] is not None:
+                compare_arrivals(reporter, arguments, label, theirs[label], Path(settings["MEASURE_ARRIVALS"]))
             worst_setup = setup_wns if worst_setup is None else min(worst_setup, setup_wns)
             worst_hold = hold_wns if worst_hold is None else min(worst_hold, hold_wns)
         check_unchanged(stamps)

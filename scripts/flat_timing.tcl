@@ -67,7 +67,27 @@ if {[measure_setting MEASURE_STEP] eq "extract"} {
     source $platform/setRC.tcl
     estimate_parasitics -placement -spef_file $spef
   } else {
+    # Extract as sign-off does. The technology LEF gives the cuts no
+    # resistance, so they take the kit's, from its setRC.tcl, and the cut
+    # above the highest one listed takes that one's, as in sign-off.
     measure_step "extracting the parasitics"
+    set file [open $platform/setRC.tcl]
+    set cuts [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} [read $file]]
+    close $file
+    if {![llength $cuts]} {
+      measure_fail "missing input: no cut resistance in $platform/setRC.tcl"
+    }
+    set ohms 0.0
+    foreach level {1 2 3 4 5 6 7 8 9} {
+      set at [lsearch -exact $cuts V$level]
+      if {$at >= 0} {
+        set ohms [expr {[lindex $cuts $at+1] * 1000.0}]
+      }
+      set layer [[ord::get_db_tech] findLayer V$level]
+      if {$layer ne "NULL"} {
+        $layer setResistance $ohms
+      }
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
@@ -185,6 +205,19 @@ with_output_to_variable setup_paths {
 with_output_to_variable hold_paths {
   report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1
 }
+# Write each register's clock arrival, midway between early and late, as
+# sign-off records it, for the comparison with sign-off's
+if {[info exists ::env(MEASURE_ARRIVALS)] && [info commands ::clock_arrival::latencies] ne ""} {
+  set file [open $::env(MEASURE_ARRIVALS) w]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      puts $file [format "%s %s %.3f" $clock [get_full_name $pin] [expr {[lindex $corners 1] * 1e12}]]
+    }
+  }
+  close $file
+  measure_step "wrote the clock arrivals to $::env(MEASURE_ARRIVALS)"
+}
+
 set report [measure_setting MEASURE_REPORT]
 set file [open $report w]
 puts $file $setup_paths
