@@ -36,6 +36,12 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# A core M5 strap that straddles the pin edge of the east SRAMs gets
+# single-cut VIA45s 33 nm from the ends of the signal wires on the SRAM pins,
+# closer than M4.S.2's 40 nm. Their SRAM supply pins keep the vias of the
+# SRAM's other straps.
+flow_clear_vias_at_macro_pins M4 0.040
+
 # Stop on a supply pin or a grid shape left unconnected
 set open [flow_check_supplies]
 if {$open} {

@@ -76,8 +76,11 @@ set strap6_spacing 0.096
 set strap6_pitch 5.4
 set strap6_offset 1.5
 
-# Routing
-set min_layer M1
+# Routing. The detailed router keeps its wires off M1 and reaches the cells'
+# M1 pins with vias alone. On M1 it had jogged between two vias across a pin's
+# arm, right over the cell's V0, which then broke V0.M1.AUX.3 (a V0 must be
+# exactly as wide as its M1).
+set min_layer M2
 set max_layer M6
 set signal_layers M2-M6
 set macro_blocked_layers {M1 M2 M3 M4}

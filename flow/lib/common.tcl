@@ -227,6 +227,73 @@ proc flow_cover_macros {layers} {
   }
 }
 
+# Take off the supply vias whose metal on the macros' pin layer stands closer
+# than the spacing (um), sideways, to a macro's signal pins. A core strap that
+# straddles the pin edge of a macro gets single-cut vias onto the macro's
+# supply pins, beside the ends of the signal wires on its pins, where the
+# technology LEF sees only one wide supply pin. The macro's other straps still
+# reach those supply pins. The signal pins of each macro are taken as one
+# column, as the SRAMs have them.
+proc flow_clear_vias_at_macro_pins {layer_name spacing} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set reach [flow_um $spacing]
+  set columns {}
+  foreach inst [flow_macros] {
+    set column {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$column eq {}} {
+        set column $pin
+      } else {
+        set column [list [expr {min([lindex $column 0], [lindex $pin 0])}] \
+          [expr {min([lindex $column 1], [lindex $pin 1])}] \
+          [expr {max([lindex $column 2], [lindex $pin 2])}] \
+          [expr {max([lindex $column 3], [lindex $pin 3])}]]
+      }
+    }
+    if {$column ne {}} {
+      lappend columns $column
+    }
+  }
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set near 0
+        foreach shape [$sbox getViaBoxes] {
+          if {[$shape getTechLayer] ne $layer} {
+            continue
+          }
+          foreach column $columns {
+            lassign $column x0 y0 x1 y1
+            set gap [expr {max($x0 - [$shape xMax], [$shape xMin] - $x1)}]
+            if {$gap < $reach && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+              set near 1
+            }
+          }
+        }
+        if {$near} {
+          odb::dbSBox_destroy $sbox
+          incr cleared
+        }
+      }
+    }
+  }
+  flow_step "took off $cleared supply vias within $spacing um of the macros' signal pins on $layer_name"
+  return $cleared
+}
+
 # Place ports in the order given along one die edge, one pin every pitch
 # tracks, skipping the keep-out intervals (in microns)
 proc flow_place_pin_row {ports edge layer_name start pitch_tracks {keepouts {}}} {
