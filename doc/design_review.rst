@@ -5,7 +5,10 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row gives the case
 that failed on the plan, its severity, what the specification does about it,
 and the test or run that covers it. Rows R1 to R10 come from the first
-review, rows S1 to S3 from a second reading of the plan. Run names are those
+review, rows S1 to S3 from a second reading of the plan, and rows C1 to C13
+from a reading of the changed clock plan (the specification's section on
+clocks and power budgets, with the delays of the top's clock gates placed
+behind them and the AXI registers fenced) against the requirements alone. Run names are those
 of the top testbench (`+test=...`), described in the verification guide.
 
 .. list-table::
@@ -135,3 +138,68 @@ of the top testbench (`+test=...`), described in the verification guide.
      - A report carries the number of counted empty waves ahead of the wave
        it reports, so the top marks the whole run in one cycle.
      - run `empty`; Murphi pipeline model
+   * - C1
+     - In a slice the net from the halfway buffer reaches the root gate, the capture gate's branch buffer and the counter's buffer. The branches' wire counts in that trunk net's share, and the capture gate could be read as a trunk end whose delay cells are short trunk nets.
+     - serious, partly rejected
+     - The whole net, its branches included, is routed on M5 and M6. The slice's trunk ends at the root gate and its first branch, as the specification defines it, so the capture gate is a branch gate. Both now stated in the plan.
+     - trunk-share script on the routed slice
+   * - C2
+     - The plan did not say what the port delays count from. Counted from the clock pin, the east outputs and the core inputs fail by up to 158 ps.
+     - serious as stated, rejected
+     - Port budgets count from the mean clock arrival at the registers (Port budgets), which the plan now says.
+     - sign-off port budgets and port skew
+   * - C3
+     - The AXI registers are fenced west, and "fed to the domain's mean" can be read as the AXI domain's own mean, which would leave AXI and core registers hundreds of picoseconds apart.
+     - serious
+     - The AXI branch is brought to the slices' mean arrival like the core clock's, since the two clocks are timed together. Stated in the plan. The fence of the AXI registers was tried and left out, because the error registers' crossings into the read data then missed setup by 42 ps.
+     - clock-skew script (both domains); sign-off slack across the two clocks
+   * - C4
+     - 300 ps of top and 250 ps of slice insertion leave 50 ps under the 600 ps limit only without derates, and no skew is budgeted inside a level.
+     - moderate
+     - Insertion and skew are read at the slow corner with the grade's derates; the measured figures stand in the run records.
+     - clock-skew script
+   * - C5
+     - The 50 ps window for port registers does not follow from feeding the columns to the slices' mean.
+     - minor
+     - It is the specification's limit, measured rather than derived; the columns are fed to the mean so that it can be met.
+     - clock-skew script, sign-off port skew
+   * - C6
+     - A delay behind a top clock gate makes the gate's clock lead its loads, and nothing bounds what that costs the enable's setup.
+     - moderate
+     - The delay behind the gates was tried and took 111 ps from the channel 0 gate's enable, so the delay stays in front of the gates, on the trunk; the plan says so.
+     - flow timing reports; sign-off gating checks
+   * - C7
+     - The 90% share does not prevent short trunk nets, whose pin access off the trunk layers weighs more.
+     - moderate
+     - Accepted and open: the delay cells in front of the top's gates make trunk nets under a micron long, which miss the share. Spread 8 um apart along the channel (tried), their rows and the east column's delay chains left the router 118 to 136 violations at the channel's east mouth.
+     - trunk-share script
+   * - C8
+     - The trunk runs at idle, and the plan gives no idle-power budget for it.
+     - moderate
+     - The trunk is not gated, and the idle-power script measures the whole block at idle against 15% of full load; stated in the plan.
+     - idle-power script
+   * - C9
+     - The plan does not say how test enables, the clock control's counter and the AXI registers behave in shift, or whether chains cross domains.
+     - moderate, rejected for this section
+     - Every gate's test enable is scan_en, and the chains and modes are described in the specification's section on clocks, resets and test and in the integration notes; the clock plan does not repeat them.
+     - scan shift run
+   * - C10
+     - The end taps carry the west and east column feeds, and it is unclear whether those feeds are trunk.
+     - minor
+     - The trunk ends at the slices' clock pins and the instantiated gates of top_clock_reset; a column's local tree is a branch. The plan says so.
+     - trunk-share script
+   * - C11
+     - The slice clock pin has no layer, slew or load budget, so the net joining the levels could break the 50 ps limit.
+     - minor
+     - The pin is on M5 at the slice's inner edge (now in the plan); sign-off checks the clock slew at every pin of the top, the slice's view included.
+     - sign-off electrical and clocks checks
+   * - C12
+     - "Three quarters of the way" to the capture gate has no starting point.
+     - minor
+     - From the clock pin to the gate; the plan says so.
+     - flow log of the slice's clock tree
+   * - C13
+     - The 1.0% and 2.0% split leaves no margin, and the plan does not say per rail or of which voltage.
+     - minor, rejected
+     - The split is the specification's, taken per rail of the 0.7 V supply at sign-off's power estimate, as sign-off measures it.
+     - sign-off ir at both levels

@@ -534,6 +534,47 @@ trunk and 250 ps inside a slice, which leaves 50 ps for the spread between
 slices. The east and west columns are fed to match the slices' mean arrival,
 so that registers on port paths sit within 50 ps of their domain's mean.
 
+Port budgets count from the mean clock arrival at the registers (see Port
+budgets below), and insertion delay and skew are read at the slow corner with
+the grade's derates.
+
+Every net of a trunk must keep at least 90% of its routed length on the
+trunk layers. The share falls on a short net, whose pin access below the
+trunk layers weighs more. The top's trunk ends at the clock pins of the
+slices and at the instantiated clock gates of `top_clock_reset`, which stand
+beside the slices' clock pins. Each column tap drives its two slices and a
+branch buffer for the local trees of its stretch of the centre channel, and
+the end taps also feed the west and east columns. The delay that brings a
+gate's registers to the slices' mean arrival stands in front of the gate,
+side by side, and its nets of under a micron are the trunk's short nets that
+miss the share. Behind the gate, the same delay took 111 ps from the gate's
+enable setup (the drain select's credit into the channel 0 gate), which the
+enable does not have. The enables of these gates come from registers of the
+top, and the flow times them at every stage. The trunk itself is not gated,
+so it runs at idle with the slices' port nets, which the idle-power script
+counts.
+
+Inside a slice the clock pin (on M5 at the inner edge) feeds a buffer
+halfway to the root gate, whose net also reaches the capture gate of the core
+ports (`u_capture_gate`) and a buffer for the always-on counter of the clock
+control. The whole of that net, its branches included, is routed on M5 and
+M6, so the branches count toward its share. The capture gate's branch has a
+buffer of its own three quarters of the way from the clock pin to the gate,
+since the gate stands among its registers at the outer edge. The counter's
+buffer and the capture gate are delayed in front of their clock pins until
+their registers meet the slice's mean arrival. The slice's trunk ends at the
+root gate and its first branch, so the capture gate, like the finer gates,
+is a branch gate and its delay cells are not trunk.
+
+The AXI clock runs beside the top's trunk to a tap at each column that holds
+some of its registers. Its branches are brought to the slices' mean arrival
+like the core clock's, because the two clocks are timed together and data
+crosses between them on the aligned rising edges. The AXI registers are
+placed with the rest and not fenced. Fenced into the west column, the read
+registers kept the AXI clock's port registers within 24 ps of its mean, but
+the crossings from the error registers into the read data then missed setup
+by 42 ps, because the read multiplexer stayed among its sources.
+
 The static IR-drop limit of 3% is shared out: 1.0% inside a slice and 2.0% in
 the top's grid, at 4 mW per SRAM. The top's grid is on M8 and M9 and reaches
 the slices' M6 straps through M7, and the slices' supply pins are on M6.
