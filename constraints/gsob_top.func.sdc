@@ -63,10 +63,12 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 # Each slice passes its chain ends through AND gates with scan_en, which the
 # slices' timing views, written with scan_en free for the shift mode, do not
 # show. With scan_en low the slices' scan outputs stay at 0 and their scan
-# inputs reach no flop, so their paths are false in this mode. The scan shift
-# run asserts both at gate level while scan_en is low.
-set_false_path -through [get_pins u_slice*/scan_out*]
-set_false_path -to [get_pins u_slice*/scan_in*]
+# inputs reach no flop, so their pins are held at 0 in this mode, as the top's
+# own chain ends are through its gates. The scan shift run asserts both at
+# gate level while scan_en is low. As false paths, they left the top's scan
+# outputs with no timed path at all.
+set_case_analysis 0 [get_pins u_slice*/scan_out*]
+set_case_analysis 0 [get_pins u_slice*/scan_in*]
 
 # Resets
 # Both resets are asserted asynchronously into two-flop synchronizers and gate

@@ -50,12 +50,3 @@ from = ["s_axi_aresetn"]
 to = ["u_clock_reset.u_axi_reset_sync.stage_q"]
 modes = ["func"]
 reason = "the AXI reset is asserted asynchronously into its two-flop synchronizer, which releases it on the second s_axi_aclk edge"
-
-# The functional constraints cut the slices' scan paths, whose chain ends
-# each slice gates with scan_en
-[[crossing]]
-scheme = "static"
-from = ["u_slice*.scan_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "each slice passes its last flop through an AND gate with scan_en to its scan output, so with scan_en held low in the functional mode the output stays at 0; the scan shift run asserts it at gate level on every slice, and the chains shift only in the shift mode"

@@ -26,13 +26,13 @@ if {[info exists ::env(FLOW_MODE)]} {
   handoff_read_view_constraints $::env(FLOW_SDC) $work/views_$corner.sdc
 
   # Leave the scan enable free, so that the view keeps the scan chains'
-  # arcs, those through the slices too. The functional constraints take the
-  # paths through the slices' scan pins as false, which holds only while the
-  # enable is low, so those exceptions are taken back with it.
+  # arcs, those through the slices too. The functional constraints hold the
+  # slices' scan pins at 0, which holds only while the enable is low, so that
+  # case analysis is taken back with it.
   flow_free_scan_enable $scan_enable
   set slices [lmap inst [flow_macros] {$inst getName}]
-  unset_path_exceptions -through [get_pins [lmap slice $slices {string cat $slice /scan_out*}]]
-  unset_path_exceptions -to [get_pins [lmap slice $slices {string cat $slice /scan_in*}]]
+  unset_case_analysis [get_pins [lmap slice $slices {string cat $slice /scan_out*}]]
+  unset_case_analysis [get_pins [lmap slice $slices {string cat $slice /scan_in*}]]
 
   flow_step "extracting parasitics at the $corner corner"
   flow_set_wire_rc
