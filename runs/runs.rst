@@ -174,3 +174,21 @@ and compared by its `record` check; it is not edited by hand.
      - 0
      - 153
      - 295,886 die
+   * - `route-3 <route-3.rst>`_
+     - slice
+     - ECO, flow's timing
+     - +3.0
+     - 0
+     - +13.8
+     - 0
+     - 0 (router)
+     - 28,847 die
+   * - `route-3 <route-3.rst>`_
+     - top
+     - ECO, flow's timing
+     - +3.1
+     - 0
+     - +10.7
+     - 0
+     - 0 (router)
+     - 295,886 die
