@@ -45,7 +45,7 @@ if {[info exists ::env(FLOW_MODE)]} {
   set flavour [string tolower [dict get $flow_flavours $corner]]
   write_timing_model -library_name ${design}_$flavour -cell_name $design $out/${design}_$flavour.lib
   flow_step "wrote $out/${design}_$flavour.lib"
-  handoff_check_arcs $out/${design}_$flavour.lib $clock_port [flow_ports scan_out*]
+  handoff_check_arcs $out/${design}_$flavour.lib [list $clock_port $axi_clock_port] [flow_ports scan_out*]
 
   # The abstract and the netlists do not depend on the corner, so the slow
   # session writes them

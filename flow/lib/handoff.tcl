@@ -17,8 +17,9 @@ proc handoff_read_view_constraints {sdc copy} {
   return [flow_read_constraints $copy]
 }
 
-# Stop on a view that has no clock arc to one of the ports
-proc handoff_check_arcs {lib clock ports} {
+# Stop on a view that has no arc from one of the clocks to one of the ports.
+# A chain of the top can end on a register of either clock.
+proc handoff_check_arcs {lib clocks ports} {
   set file [open $lib]
   set text [read $file]
   close $file
@@ -44,14 +45,20 @@ proc handoff_check_arcs {lib clock ports} {
         }
       }
     }
-    if {![regexp "related_pin : \"$clock\"" [string range $text $open $index]]} {
+    set found 0
+    foreach clock $clocks {
+      if {[regexp "related_pin : \"$clock\"" [string range $text $open $index]]} {
+        set found 1
+      }
+    }
+    if {!$found} {
       lappend missing $port
     }
   }
   if {[llength $missing]} {
-    error "$lib has no arc from $clock to [join $missing {, }]"
+    error "$lib has no arc from [join $clocks { or }] to [join $missing {, }]"
   }
-  flow_step "$lib has arcs from $clock to [llength $ports] ports"
+  flow_step "$lib has arcs from [join $clocks { or }] to [llength $ports] ports"
 }
 
 # List the masters of physical cells: fill, taps, decap, end caps and any
