@@ -37,10 +37,13 @@ its figures would then mix two layouts.
 The scripts read two folders, ``MEASURE_SLICE`` and ``MEASURE_TOP``, which
 default to ``build/slice/final`` and ``build/top/final``. Each folder must
 hold the level's netlist (``gsob_slice.v`` or ``gsob_top.v``) and DEF, and it
-can hold the level's SPEF under the same name. Where the SPEF is missing,
-the router extracts the parasitics from the DEF with the platform's
-``rcx_patterns.rules`` into ``build/measure/parasitics``, and they are
-reused until the DEF changes. The top's DEF is read with the slice abstract
+can hold the level's SPEF under the same name. The scripts extract
+each level's parasitics from its DEF with sign-off's extractor (OpenROAD's),
+the platform's ``rcx_patterns.rules`` and the kit's cut resistances, as
+sign-off does, into ``build/measure/parasitics``, and reuse them until the
+DEF or the extraction changes. The router's own extractor, tried first, gave
+the top's wide clock trunks 1.5 times sign-off's capacitance and a third to a
+half of its resistance, which moved both clocks by 11 to 23 ps. The top's DEF is read with the slice abstract
 ``MEASURE_SLICE_LEF`` (``build/slice/abstract/gsob_slice.lef`` by default).
 You can point the scripts at any stage, for example::
 
@@ -79,7 +82,11 @@ with FF). You can narrow the runs with ``FLAT_TIMING_MODES`` and
 ``FLAT_TIMING_CORNERS``.
 
 The script passes when the setup and hold WNS are at least 0 ps in every mode
-and corner, and when every driver of a loaded net has parasitics. A driver
+and corner, and when every driver of a loaded net has parasitics. Where
+sign-off has timed the same netlist of the top (``FLAT_TIMING_SIGNOFF``,
+``build/signoff/gsob_top`` by default), every register of the top must also
+meet sign-off's clock arrival within 3 ps, so that the flat run differs from
+sign-off's only where the slices' netlists stand for their views. A driver
 without them shows a netlist that is newer than its parasitics. The five
 worst setup and hold paths of each group are written to
 ``build/measure/flat_timing/MODE_CORNER_paths.rpt``.
@@ -160,6 +167,13 @@ the same parasitics as the timing scripts, and every loaded net must have
 parasitics. Standard-cell power is the sum of the sequential, combinational
 and clock groups, so the SRAMs are left out. The script passes when the idle
 power is at most 15% of the full-load power.
+
+The script also breaks each window's power down by unit, into
+``build/measure/idle_power/power_by_unit.txt``: at the top each slice as a
+whole, the trunk to the slices, the free-running trees of both clocks, the
+clock gates, the trees below them and the rest, and inside one slice its
+SRAMs, its side root and capture branch, its clock control and the tree
+below its root gate. A group that matches no instance fails the script.
 
 The netlists run without delays, so glitches are not counted. A net that is
 unknown for a whole window is taken as static. You can take activity files
