@@ -252,24 +252,24 @@ Power grid
 
 The block has one supply, VDD and VSS. Its pins are the top's M9 straps,
 which run the whole height of the block, and your grid connects to them. The
-table gives them as the routed DEF of signoff-3 places them.
+table gives them as the routed DEF of the release commit places them.
 
 =====  =====  ======  =======  ======  ====================================
 Pin    Layer  Width   Pitch    Straps  Left edges (x)
 =====  =====  ======  =======  ======  ====================================
-VDD    M9     1.6 um  21.6 um  35      7.48 um to 741.88 um
-VSS    M9     1.6 um  21.6 um  36      4.28 um to 760.28 um
+VDD    M9     1.6 um  10.8 um  70      7.48 um to 752.68 um
+VSS    M9     1.6 um  10.8 um  71      4.28 um to 760.28 um
 =====  =====  ======  =======  ======  ====================================
 
 Each VSS strap stands 1.6 um west of its VDD strap, so each pair leaves
-16.8 um of M9 free. The DEF also lists the ends of the M7 straps at the
+6.0 um of M9 free. The DEF also lists the ends of the M7 straps at the
 north and south edges (0.544 um wide, 71 per rail on each edge) and of the M8
-straps at the west and east edges (1.6 um wide, 18 per rail on each edge) as
+straps at the west and east edges (1.6 um wide, 36 per rail on each edge) as
 shapes of the same two pins. They appear because those straps reach the die
 boundary, while the grid's script makes M9 the pin layer. Connect on M9.
 
 Below M9 the top's grid has M8 straps (1.6 um wide, 1.6 um apart, pitch
-21.6 um) and M7 straps (0.544 um wide, 0.448 um apart, pitch 10.8 um) over
+10.8 um) and M7 straps (0.544 um wide, 0.448 um apart, pitch 10.8 um) over
 the whole die. The M7 straps reach each slice's M6 supply pins, which are
 0.288 um wide at a pitch of 5.4 um, 34 per rail. In the columns and
 channels the top has M5 and M6 straps at a pitch of 5.4 um and rails on M1
@@ -324,7 +324,7 @@ The slice routes its signals on M2 to M6, and its abstract obstructs M1 to
 M6 over its whole area. The top routes its signals on M2 to M7, and over the
 slices on M7 alone. M8 and M9 carry only the top's straps, and the routed top
 has no signal wire on either. Between the strap pairs each of the two layers
-has 16.8 um free.
+has 6.0 um free.
 
 ======  ======================================  ===========================
 Layer   Use in the block                        Chip wires over the block
