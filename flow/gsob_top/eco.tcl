@@ -6,9 +6,12 @@ source [file join $flow_root flow lib top_clock.tcl]
 source [file join $flow_root flow lib slice_route.tcl]
 
 # The ECO's own settings: the slew margin (percent) kept by the repair, the
-# hold slack (ps) that it aims at, the detailed routing passes and the clock
-# slew (ps) that upsized clock buffers keep under
+# setup and hold slack (ps) that it aims at, the detailed routing passes and
+# the clock slew (ps) that upsized clock buffers keep under. The router's
+# extraction reads setup a few picoseconds better than sign-off's: +3.1 ps
+# here was -4.2 ps at sign-off, on out_ready into a clock gate's enable.
 set eco_slew_margin 10
+set eco_setup_margin 10
 set eco_hold_margin 5
 set eco_route_passes 3
 set eco_clock_slew 45
@@ -106,9 +109,9 @@ flow_hold_scan_enable $scan_enable
 flow_upsize_clock_drivers $clock_buffers $eco_clock_slew 3
 
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-if {$setup < 0} {
+if {$setup < $eco_setup_margin} {
   flow_step [format "repairing setup from %.1f ps" $setup]
-  repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_pin_swap -skip_gate_cloning
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning
 } else {
   flow_step [format "setup slack %.1f ps needs no repair" $setup]
 }
