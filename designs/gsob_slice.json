@@ -61,7 +61,7 @@
       "+test=core_reset +seed=2",
       "+test=axi_reset",
       "+test=empty",
-      "+test=single",
+      "+test=single +verilator+rand+reset+2",
       "+test=errors",
       "+test=directed"
     ],

@@ -51,7 +51,8 @@ command line is kept with the other tool settings in the tools folder.
 
 The bench reads `+period_ns` (the sign-off adds it as the last plusarg) and
 drives `clk` at that period and `s_axi_aclk` at twice it, with the rising
-edges aligned. Both resets are asserted at time zero. A watchdog ends a run
+edges aligned. Both resets are asserted at time zero, and the design's
+assertions are held off until both resets have acted. A watchdog ends a run
 with `BENCH FAIL` after 400,000 cycles. The last line of every run is
 `BENCH PASS` or `BENCH FAIL`.
 
@@ -103,6 +104,9 @@ Plusargs                    What the run does
                             slice, twice, back to back inside every slice,
                             back to back across slices alternating columns 0
                             and 3, and a sustained stream of one-row waves.
+                            `+verilator+rand+reset+2` starts the run from
+                            random register values, which a register that is
+                            never loaded keeps.
 `+test=errors`              Writes and count words to counted slots on odd
                             and even cycles, lane counts of 8 and above 8 in
                             every slice, a duplicate token, an `ERR` clear

@@ -2069,7 +2069,12 @@ module gsob_tb;
             rng = 1;
         $display("BENCH test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
+        // Hold the design's assertions off until both resets have acted. From a random start
+        // the slices' reset registers are set only at the first clk edge, where the slice
+        // assertions still sample the start values.
+        $assertoff;
         reset_both(12);
+        $asserton;
         axi_read(ADDR_ID, data);
         read_all();
 
