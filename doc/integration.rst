@@ -8,12 +8,15 @@ them. You place `gsob_top` as a macro and connect it at its pins. The views
 of the slice are handed over as well, for timing and checks level by level,
 but you do not place a slice yourself.
 
-The design is not signed off yet. The items that bear on integration are
-listed under `Open items`_ at the end. Every figure in this guide names the
-run that produced it. Most come from signoff-3, whose routed layouts were
-built by the scripts of 0181d15 with the RTL frozen at 5004999, and the
-release run will replace them. The pin and grid coordinates were read from
-the routed DEFs and the slice abstract of those layouts.
+Both levels pass their whole sign-off runs in release-1.0, the run of
+release 1.0 (commit 55bb50c), but two of the project's own targets are
+missed, and the items that bear on integration are listed under `Open
+items`_ at the end. Every figure in this guide names the run that produced
+it. Figures marked release-1.0 come from that run or from the project's
+scripts on its layouts. Figures marked signoff-3 come from the earlier run
+on the layouts of 0181d15, where release-1.0 gave none in their place; the
+floorplan, the pins and the scan chains are the same in both. The pin and
+grid coordinates were read from the routed DEFs and the slice abstract.
 
 The two levels
 --------------
@@ -145,10 +148,10 @@ path between them as synchronous.
 
 ==============  ===========  ============  =============  ==================
 Clock           Period       Period        Mean arrival   Insertion / skew
-                (`func`)     (`shift`)     (signoff-3)    (signoff-3)
+                (`func`)     (`shift`)     (release-1.0)  (release-1.0)
 ==============  ===========  ============  =============  ==================
-`clk`           1.0 ns       10 ns         526.1 ps       575.9 / 87.3 ps
-`s_axi_aclk`    2.0 ns       10 ns         494.6 ps       518.8 / 84.7 ps
+`clk`           1.0 ns       10 ns         537.9 ps       569.0 / 61.9 ps
+`s_axi_aclk`    2.0 ns       10 ns         523.6 ps       549.8 / 61.7 ps
 ==============  ===========  ============  =============  ==================
 
 The arrivals are taken from each pin to the registers, flat across both
@@ -166,9 +169,9 @@ the source jitter does not enter it. You must therefore bring each rising
 edge of `s_axi_aclk` to its pin within 8 ps of the coinciding edge of `clk`
 at its pin, early or late, across corners and on-chip variation. The 22 ps of
 setup uncertainty that the offset leaves covers the cycle jitter of the
-source. The worst paths between the domains in signoff-3 had +3.4 ps of hold
-at FF from `s_axi_aclk` to `clk` and +58.2 ps the other way. That margin is
-particular to that layout and is not part of the allowance. The port budgets
+source. The worst hold path of the top in release-1.0 had +6.7 ps at FF. Any
+margin on the paths between the domains is particular to that layout and is
+not part of the allowance. The port budgets
 leave no room for the offset either, because each is counted within the
 domain of its port.
 
@@ -242,8 +245,8 @@ every port, `shift`  all but clocks and resets  both          3,000  3,000
 The reset pins have no budget against a clock, as described under Resets.
 
 The block was signed off with a `BUFx4_ASAP7_75t_R` driving every input and
-10 fF on every output. With these budgets the top met setup by +21.3 ps at
-SS and hold by +3.4 ps at FF in signoff-3. When you time the chip with the
+10 fF on every output. With these budgets the top met setup by +5.1 ps at
+SS and hold by +6.7 ps at FF in release-1.0. When you time the chip with the
 Liberty views, their arcs carry the real clock arrivals of the block, and
 the budgets then serve to plan your side of each path.
 
@@ -281,11 +284,13 @@ corner (0.70 V), so the currents below are the power over 0.70 V.
 ==================================  ========  =======  ======================
 Load                                Power     Current  Run
 ==================================  ========  =======  ======================
-whole block, as the IR analysis     432.3 mW  618 mA   signoff-3, sign-off of
-loaded it (estimate)                                   the top
+whole block, as the IR analysis     432.2 mW  617 mA   release-1.0, sign-off
+loaded it (estimate)                                   of the top
 of which the 64 SRAMs (estimate)    399.8 mW  571 mA   signoff-3, the same
-standard cells at full load         39.9 mW   57 mA    signoff-3, idle-power
-standard cells idle                 6.3 mW    9.0 mA   signoff-3, idle-power
+standard cells at full load         39.4 mW   56 mA    release-1.0 layouts,
+                                                       idle-power
+standard cells idle                 5.9 mW    8.5 mA   release-1.0 layouts,
+                                                       idle-power
 ==================================  ========  =======  ======================
 
 The sign-off loads each SRAM with the power of the kit's typical-only model on
@@ -307,15 +312,13 @@ fed only at its ends adds a drop along itself, which no run has computed.
 ==========  ===========================  ===================  ==========
 Level       Share                        Worst drop           Run
 ==========  ===========================  ===================  ==========
-top grid    2.0%                         VDD 2.17% (15.2 mV,  signoff-3
-                                         at `u_slice3`),
-                                         VSS 2.15% (15.1 mV,
-                                         at `u_slice7`)
-slice       1.0%                         0.47% (3.3 mV)       signoff-3
+top grid    2.0%                         VDD 1.57% (11.0 mV)  release-1.0
+                                         VSS 1.57%
+slice       1.0%                         0.47% (3.3 mV)       release-1.0
 ==========  ===========================  ===================  ==========
 
-The top's grid is over its share in signoff-3, which is one of the open
-items. Both figures rest on the SRAM power estimate above.
+Both levels are within their shares in release-1.0. Both figures rest on
+the SRAM power estimate above.
 
 Routing layers
 --------------
@@ -433,18 +436,18 @@ alone. In the table, NAME stands for `gsob_slice` or `gsob_top`.
 ========  ==================  ==================================  =========
 View      Files               Content                             Run
 ========  ==================  ==================================  =========
-GDS       NAME.gds            the filled layout, and in the top   signoff-3
+GDS       NAME.gds            the filled layout, and in the top   release-1.0
                               the routed slice's GDS merged
                               whole into each slice cell
-LEF       NAME.lef            abstract with outline, pins,        signoff-3
+LEF       NAME.lef            abstract with outline, pins,        release-1.0
                               supply pins and obstructions
-Liberty   NAME_ss.lib,        one corner a session, without the   signoff-3
+Liberty   NAME_ss.lib,        one corner a session, without the   release-1.0
           NAME_tt.lib,        port driving cell, with functional
           NAME_ff.lib         and scan arcs
-Verilog   NAME.v,             the netlist without and with the    signoff-3
+Verilog   NAME.v,             the netlist without and with the    release-1.0
           NAME_physical.v     physical cells (taps, fill) and
                               their supplies
-SPEF      NAME_slow.spef,     the extracted parasitics of each    signoff-3
+SPEF      NAME_slow.spef,     the extracted parasitics of each    release-1.0
           NAME_typical.spef,  corner
           NAME_fast.spef
 SDC       NAME.func.sdc,      one standalone file for each mode,  none
@@ -455,23 +458,21 @@ SDC       NAME.func.sdc,      one standalone file for each mode,  none
 manifest  manifest.txt        every view with its size and sum    none
 ========  ==================  ==================================  =========
 
-The last column names the run behind the figures of this guide that rest on
-each view. The hand-off folders were not read for this guide. The release
-run will rebuild them and replace the figures of signoff-3.
+The last column names the run that built each view. release-1.0 built
+them all into its own build folder, with 26 views listed in its manifest.
 
 Open items
 ----------
 
-These misses of signoff-3 bear on integration. Each is listed with its figure
-among the pending items of the sign-off configuration.
+These items of release-1.0 bear on integration. The first two stand, with
+their figures, among the pending items of the sign-off configuration.
 
-* The top's IR drop is 2.17% (VDD) and 2.15% (VSS) against its 2.0% share.
-* The top's DRC found 153 markers in the sampled windows, 150 of M4 spacing
-  at the slices' SRAM pins and 3 of a V0 rule under the router's M1 patches.
-* The slices' 16 scan outputs were unconstrained at the top in both modes,
-  because the slices' views of that run had no scan arcs.
-* Hold across the levels, timed flat, misses by 6.7 ps at FF, inside the top.
-* The registers on the AXI port paths stand up to 60.5 ps from their
-  domain's mean arrival (`u_axi_regs.rdata_q`), against 50 ps. The Liberty
-  views carry the real arrival, which your timer then sees.
-* Idle standard-cell power is 15.7% of full load, against 15%.
+* The idle standard-cell power is 15.1% of full load, against 15%. Most of
+  the idle clock power of the top is the east column's delay buffers.
+* The top's clock trunk keeps 0% of the length of its shortest nets, the
+  delay nets in front of its datapath clock gates, on M6 and M7, against 90%.
+  This bears on the trunk's exposure to crosstalk, which no run analysed.
+* The top's Liberty views carry clock arcs to all 18 scan outputs, also in
+  the functional mode. Hold the slices' scan pins, or the scan outputs, at 0
+  in your functional mode, as the block's own constraints do, or cut them.
+* The sign-off command's release bars were not applied to release-1.0.

@@ -192,3 +192,21 @@ and compared by its `record` check; it is not edited by hand.
      - 0
      - 0 (router)
      - 295,886 die
+   * - `release-1.0 <release-1.0.rst>`_
+     - slice
+     - whole sign-off, recorded, PASS
+     - +4.5
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 28,847 die
+   * - `release-1.0 <release-1.0.rst>`_
+     - top
+     - whole sign-off, recorded, PASS
+     - +5.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 295,886 die
