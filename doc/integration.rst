@@ -475,4 +475,5 @@ their figures, among the pending items of the sign-off configuration.
 * The top's Liberty views carry clock arcs to all 18 scan outputs, also in
   the functional mode. Hold the slices' scan pins, or the scan outputs, at 0
   in your functional mode, as the block's own constraints do, or cut them.
-* The sign-off command's release bars were not applied to release-1.0.
+* The sign-off command's release bars were applied to the slice, which
+  passed them, and not yet to the top.

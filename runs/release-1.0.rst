@@ -6,14 +6,23 @@ Release 1.0 is commit 55bb50c. This run was one `make signoff`, with
 build folder. It rebuilt both levels from the RTL to GDS, built the
 hand-off views, ran the sign-off command on the slice and then on the top,
 each writing its figures to `runs/signoff.csv`, and then ran the project's
-own scripts. It started at 21:15 and the top's sign-off ended at 23:13 (UTC);
-the top's run took 1 h 40 min, 70 min of it in the per-port audit of the
-constraints.
+own scripts. It took 2 h 14 min (21:15 to 23:29 UTC); the top's sign-off
+took 1 h 40 min of that, 70 min of it in the per-port audit of the
+constraints. make ended with `signoff: failed: signoff-scripts`, on the two
+script misses below.
 
 The sign-off command refuses `--release` together with `--record` ("CI and
 releases compare figures with the record; write it in a run of your own"),
-so the release bars were not applied in this run. A second whole run of the
-top with `--release` takes as long again and was not run.
+so the release bars were applied in runs of their own after it. The slice's
+run with `--release` on the same build passed, its `record` check included:
+
+::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS gsob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's run with `--release` takes as long as its sign-off; it had not
+been run when this record was written.
 
 Verdicts
 --------
@@ -28,10 +37,9 @@ Both levels end SIGNOFF PASS, with both outline goals met:
 Of the project's scripts, the scan shift, four-state, random-start, flat
 timing, clock-skew and targets runs pass, and two targets are missed: the
 top's trunk-layer share and the idle power. Both stand in `signoff/pending`
-with their causes. The scripts' figures below are those of `make measure`
-on the working build, whose routed DEFs of both levels carry the same
-sha256 as the release's; the release's own script runs are given where they
-had ended when this record was written.
+with their causes. The scripts' figures below are the release's own; an
+earlier `make measure` on the working build, whose routed DEFs of both
+levels carry the same sha256 as the release's, gave the same figures.
 
 Slice
 -----
@@ -119,4 +127,5 @@ What stays open
   `stage1_skips != 0` stuck at 0 (seen by no test at the ports). A third,
   `load_second` stuck at 0, is caught by the single run from a random start
   since 8d40307, which came after this run.
-* The release bars (`--release`) were not applied, as said above.
+* The release bars passed at the slice; the top's `--release` run had not
+  been made when this record was written.
