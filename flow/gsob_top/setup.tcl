@@ -160,17 +160,22 @@ set axi_trunk_offset 3
 # registers lie in several of these groups gets a copy in each, so that no
 # gated branch crosses the die. Delay buffers even out the registers behind
 # each root, and those in front of each root bring its registers to the
-# slices' mean arrival.
+# slices' mean arrival. A delay buffer drives only the next one or a root's
+# input, so it is the smallest buffer of even rise and fall: BUFx2 delays as
+# much as BUFx4f there (about 24 ps at SS) for half its input capacitance and
+# internal energy, and these buffers run at idle on the free-running clock.
 set branch_master BUFx12f_ASAP7_75t_L
 set column_buffer_offset 20
-set delay_master BUFx4f_ASAP7_75t_L
+set delay_master BUFx2_ASAP7_75t_L
 set delay_step 20
-# Delay buffers in front of a clock gate can stand this far (um) to either
-# side of it, so that each of their nets runs a few microns on the trunk
-# layers. At 3 um their via stacks crowded the centre channel at the trunk,
-# where the detailed route then left 6 violations and an open net, so they
-# stand side by side, and their nets of 0.1 to 1.2 um keep 0 to 88% there.
-set gate_feed_spacing 0
+# Delay buffers in front of a clock gate stand this far (um) to either side
+# of it, so that each of their nets runs several microns on the trunk layers
+# and keeps its share there. At 3 um, while each early group of the east
+# column's local tree still had a delay of its own (several hundred buffers
+# at the centre channel's east mouth), the detailed route left violations; side by side, their nets of 0.1 to
+# 1.2 um kept 0 to 88%. With the branches delayed as a whole, 4 um routed
+# clean and kept 92%.
+set gate_feed_spacing 4
 set level_rounds 2
 
 # The top's registers aim this much (ps) after the slices' own, because the

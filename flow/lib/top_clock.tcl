@@ -272,12 +272,44 @@ proc top_leaves {clock root} {
   return $result
 }
 
+# List the repeaters and clock gates that a net of a clock tree drives
+proc top_tree_children {net} {
+  set children {}
+  foreach load [flow_net_loads $net] {
+    set inst [$load getInst]
+    if {[flow_is_repeater $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+      lappend children $inst
+    }
+  }
+  return $children
+}
+
+# List the nets of register groups at and below a repeater or clock gate
+proc top_tree_groups {inst leaves} {
+  set groups {}
+  set queue [list [top_root_net $inst]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $leaves [$net getName]]} {
+      lappend groups [$net getName]
+    }
+    foreach child [top_tree_children $net] {
+      lappend queue [top_root_net $child]
+    }
+  }
+  return $groups
+}
+
 # Bring a root's registers to the target (ps) at the slow corner: delay the
-# root until its latest group of registers meets the target, then delay each
-# earlier group in front of the driver of its net, or in front of the
-# registers where that driver also clocks gates. A group of several registers
-# gets the larger cell at its end. Groups later than the target stay as they
-# are. Returns the buffers added and the greatest gap left above the target.
+# root until its latest group of registers meets the target; then, from the
+# root down, delay each branch of its tree whose registers are all earlier
+# than the latest group, or the target if that is earlier, by as much as its
+# own latest group lacks, so that the groups of a branch share its buffers;
+# then delay each earlier group in front of the driver of its net,
+# or in front of the registers where that driver also clocks gates. A group
+# of several registers gets the larger cell at its end. Groups later than the
+# target stay as they are. Returns the buffers added and the greatest gap
+# left above the target.
 proc top_balance_root {clock root target master strong_master step rounds} {
   global gate_feed_spacing
   set block [ord::get_db_block]
@@ -300,6 +332,28 @@ proc top_balance_root {clock root target master strong_master step rounds} {
     top_delay_pin [lindex [top_root_pins $root] 0] $count $master $prefix $spacing
     incr added $count
     set leaves [top_leaves $clock $root]
+  }
+
+  set aim [expr {min($target, [tcl::mathfunc::max {*}[lmap {net pair} $leaves {lindex $pair 1}]])}]
+  set nodes [top_tree_children [top_root_net $root]]
+  while {[llength $nodes]} {
+    set changed 0
+    foreach node $nodes {
+      set means [lmap net [top_tree_groups $node $leaves] {lindex [dict get $leaves $net] 1}]
+      if {![llength $means]} {
+        continue
+      }
+      set count [expr {round(($aim - [tcl::mathfunc::max {*}$means]) / $step)}]
+      if {$count > 0} {
+        top_delay_pin [lindex [top_root_pins $node] 0] $count $master $prefix
+        incr added $count
+        incr changed
+      }
+    }
+    if {$changed} {
+      set leaves [top_leaves $clock $root]
+    }
+    set nodes [concat {*}[lmap node $nodes {top_tree_children [top_root_net $node]}]]
   }
 
   for {set round 0} {$round < $rounds} {incr round} {
