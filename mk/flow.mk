@@ -47,13 +47,16 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: new inputs for $(@D)"; fi
 endef
 
+# The extraction of routed layouts runs in OpenROAD, as sign-off's does
+FLOW_EXTRACTOR = openroad -threads $(FLOW_THREADS) -no_splash -no_init -exit
+
 # Run one flow script: design, build folder, script, stage folder, settings
 # and, where a stage runs several times, the name of the log
 define flow_run
 	@echo "flow: $(1) $(3) into $(2)/$(4)"
 	@mkdir -p $(2)/$(4)
 	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) FLOW_GRADE=$(FLOW_GRADE) \
-	  FLOW_BUILD=$(2) $(5) \
+	  FLOW_EXTRACTOR='$(FLOW_EXTRACTOR)' FLOW_BUILD=$(2) $(5) \
 	  $(PNR) $(PNR_LOG) $(2)/$(4)/$(or $(6),$(4)).log flow/$(1)/$(3).tcl || { rm -f $@; exit 1; }
 endef
 

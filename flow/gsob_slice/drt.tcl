@@ -44,9 +44,7 @@ flow_save drt
 flow_write_netlist drt
 
 flow_step "extracting parasitics"
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/drt/$design.spef
-read_spef $build_dir/drt/$design.spef
+flow_extract $build_dir/drt/$design.spef
 set port_pins [flow_port_register_pins [list $clock_port $scan_enable]]
 flow_report_timing drt route [flow_clock_figures $clock_name $port_pins]
 

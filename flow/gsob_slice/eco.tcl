@@ -25,9 +25,7 @@ set trunk [lmap net [flow_clock_trunk $clock_port $root_gate] {$net getName}]
 # Time the routed layout on its extracted wires
 flow_step "extracting parasitics of the routed layout"
 file mkdir $build_dir/eco
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco/before.spef
-read_spef $build_dir/eco/before.spef
+flow_extract $build_dir/eco/before.spef
 set port_pins [flow_port_register_pins [list $clock_port $scan_enable]]
 flow_report_timing eco before
 
@@ -127,9 +125,7 @@ flow_save eco
 flow_write_netlist eco
 
 flow_step "extracting parasitics"
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco/$design.spef
-read_spef $build_dir/eco/$design.spef
+flow_extract $build_dir/eco/$design.spef
 flow_report_timing eco route [flow_clock_figures $clock_name $port_pins]
 
 flow_step "trunk layer share from the routed DEF"

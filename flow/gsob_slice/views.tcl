@@ -35,9 +35,7 @@ if {[info exists ::env(FLOW_MODE)]} {
 
   flow_step "extracting parasitics at the $corner corner"
   flow_set_wire_rc
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $work/$corner.spef
-  read_spef $work/$corner.spef
+  flow_extract $work/$corner.spef
 
   set flavour [string tolower [dict get $flow_flavours $corner]]
   write_timing_model -library_name ${design}_$flavour -cell_name $design $out/${design}_$flavour.lib

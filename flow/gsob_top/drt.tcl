@@ -60,7 +60,7 @@ flow_save drt
 flow_write_netlist drt
 
 flow_step "extracting parasitics"
-extract_parasitics {*}$extraction -for_timing
+flow_extract $build_dir/drt/route.spef
 set slice_pins [lmap inst [flow_macros] {format %s/%s [$inst getName] $clock_port}]
 set slice_latency [top_block_clock_latency [dict get $slice_corner_libs slow] $clock_port \
   [get_property [get_pins [lindex $slice_pins 0]] slew_max] $::grade::clock_early $::grade::cell_late]

@@ -7,9 +7,10 @@ source [file join $flow_root flow lib slice_route.tcl]
 
 # The ECO's own settings: the slew margin (percent) kept by the repair, the
 # setup and hold slack (ps) that it aims at, the detailed routing passes and
-# the clock slew (ps) that upsized clock buffers keep under. The router's
-# extraction reads setup a few picoseconds better than sign-off's: +3.1 ps
-# here was -4.2 ps at sign-off, on out_ready into a clock gate's enable.
+# the clock slew (ps) that upsized clock buffers keep under. With the
+# router's own extraction, +3.1 ps of setup here was -4.2 ps at sign-off, on
+# out_ready into a clock gate's enable; the ECO now times on an extraction
+# made as sign-off's is, and keeps the setup margin.
 set eco_slew_margin 10
 set eco_setup_margin 10
 set eco_hold_margin 5
@@ -84,10 +85,7 @@ if {[llength $marked]} {
 
 # Time the routed layout on its extracted wires
 flow_step "extracting parasitics of the routed layout"
-set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-extract_parasitics {*}$extraction
-write_spef $build_dir/eco/before.spef
-read_spef $build_dir/eco/before.spef
+flow_extract $build_dir/eco/before.spef
 set port_pins [flow_port_register_pins [list $clock_port $axi_clock_port $scan_enable]]
 flow_report_timing eco before [flow_clock_figures $clock_port $port_pins]
 
@@ -97,11 +95,16 @@ set snapshot [flow_eco_snapshot]
 remove_fillers
 global_route -start_incremental
 
-# The scan enable's tree is repaired too, which the functional constraints
-# hold low everywhere else
+# The scan enable's tree and the scan wires between the slices are repaired
+# too, which the functional constraints hold low everywhere else. Left
+# constant, the wires from the slices' scan outputs kept slews of up to
+# 126 ps at sign-off, which checks them in both modes.
 flow_step "repairing slew, load and fanout"
 flow_free_scan_enable $scan_enable
+set slice_scan_pins [get_pins {u_slice*/scan_out* u_slice*/scan_in*}]
+unset_case_analysis $slice_scan_pins
 repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 $slice_scan_pins
 flow_hold_scan_enable $scan_enable
 
 # The local trees aim at 40 ps of slew, and a few routed wires reach the
@@ -172,7 +175,7 @@ flow_save eco
 flow_write_netlist eco
 
 flow_step "extracting parasitics"
-extract_parasitics {*}$extraction -for_timing
+flow_extract $build_dir/eco/route.spef
 set slice_pins [lmap inst [flow_macros] {format %s/%s [$inst getName] $clock_port}]
 set slice_latency [top_block_clock_latency [dict get $slice_corner_libs slow] $clock_port \
   [get_property [get_pins [lindex $slice_pins 0]] slew_max] $::grade::clock_early $::grade::cell_late]

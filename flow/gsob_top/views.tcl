@@ -38,9 +38,7 @@ if {[info exists ::env(FLOW_MODE)]} {
   flow_set_wire_rc
   set_layer_rc -layer M8 -resistance $m8_resistance
   set_layer_rc -layer M9 -resistance $m9_resistance
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $work/$corner.spef
-  read_spef $work/$corner.spef
+  flow_extract $work/$corner.spef
 
   set flavour [string tolower [dict get $flow_flavours $corner]]
   write_timing_model -library_name ${design}_$flavour -cell_name $design $out/${design}_$flavour.lib

@@ -28,11 +28,12 @@ set flow_flavours {slow SS typical TT fast FF}
 proc flow_read_kit {{corners slow}} {
   global platform_dir
   flow_step "reading the kit at the corners $corners"
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  set ::flow_lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
   foreach vt {R L SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    lappend ::flow_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  foreach lef $::macro_lefs {
+  lappend ::flow_lefs {*}$::macro_lefs
+  foreach lef $::flow_lefs {
     read_lef $lef
   }
   set options {}
@@ -146,6 +147,62 @@ proc flow_set_wire_rc {} {
 proc flow_set_extraction_rules {} {
   global platform_dir
   set_extraction_rules_file $platform_dir/rcx_patterns.rules
+}
+
+# The kit's via resistances (ohms) by cut layer. The technology LEF gives the
+# cuts none; the kit's setRC.tcl lists them for the estimates, and a cut above
+# the highest one listed takes that one's.
+proc flow_cut_resistances {} {
+  global platform_dir
+  set file [open $platform_dir/setRC.tcl]
+  set cuts [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} [read $file]]
+  close $file
+  if {![llength $cuts]} {
+    error "no cut resistance in $platform_dir/setRC.tcl"
+  }
+  set result {}
+  set ohms 0.0
+  foreach level {1 2 3 4 5 6 7 8 9} {
+    set at [lsearch -exact $cuts V$level]
+    if {$at >= 0} {
+      set ohms [expr {[lindex $cuts $at+1] * 1000.0}]
+    }
+    dict set result V$level $ohms
+  }
+  return $result
+}
+
+# Extract the routed layout into a SPEF and give it to the timer. The
+# extraction runs in OpenROAD on a DEF of the layout, with the kit's via
+# resistances, as the parasitics of sign-off are made: the router's own
+# extraction read the top's trunk nets about a third heavier (41.4 fF against
+# 30.9 fF on the trunk's root net) and gave no resistance to the via stacks,
+# which put hold at FF 20 ps better than at sign-off.
+proc flow_extract {spef} {
+  global platform_dir
+  set base [file rootname $spef].extract
+  write_def $base.def
+  set file [open $base.tcl w]
+  puts $file "foreach lef [list $::flow_lefs] { read_lef \$lef }"
+  puts $file "read_def $base.def"
+  dict for {layer ohms} [flow_cut_resistances] {
+    puts $file "set layer \[\[ord::get_db_tech\] findLayer $layer\]"
+    puts $file "if {\$layer ne {NULL}} { \$layer setResistance $ohms }"
+  }
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+  puts $file "write_spef $spef"
+  close $file
+  flow_step "extracting $base.def into $spef"
+  file delete $spef
+  if {[catch {exec {*}$::env(FLOW_EXTRACTOR) $base.tcl >& $base.log} message]} {
+    error "the extraction failed, see $base.log: $message"
+  }
+  if {![file exists $spef]} {
+    error "the extraction wrote no $spef, see $base.log"
+  }
+  file delete $base.def
+  read_spef $spef
 }
 
 # List the instances of block masters, in name order
