@@ -8,7 +8,10 @@ and the test or run that covers it. Rows R1 to R10 come from the first
 review, rows S1 to S3 from a second reading of the plan, and rows C1 to C13
 from a reading of the changed clock plan (the specification's section on
 clocks and power budgets, with the delays of the top's clock gates placed
-behind them and the AXI registers fenced) against the requirements alone. Run names are those
+behind them and the AXI registers fenced) against the requirements alone.
+Rows D1 to D10 come from a reading of the plan as changed again, with the
+local trees balanced branch by branch and the gates' delay chains spread
+along the trunk, against the requirements alone. Run names are those
 of the top testbench (`+test=...`), described in the verification guide.
 
 .. list-table::
@@ -171,7 +174,7 @@ of the top testbench (`+test=...`), described in the verification guide.
    * - C7
      - The 90% share does not prevent short trunk nets, whose pin access off the trunk layers weighs more.
      - moderate
-     - Accepted and open: the delay cells in front of the top's gates make trunk nets under a micron long, which miss the share. Spread 8 um apart along the channel (tried), their rows and the east column's delay chains left the router 118 to 136 violations at the channel's east mouth.
+     - First accepted: side by side, the delay cells in front of the top's gates made trunk nets under a micron long, which missed the share, and spread 8 um apart along the channel they left the router 118 to 136 violations among the east column's delay chains. Closed once the local trees were balanced branch by branch (D4): the chain's buffers now stand to either side of the gate in turn and every trunk net keeps over 90%.
      - trunk-share script
    * - C8
      - The trunk runs at idle, and the plan gives no idle-power budget for it.
@@ -203,3 +206,53 @@ of the top testbench (`+test=...`), described in the verification guide.
      - minor, rejected
      - The split is the specification's, taken per rail of the 0.7 V supply at sign-off's power estimate, as sign-off measures it.
      - sign-off ir at both levels
+   * - D1
+     - The top counts the delay chain in front of its gates as trunk, while the slice calls the chains in front of its capture gate and counter buffer branch cells, so the trunk's ends are drawn differently at the two levels. The last net of a top chain is half as long as the others.
+     - major, rejected
+     - The ends are the specification's at each level (the top's at the slices' clock pins and the instantiated gates of top_clock_reset, the slice's at its root gate and first branch), and the trunk-share script applies them by name. The last net of each chain is measured like every other trunk net.
+     - trunk-share script
+   * - D2
+     - No tracks, spacing or shield are reserved for the trunks, and the AXI trunk runs beside the core trunk.
+     - major, partly accepted
+     - The trunks already carry a rule of double width and spacing and are held to M6 and M7 by net layer ranges before any signal routing. The kit's flow has no shielding command, so the AXI trunk runs 3 um below the core trunk instead; crosstalk is not analysed (open).
+     - trunk-share script; sign-off clocks check
+   * - D3
+     - The insertion budgets add up to 600 ps, and mean or latest is not said. The skew limit is not shared out.
+     - major
+     - The plan now gives 300 and 250 ps as mean arrivals, requires the latest register within 600 ps, and says that the slices' and the top's local trees share the 100 ps skew.
+     - clock-skew script
+   * - D4
+     - The balancing rule names two levels only, and a group later than the target is left late.
+     - minor
+     - The plan now says that the rule repeats at every level of the local tree and that a late group's excess counts against the skew limit.
+     - clock-skew script
+   * - D5
+     - The delay cell is not named, and a slower cell with even edges might shorten the chains.
+     - minor
+     - The plan now names `BUFx2_ASAP7_75t_L` and gives why the kit's hold buffers, which delay twice as much, are not used (a fall 17 ps slower than the rise at SS).
+     - sign-off clocks and min pulse width checks
+   * - D6
+     - The 111 ps reason holds at the top's gates, but the plan gives no source or budget for the enables of the slice's root gate and capture gate.
+     - minor, rejected for this section
+     - Those enables come from the slice's ports, whose budgets the section on port budgets gives, and the slice's synthesis constraints bound the pull, skip and order inputs to the root gate's enable at 650 ps; sign-off times every enable at each gate.
+     - sign-off slack and gating checks
+   * - D7
+     - The reference of the port budgets and the latency that the slice's timing view carries are not defined.
+     - major
+     - The plan now says that the slice's views carry its own tree in their arcs and that the top aims at the slices' clock pins plus the slow view's latency; the port budgets count from each domain's measured mean, as the section on port budgets gives.
+     - clock-skew script (port register gap)
+   * - D8
+     - The offset between clk and s_axi_aclk at the block's pins is not bounded.
+     - major, rejected for this section
+     - The alignment that the chip must keep at the boundary is in the integration notes' section on clocks; sign-off times the crossings with both clocks from their pins.
+     - sign-off slack; flat-timing script
+   * - D9
+     - Idle is not defined and no share of the 15% is given to the free-running tree.
+     - minor
+     - Idle is the workload's idle window that the idle-power script simulates, which reports the free-running tree by unit. The branch-by-branch balancing took the top's free-running tree from 3.64 mW to about 2.3 mW at idle.
+     - idle-power script
+   * - D10
+     - Skew is read only at SS, scan shift is not mentioned, and nothing bounds the duty cycle or ageing of gated branches.
+     - major, partly rejected
+     - Flat timing runs both modes at SS and FF, and sign-off times both modes at every corner, so the FF balance and shift are checked though not budgeted in this section. Scan is in the specification's section on clocks, resets and test. The delay cell keeps rise and fall within about 2 ps, and sign-off checks the minimum pulse width; ageing is the grade's 4% derate, which the specification gives.
+     - flat-timing script; sign-off slack and clocks checks

@@ -530,9 +530,14 @@ The clock enters at the west edge. The top's trunk is an H-tree on M6 and M7
 from the west pin to the die centre and on to the four column taps, and each
 slice's trunk runs on M5 and M6 from its clock pin to its root gate and first
 branch. Of the 600 ps insertion limit, about 300 ps are planned for the top's
-trunk and 250 ps inside a slice, which leaves 50 ps for the spread between
-slices. The east and west columns are fed to match the slices' mean arrival,
-so that registers on port paths sit within 50 ps of their domain's mean.
+trunk and 250 ps inside a slice, both as mean arrivals, which leaves 50 ps
+for the spread between slices. The latest register of each domain must still
+arrive within 600 ps, and the skew limit of 100 ps is shared by the slices'
+own trees and the top's local trees. The east and west columns are fed to
+match the slices' mean arrival, so that registers on port paths sit within
+50 ps of their domain's mean. The slice's timing views carry its own tree in
+their arcs, so the top aims its registers at the slices' clock pins plus the
+latency that the slow view gives.
 
 Port budgets count from the mean clock arrival at the registers (see Port
 budgets below), and insertion delay and skew are read at the slow corner with
@@ -545,14 +550,28 @@ slices and at the instantiated clock gates of `top_clock_reset`, which stand
 beside the slices' clock pins. Each column tap drives its two slices and a
 branch buffer for the local trees of its stretch of the centre channel, and
 the end taps also feed the west and east columns. The delay that brings a
-gate's registers to the slices' mean arrival stands in front of the gate,
-side by side, and its nets of under a micron are the trunk's short nets that
-miss the share. Behind the gate, the same delay took 111 ps from the gate's
-enable setup (the drain select's credit into the channel 0 gate), which the
-enable does not have. The enables of these gates come from registers of the
-top, and the flow times them at every stage. The trunk itself is not gated,
-so it runs at idle with the slices' port nets, which the idle-power script
-counts.
+gate's registers to the slices' mean arrival stands in front of the gate, as
+a chain of small buffers that stand 4 um to either side of it in turn, so
+that each net of the chain runs about 8 um on the trunk layers and keeps its
+share. Behind the gate, the same delay took 111 ps from the gate's enable
+setup (the drain select's credit into the channel 0 gate), which the enable
+does not have. The enables of these gates come from registers of the top,
+and the flow times them at every stage. The trunk itself is not gated, so it
+runs at idle with the slices' port nets, which the idle-power script counts.
+
+Below each root, the local tree is balanced from the top down, at every
+level: a branch whose registers all arrive earlier than the root's latest
+group (or the target, if that is earlier) is delayed as a whole, by what its
+own latest group lacks, before its groups are evened out one by one. A group
+later than the target is not sped up, and its excess counts against the skew
+limit. Delaying each early group on its own had put several hundred delay
+buffers at the centre channel's east mouth, on the free-running clock, where
+they crowded the router and most of the top's idle clock power lay. The
+delay buffers are `BUFx2_ASAP7_75t_L`, the smallest LVT buffer, because each
+drives only the next one or a root's input. Its rise and fall delays differ
+by about 2 ps at SS. The kit's hold buffers delay twice as much for a third
+of the energy, but their fall is 17 ps slower than their rise at SS, which a
+chain of them would take from the clock's high phase.
 
 Inside a slice the clock pin (on M5 at the inner edge) feeds a buffer
 halfway to the root gate, whose net also reaches the capture gate of the core

@@ -210,3 +210,21 @@ and compared by its `record` check; it is not edited by hand.
      - 0
      - 0
      - 295,886 die
+   * - `route-4 <route-4.rst>`_
+     - slice
+     - ECO, sign-off slack
+     - +5.1
+     - 0
+     - +13.9
+     - 0
+     - 0 (router)
+     - 28,847 die
+   * - `route-4 <route-4.rst>`_
+     - top
+     - ECO, sign-off slack
+     - +10.7
+     - 0
+     - +9.5
+     - 0
+     - 0 (router)
+     - 295,886 die
