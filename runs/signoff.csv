@@ -7,18 +7,18 @@ gsob_slice,bench_full_start_ns,2301
 gsob_slice,bench_idle_end_ns,19613
 gsob_slice,bench_idle_start_ns,17413
 gsob_slice,bench_stream_idle_cycles,0
-gsob_slice,cell_area_um2,3429.49
+gsob_slice,cell_area_um2,3432.18
 gsob_slice,core_area_um2,27784.2
 gsob_slice,die_area_um2,28847.4
 gsob_slice,excepted_endpoints,0
 gsob_slice,exceptions,2
-gsob_slice,hold_slack_ns,0.013569
+gsob_slice,hold_slack_ns,0.013906
 gsob_slice,period_ns,1
-gsob_slice,power_mw,52.6812
-gsob_slice,setup_slack_ns,0.004544
+gsob_slice,power_mw,52.6789
+gsob_slice,setup_slack_ns,0.005085
 gsob_slice,synth_cells,11233
 gsob_slice,timed_endpoints,19435
-gsob_slice,wire_length_um,251607
+gsob_slice,wire_length_um,251446
 gsob_top,bench_count_to_row_cycles,12
 gsob_top,bench_count_to_row_waves,17
 gsob_top,bench_cycles,19623
@@ -27,16 +27,16 @@ gsob_top,bench_full_start_ns,2301
 gsob_top,bench_idle_end_ns,19613
 gsob_top,bench_idle_start_ns,17413
 gsob_top,bench_stream_idle_cycles,0
-gsob_top,cell_area_um2,5434.14
+gsob_top,cell_area_um2,5387.78
 gsob_top,core_area_um2,294638
 gsob_top,die_area_um2,295886
 gsob_top,excepted_endpoints,70
 gsob_top,exceptions,8
-gsob_top,hold_slack_ns,0.006723
+gsob_top,hold_slack_ns,0.009465
 gsob_top,max_delays_ns,3.5
 gsob_top,period_ns,1
-gsob_top,power_mw,432.226
-gsob_top,setup_slack_ns,0.005124
+gsob_top,power_mw,430.545
+gsob_top,setup_slack_ns,0.010679
 gsob_top,synth_cells,19084
 gsob_top,timed_endpoints,23204
-gsob_top,wire_length_um,434122
+gsob_top,wire_length_um,436448
