@@ -477,5 +477,6 @@ These items of release-1.1 bear on integration.
   in your functional mode, as the block's own constraints do, or cut them.
 * Crosstalk is not analysed at either level, and the SRAM paths and power
   rest on the kit's typical-only SRAM model.
-* The sign-off command's release bars for release 1.1 were being applied
-  when this guide was written. See the release-1.1 record for their outcome.
+* The sign-off command's release bars have not been applied to release 1.1.
+  The top's run with them was stopped unfinished, with every check that had
+  ended passed, as the release-1.1 record gives.

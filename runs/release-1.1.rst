@@ -114,9 +114,14 @@ Release bars
 ------------
 
 The top's run with `--release` was started on this build at 04:09 UTC, in a
-folder of its own, as soon as the top's recorded run had ended. Its verdict
-is added here when it ends; until then the bars are unapplied at both
-levels for release 1.1.
+folder of its own, as soon as the top's recorded run had ended. By 06:03 UTC
+it had passed every check that had ended (among them lock, design, bench,
+coverage, rtl, gatesim, placement, crossings, mutants, lvs, power, drc,
+grid, macros, parasitics, electrical, slack and corners), and the per-port
+audit of the constraints was still running. It was stopped there, unfinished,
+so it gave no verdict. The slice's run with `--release` was not made for
+release 1.1. The release bars are therefore not applied to release 1.1 at
+either level, and release 1.1 is not signed off under them.
 
 What stays open
 ---------------
