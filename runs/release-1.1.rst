@@ -23,7 +23,7 @@ release 1.0.
 
 The sign-off command refuses `--release` together with `--record`, so the
 release bars are applied in runs of their own on the same build, after this
-one. Their outcome is given under `Release bars`_.
+one. Both passed; they are given under `Release bars`_.
 
 Verdicts
 --------
@@ -113,15 +113,70 @@ was.
 Release bars
 ------------
 
-The top's run with `--release` was started on this build at 04:09 UTC, in a
-folder of its own, as soon as the top's recorded run had ended. By 06:03 UTC
-it had passed every check that had ended (among them lock, design, bench,
-coverage, rtl, gatesim, placement, crossings, mutants, lvs, power, drc,
-grid, macros, parasitics, electrical, slack and corners), and the per-port
-audit of the constraints was still running. It was stopped there, unfinished,
-so it gave no verdict. The slice's run with `--release` was not made for
-release 1.1. The release bars are therefore not applied to release 1.1 at
-either level, and release 1.1 is not signed off under them.
+The release bars were applied on the same build of aaace3d (a clean clone,
+built by the recorded `make signoff` above), each level in a folder of its
+own and one run at a time, with nothing else running beside them:
+
+::
+
+    signoff run signoff/gsob_top.toml --release --out build/signoff/gsob_top_release
+    signoff run signoff/gsob_slice.toml --release --out build/signoff/gsob_slice_release
+
+The top's run took 1 h 54 min (06:15 to 08:09 UTC on 22 December 2026), the
+slice's 7 min 41 s (08:15 to 08:23 UTC). Both end SIGNOFF PASS, with nothing
+open, and their `record` check finds every recorded figure within its bound
+of `runs/signoff.csv`:
+
+::
+
+    SIGNOFF PASS gsob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS gsob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Excerpts of the top's run:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 536 s
+            note: survivor 6 (all): rtl/slice_schedule.sv:58: u_slice3.u_schedule.entry_lane[471] stuck at 1 (Yosys's $dff, pin Q, bit 1 of 5)
+            note: survivor 97 (control): rtl/slice_order.sv:144: 'stage1_skips != '0' stuck at 0, in the logic of u_slice4.u_order.stage1_report
+    PASS  drc          3 of 3 items passed, 1634 s
+            note: the deck ran on 601 of the die's 3003 windows; --seed draws others
+    PASS  slack        48 of 48 items passed, 2042 s
+    PASS  placement    4 of 4 items passed, 3782 s
+    PASS  clocks       16 of 16 items passed, 5724 s
+    PASS  sdc          23 of 23 items passed, 5726 s
+    PASS  ir           2 of 2 items passed, 6496 s
+    PASS  routing      6 of 6 items passed, 6816 s
+    PASS  record       23 of 23 items passed, 0 s
+    figures: ... setup_slack_ns=0.010679 hold_slack_ns=0.009465 ... power_mw=430.55 ...
+
+Excerpts of the slice's run:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 457 s
+            note: survivor 2 (all): rtl/gsob_slice.sv:166: u_order.ord_valid stuck at 1 in 'write_valid_q | count_valid_q | ord_valid', in the logic of u_clock_ctrl.wake
+            note: survivor 6 (all): rtl/slice_out_fifo.sv:77: u_drain.drn_pull stuck at 1 as the condition of 'if (drn_pull) begin', in the logic of u_out_fifo.drn_index
+            note: survivor 12 (all): rtl/slice_clock_ctrl.sv:24: 'rst | scan_en' stuck at 1 in 'rst | scan_en | wake', in the logic of u_clock_ctrl.gate_enable
+            note: survivor 32 (all): rtl/slice_schedule.sv:102: u_compactor.packed_count[3] stuck at 0 in 'packed_count[0] == 4'd1', in the logic of u_schedule.lane_done (Yosys's $eq, pin A, bit 3 of 4)
+            note: survivor 95 (control): rtl/slice_clock_ctrl.sv:21: bit 0 of 'hold_count - 3'd1' inverted, in the logic of u_clock_ctrl.hold_count (Yosys's $sub, pin Y, bit 0 of 3)
+            note: survivor 96 (control): rtl/slice_order.sv:222: '(|waiting) | (order_head != order_tail) | stage1_valid' stuck at 1 in '(|waiting) | (order_head != order_tail) | stage1_valid | stage2_valid', in the logic of u_order.busy
+    PASS  drc          3 of 3 items passed, 381 s
+    PASS  ir           2 of 2 items passed, 445 s
+    PASS  record       22 of 22 items passed, 0 s
+    figures: ... setup_slack_ns=0.005085 hold_slack_ns=0.013906 ... power_mw=52.679 ...
+
+At a release the slice's mutants are judged by its own bench alone: 26 of
+30 caught in all (86.7%, limit 85%, three others proved equivalent) and 18
+of 20 in control (90.0%, limit 70%). The recorded run counted the top's
+bench too and caught 27 of 30 there; the mutant that only the top's bench
+catches is `drn_pull` stuck at 1 in the output FIFO (survivor 6 above).
+Every other figure in the two runs' reports equals the recorded run's, but
+for the RTL simulation's run time (7.1 against 7.2 s at the slice, 6.5
+against 6.3 s at the top).
+
+Release 1.1 is therefore signed off at both levels, under the release bars
+too.
 
 What stays open
 ---------------
@@ -139,9 +194,10 @@ What stays open
 * The mutation check left two survivors at the top: `entry_lane[471]` stuck
   at 1 (equivalent by reasoning, because list position 30 only holds lane 30
   or 31) and `stage1_skips != 0` stuck at 0 (seen by no test at the ports).
-  At the slice five survive, three of all (`ord_valid` and `rst | scan_en`
-  stuck at 1 in the clock control's wake and gate enable, a bit of
-  `packed_count` stuck at 0) and two of control (in `hold_count` and the
-  order unit's busy flag); both figures still pass their limits.
+  At the slice, by its own bench alone as a release judges it, six survive,
+  four of all (`ord_valid` and `rst | scan_en` stuck at 1 in the clock
+  control's wake and gate enable, `drn_pull` stuck at 1 in the output FIFO,
+  a bit of `packed_count` stuck at 0) and two of control (in `hold_count`
+  and the order unit's busy flag); both figures still pass their limits.
 * Crosstalk is not analysed, and the SRAM figures rest on the kit's
   typical-only model.

@@ -246,3 +246,21 @@ and compared by its `record` check; it is not edited by hand.
      - 0
      - 0
      - 295,886 die
+   * - `release-1.1 <release-1.1.rst>`_
+     - slice
+     - whole sign-off, release bars, PASS
+     - +5.1
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 28,847 die
+   * - `release-1.1 <release-1.1.rst>`_
+     - top
+     - whole sign-off, release bars, PASS
+     - +10.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 295,886 die
