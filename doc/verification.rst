@@ -364,4 +364,9 @@ Verilator) with::
 
 The slice's surviving mutants hold the root clock gate or its hold counter
 open, which changes power only, or need a lane count above 8 after the count
-store has clamped it, which no input reaches.
+store has clamped it, which no input reaches. The sign-off command's release
+bars judge the slice's mutants by its own bench alone, which is the top's
+testbench: there `drn_pull` stuck at 1 as the condition that loads `drn_lane`,
+`drn_index` and `drn_last` survives too, because it changes them only between
+pulls, where the top does not read them. The slice bench catches it (release
+1.1's recorded run, latency run with seed 11 in column 0).

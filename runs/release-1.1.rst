@@ -168,9 +168,13 @@ Excerpts of the slice's run:
 
 At a release the slice's mutants are judged by its own bench alone: 26 of
 30 caught in all (86.7%, limit 85%, three others proved equivalent) and 18
-of 20 in control (90.0%, limit 70%). The recorded run counted the top's
-bench too and caught 27 of 30 there; the mutant that only the top's bench
-catches is `drn_pull` stuck at 1 in the output FIFO (survivor 6 above).
+of 20 in control (90.0%, limit 70%). The slice's own bench is the top's
+testbench, which reaches the slice as `gsob_tb.dut.u_slice0`. The recorded
+run counted the slice's extra bench too and caught 27 of 30 there; the
+mutant that only the extra bench catches is `drn_pull` stuck at 1 in the
+output FIFO (survivor 6 above), which changes `drn_` between pulls, where
+the top does not read it (caught in the recorded run by the extra bench's
+latency run, seed 11, column 0).
 Every other figure in the two runs' reports equals the recorded run's, but
 for the RTL simulation's run time (7.1 against 7.2 s at the slice, 6.5
 against 6.3 s at the top).
