@@ -127,20 +127,34 @@ measured.
 Trunk layer share
 -----------------
 
-A trunk net is a clock net on the way from a clock port, through buffers and
-inverters, to a slice clock pin or to the input of an instantiated clock
-gate. These gates are the slice's root gate and the top clock gates of
-``top_clock_reset`` (with the copies that the layout makes of them). The
-gates that synthesis infers from register enables are leaves of the tree and
-end no trunk. In the slice, the trunk goes on from the root gate's output
-through single repeaters to the first net that branches, as the
-specification's floorplan gives it. The trunk layers are read from the grade
-(M6 and M7 in the top, M5 and M6 in the slice), and the gates are named by
-``TRUNK_SLICE_GATES`` and ``TRUNK_TOP_GATES``.
+The trunk nets are those that the specification lists under Floorplan, in
+Clocks and power budgets. A trunk net is a clock net on the way from a clock
+port, through buffers and inverters, to an end of the trunk. The ends are:
 
-Note that in the top this takes the trunk past the four column taps, where
-the floorplan's H-tree ends, to the slice clock pins, and that it counts the
-delay repeaters in front of the top clock gates.
+* a slice clock pin (at the top),
+* the input of an instantiated clock gate, which is the slice's root gate or
+  a top clock gate of ``top_clock_reset`` (with the copies that the layout
+  makes of them),
+* the input of a buffer of the top's own trunks (``clk_trunk_*`` and
+  ``s_axi_aclk_trunk_*``), through which the trunk goes on.
+
+The gates that synthesis infers from register enables are leaves of the tree
+and end no trunk. In the slice, the trunk goes on from the root gate's output
+through single repeaters to the first net that branches. At the top both
+clocks have a trunk. The AXI clock's ends are its own buffers, so its trunk
+stops at the input of its last column tap, and the short net from that tap
+to the delay buffer beside it, in front of its root, is not measured.
+
+The definition is kept in one place, the flow's ``flow/lib/trunk_share.py``,
+which the flow's routing and ECO stages use for their own trunk report
+(``trunk.txt`` beside each stage's DEF). The script and that report
+therefore list the same nets. The trunk layers are read from the grade (M6
+and M7 in the top, M5 and M6 in the slice). The script lists every trunk net
+with its length by layer.
+
+Note that in the top this takes the core clock's trunk past the four column
+taps, where the floorplan's H-tree ends, to the slice clock pins, and that
+it counts the delay repeaters in front of the top clock gates.
 
 The script reads the routed DEFs, sums each trunk net's wire length by layer,
 and passes when every trunk net has at least 90% of its length on its trunk
@@ -225,6 +239,7 @@ one slice net renamed       flat-timing   drivers without parasitics
 slice 3 clock pin unwired   clock-skew    registers without a rising clock
                                           arrival
 slice clock net on M3       trunk-share   trunk layer share of gsob_slice
+AXI trunk span on M4        trunk-share   trunk layer share of gsob_top
 slices lost from activity   idle-power    activity coverage of the full
                                           window
 slice 1 moved 2 um east     targets       channel width

@@ -545,19 +545,42 @@ the grade's derates.
 
 Every net of a trunk must keep at least 90% of its routed length on the
 trunk layers. The share falls on a short net, whose pin access below the
-trunk layers weighs more. The top's trunk ends at the clock pins of the
-slices and at the instantiated clock gates of `top_clock_reset`, which stand
-beside the slices' clock pins. Each column tap drives its two slices and a
-branch buffer for the local trees of its stretch of the centre channel, and
-the end taps also feed the west and east columns. The delay that brings a
-gate's registers to the slices' mean arrival stands in front of the gate, as
-a chain of small buffers that stand 4 um to either side of it in turn, so
-that each net of the chain runs about 8 um on the trunk layers and keeps its
-share. Behind the gate, the same delay took 111 ps from the gate's enable
-setup (the drain select's credit into the channel 0 gate), which the enable
-does not have. The enables of these gates come from registers of the top,
-and the flow times them at every stage. The trunk itself is not gated, so it
-runs at idle with the slices' port nets, which the idle-power script counts.
+trunk layers weighs more. A trunk net is a clock net on a path of buffers
+from a clock pin to an end of the trunk, and the table gives the trunk nets
+of each clock. The flow's trunk report and the trunk-share script find them
+by one shared definition.
+
+=======  ============  =====================================================
+Level    Clock         Trunk nets
+=======  ============  =====================================================
+top      `clk`         every net from the `clk` pin through buffers to a
+                       slice's clock pin or to an instantiated clock gate of
+                       `top_clock_reset`: the H-tree up to and including the
+                       four tap nets, the column buffers' nets and the delay
+                       chains in front of the gates
+top      `s_axi_aclk`  every net from the `s_axi_aclk` pin that drives a
+                       buffer of the AXI clock's trunk, up to the input of
+                       its last column tap
+slice    `clk`         every net from the `clk` pin through buffers to the
+                       root gate, the root gate's output net, and the nets
+                       behind it through single buffers up to and including
+                       the first net that branches
+slice    `s_axi_aclk`  none (the slice has no AXI clock)
+=======  ============  =====================================================
+
+The top's trunk ends at the clock pins of the slices and at the instantiated
+clock gates of `top_clock_reset`, which stand beside the slices' clock pins.
+Each column tap drives its two slices and a branch buffer for the local
+trees of its stretch of the centre channel, and the end taps also feed the
+west and east columns. The delay that brings a gate's registers to the
+slices' mean arrival stands in front of the gate, as a chain of small
+buffers that stand 4 um to either side of it in turn, so that each net of
+the chain runs about 8 um on the trunk layers and keeps its share. Behind
+the gate, the same delay took 111 ps from the gate's enable setup (the drain
+select's credit into the channel 0 gate), which the enable does not have.
+The enables of these gates come from registers of the top, and the flow
+times them at every stage. The trunk itself is not gated, so it runs at idle
+with the slices' port nets, which the idle-power script counts.
 
 Below each root, the local tree is balanced from the top down, at every
 level: a branch whose registers all arrive earlier than the root's latest
@@ -586,13 +609,21 @@ root gate and its first branch, so the capture gate, like the finer gates,
 is a branch gate and its delay cells are not trunk.
 
 The AXI clock runs beside the top's trunk to a tap at each column that holds
-some of its registers. Its branches are brought to the slices' mean arrival
-like the core clock's, because the two clocks are timed together and data
-crosses between them on the aligned rising edges. The AXI registers are
-placed with the rest and not fenced. Fenced into the west column, the read
-registers kept the AXI clock's port registers within 24 ps of its mean, but
-the crossings from the error registers into the read data then missed setup
-by 42 ps, because the read multiplexer stayed among its sources.
+some of its registers. The AXI clock reaches no slice clock pin and no
+clock gate, so it has no trunk in the requirements' sense. Its spine to the
+column taps is still held to the trunk rule, because it is routed in the same
+wide wires on M6 and M7 and its spans of 81 to 87 um keep 99% or more of their
+length there in the routed top. The net behind the last tap is not held to it,
+because it only joins the tap to the delay buffer in front of the root that
+stands beside it, and it is routed as 0.6 um on M2 and M3, which leaves no
+length for a trunk wire. The
+AXI clock's branches are brought to the slices' mean arrival like the core
+clock's, because the two clocks are timed together and data crosses between
+them on the aligned rising edges. The AXI registers are placed with the rest
+and not fenced. Fenced into the west column, the read registers kept the AXI
+clock's port registers within 24 ps of its mean, but the crossings from the
+error registers into the read data then missed setup by 42 ps, because the
+read multiplexer stayed among its sources.
 
 The static IR-drop limit of 3% is shared out: 1.0% inside a slice and 2.0% in
 the top's grid, at 4 mW per SRAM. The top's grid is on M8 and M9 and reaches

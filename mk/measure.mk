@@ -46,21 +46,16 @@ flat-timing: measure-parasitics
 clock-skew: measure-parasitics
 	python3 scripts/clock_skew.py $(MEASURE_LAYOUT) --work $(MEASURE_DIR)/clock_skew
 
-# Trunk layer share of both levels' clock trunks. A trunk ends at the slice
-# clock pins and at the instantiated clock gates, the slice's root gate and
-# the top clock gates, and in the slice it goes on to the first branch behind
-# the root gate. The gates that synthesis infers from register enables are
-# leaves of the tree.
+# Trunk layer share of both levels' clock trunks. Each level's trunk nets are
+# found by the definition in flow/lib/trunk_share.py, which the flow's own
+# trunk report uses too.
 MEASURE_LEFS = $(FLOW_KIT_LEFS) $(MEASURE_SLICE_LEF)
-TRUNK_SLICE_GATES ?= u_clock_ctrl.u_root_gate.u_cell
-TRUNK_TOP_GATES ?= u_clock_reset.*
 TRUNK_SLICE_DEF ?= $(MEASURE_SLICE)/gsob_slice.def
 TRUNK_TOP_DEF ?= $(MEASURE_TOP)/gsob_top.def
 
 trunk-share:
 	python3 scripts/trunk_share.py --grade $(MEASURE_GRADE) --lef $(MEASURE_LEFS) \
-	  --level gsob_slice $(TRUNK_SLICE_DEF) clk --gates gsob_slice '$(TRUNK_SLICE_GATES)' --first-branch gsob_slice \
-	  --level gsob_top $(TRUNK_TOP_DEF) clk,s_axi_aclk --gates gsob_top '$(TRUNK_TOP_GATES)'
+	  --level gsob_slice $(TRUNK_SLICE_DEF) --level gsob_top $(TRUNK_TOP_DEF)
 
 # Clock gating, SLVT share, slice utilization and channel widths
 targets:
@@ -126,3 +121,4 @@ measure-selftest: $(CHECKS_CELL_MODELS)
 	  $(call check_case_result,$$name,$$work/design.log,$$work/case.log); \
 	done
 	@echo "selftest: every measurement case failed for its reason"
+

@@ -49,4 +49,4 @@ set port_pins [flow_port_register_pins [list $clock_port $scan_enable]]
 flow_report_timing drt route [flow_clock_figures $clock_name $port_pins]
 
 flow_step "trunk layer share from the routed DEF"
-flow_report_trunk $build_dir/drt/$design.def $trunk $trunk_layers $build_dir/drt/trunk.txt
+flow_report_trunk $build_dir/drt/$design.def $trunk_layers $build_dir/drt/trunk.txt

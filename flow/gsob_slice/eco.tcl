@@ -129,7 +129,7 @@ flow_extract $build_dir/eco/$design.spef
 flow_report_timing eco route [flow_clock_figures $clock_name $port_pins]
 
 flow_step "trunk layer share from the routed DEF"
-flow_report_trunk $build_dir/eco/$design.def $trunk $trunk_layers $build_dir/eco/trunk.txt
+flow_report_trunk $build_dir/eco/$design.def $trunk_layers $build_dir/eco/trunk.txt
 
 if {$violations > 0} {
   error "the ECO left $violations router violations"

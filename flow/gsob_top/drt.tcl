@@ -69,5 +69,4 @@ flow_report_timing drt route [flow_clock_figures $clock_port $port_pins]
 top_report_clocks drt route $slice_pins $slice_latency $port_pins
 
 flow_step "trunk layer share from the routed DEF"
-flow_report_trunk $build_dir/drt/$design.def [lmap net [concat $trunk_nets $feed_nets] {$net getName}] $trunk_layers \
-  $build_dir/drt/trunk.txt
+flow_report_trunk $build_dir/drt/$design.def $trunk_layers $build_dir/drt/trunk.txt

@@ -183,8 +183,7 @@ flow_report_timing eco route [flow_clock_figures $clock_port $port_pins]
 top_report_clocks eco route $slice_pins $slice_latency $port_pins
 
 flow_step "trunk layer share from the routed DEF"
-flow_report_trunk $build_dir/eco/$design.def [lmap net [concat $trunk_nets $feed_nets] {$net getName}] \
-  $trunk_layers $build_dir/eco/trunk.txt
+flow_report_trunk $build_dir/eco/$design.def $trunk_layers $build_dir/eco/trunk.txt
 
 if {$violations > 0} {
   error "the ECO left $violations router violations"

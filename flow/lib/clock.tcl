@@ -201,11 +201,14 @@ proc flow_delay_side_gates {clock port root_gate buffer step} {
   }
 }
 
-# Sum each trunk net's wire length by layer from a routed DEF and print the
-# share on the trunk layers
-proc flow_report_trunk {def nets layers report} {
+# Find the level's trunk nets in a routed DEF, sum each one's wire length by
+# layer and print the share on the trunk layers. The nets are found in the DEF
+# by the trunk-share script's definition, not taken from the lists that hold
+# the trunk on its layers, which also hold the AXI clock's last tap net.
+proc flow_report_trunk {def layers report} {
+  global design
   set script [file join $::flow_root flow lib trunk_share.py]
-  set result [exec python3 $script --def $def --layers [join $layers ,] --nets [join $nets ,]]
+  set result [exec python3 $script --def $def --design $design --layers [join $layers ,] --lef {*}$::flow_lefs]
   set file [open $report w]
   puts $file $result
   close $file
