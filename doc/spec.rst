@@ -625,6 +625,26 @@ clock's port registers within 24 ps of its mean, but the crossings from the
 error registers into the read data then missed setup by 42 ps, because the
 read multiplexer stayed among its sources.
 
+The spare flops are clocked from the start, so that a fix which takes one
+into use changes no clock wire. Before the tree is built, each group's flops
+join the clock of the registers around which the group stands, taken above
+the gates that synthesis infers from register enables: in a slice the root
+gate's output, and at the top `clk`, the datapath gate's output or
+`s_axi_aclk`. The tree builder then balances them with the registers beside
+them, so their arrivals are part of the insertion delay and skew that the
+sign-off and the clock-skew script measure. A fix that needs an enable builds
+it in front of the flop's D pin with the group's mux, and its synchronous
+reset with the group's AND gate, so a group serves one flop with both. The
+synchronizers' group in the west column has one flop on each clock. A spare
+flop has no asynchronous reset and sits on no scan chain: a fix either
+stitches it into the nearest chain in metal (`SI` from a chain flop, `SE` on
+`scan_en`) and runs the scan-shift check with the new chain, or lists the
+flop as unscanned. The group's two buffers are its only delay cells, and a
+fix is signed off again, which times its hold at FF. The slices' spare flops
+stop at idle with the root gate, and so do the top's on the datapath gate,
+while those on the free-running `clk` of the east column and on `s_axi_aclk`
+run at idle like their neighbours, which the idle-power script counts.
+
 The static IR-drop limit of 3% is shared out: 1.0% inside a slice and 2.0% in
 the top's grid, at 4 mW per SRAM. The top's grid is on M8 and M9 and reaches
 the slices' M6 straps through M7, and the slices' supply pins are on M6.
@@ -649,6 +669,72 @@ Slice ports                 Budget      Derivation
 `drn_` outputs              250 ps      50 um to the column's merge stage and
                                         its select
 ==========================  ==========  =========================================
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fix found once the base layers are
+frozen can be made in metal and vias alone. The spares stand in groups of 16
+cells, chosen from the cells that synthesis builds the units of:
+
+======================  =====  ===============================================
+Cell                    Count  Use in a fix
+======================  =====  ===============================================
+`SDFHx1`                2      new state, as the scan flop that the scan swap
+                               puts in for every register
+`NAND2x1`, `NOR2x1`     1 + 1  any function, one stage at a time
+`AND2x2`, `OR2x2`       1 + 1  enables, flags and their terms
+`INVx1`                 2      inversion, and the select of the mux
+`AO22x1`                1      a 2:1 mux with one inverter. The kit has no
+                               mux cell, and synthesis builds the units' muxes
+                               from AO22 and an inverted select.
+`AOI21x1`, `OAI21x1`    1 + 1  a gated term in one stage
+`XOR2x2`                1      comparisons and counters
+`BUFx2`                 2      a repeater on a long fix wire, or hold delay
+`TIEHIx1`, `TIELOx1`    1 + 1  the group's own constants
+======================  =====  ===============================================
+
+Every input of a group is tied to the group's low tie cell, and every output
+is open. The high tie stands ready for a fix that needs a 1. A group takes the
+threshold flavour that most cells within 5 um of it have, and its cells count
+in the SLVT share like the rest. The gates, the ties and the tie nets are kept
+out of repair and resizing. The flops are created after the scan chains are
+stitched, so they are on no chain, and the repairs leave them alone because
+no timed path reaches them.
+
+The spares come to about 1% of each level's placed standard cells, taps and
+fill left out. The routed layouts of release 1.1 held 25,997 standard cells
+in the slice and 41,343 in the top, so a slice gets 16 groups (256 cells) and
+the top 26 (416 cells).
+
+The groups are placed by data flow, by query in the placement script after
+global placement, so that no coordinate is typed in. A region is found from
+its unit's registers by name, or, for the compactor and the scout, whose cells
+lose their names in synthesis, from the logic in front of the registers that
+take their result. Each region gets one group, and the other groups go one at
+a time to the region with the most registers for each group it has. A group
+stands at the middle (the median) of its region's cells, and a region with
+several groups splits its cells along their longer side. The legalizer then
+moves the group's cells onto free sites around that point.
+
+============  ===================================================================
+Level         Regions
+============  ===================================================================
+`gsob_slice`  ingress, count store, order, prefix sum, compactor (the logic in
+              front of the schedule's lane lists), schedule, drain, output FIFO,
+              and the two pair channels (the registers that drive the SRAMs
+              there)
+`gsob_top`    the AXI registers and the reset synchronizers that stand in the
+              west column, order queue, wave status, scout (the logic in front
+              of the drain select's registers), drain select, vertex offset,
+              output stage, and the four merge stages in the centre channel
+============  ===================================================================
+
+The spare inventory of each routed level (`make spares`) lists every spare
+with its cell, location and region, under `build/spares/`. It fails on a group
+that lacks a cell, on an input that is not on its group's low tie (a flop's
+clock aside) and on an output that drives a net. The integration guide gives
+its summary.
 
 Verification
 ------------

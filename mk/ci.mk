@@ -21,6 +21,7 @@ ci-layout:
 	$(MAKE) place-slice
 	$(MAKE) check-floorplan-slice
 	$(MAKE) check-floorplan-selftest
+	$(MAKE) spares-selftest
 
 ci-early:
 	@echo "ci: early sign-off of both levels"

@@ -15,6 +15,7 @@ FLOW_TOP_DIR = $(FLOW_OUT)/top
 FLOW_SLICE_VIEWS = $(FLOW_SLICE_DIR)/abstract/gsob_slice.lef $(FLOW_SLICE_DIR)/abstract/gsob_slice.lib
 FLOW_LIB = flow/lib/common.tcl flow/lib/scan.tcl
 FLOW_CLOCK_LIB = flow/lib/clock.tcl
+FLOW_SPARE_LIB = flow/lib/spares.tcl $(FLOW_CLOCK_LIB)
 FLOW_SDC_HELPER = /opt/signoff/sdc.tcl
 FLOW_SLICE_LIBS = $(foreach flavour,ss tt ff,$(FLOW_SLICE_DIR)/abstract/gsob_slice_$(flavour).lib)
 FLOW_SLICE_GDS = $(FLOW_SLICE_DIR)/final/gsob_slice.gds
@@ -75,7 +76,7 @@ $(FLOW_SLICE_DIR)/pdn/inputs.sha256: $(FLOW_LIB) flow/gsob_slice/setup.tcl flow/
 $(FLOW_SLICE_DIR)/pdn/gsob_slice.odb: $(FLOW_SLICE_DIR)/pdn/inputs.sha256
 	$(call flow_run,gsob_slice,$(FLOW_SLICE_DIR),pdn,pdn)
 
-$(FLOW_SLICE_DIR)/place/inputs.sha256: $(FLOW_LIB) flow/gsob_slice/setup.tcl \
+$(FLOW_SLICE_DIR)/place/inputs.sha256: $(FLOW_LIB) $(FLOW_SPARE_LIB) flow/gsob_slice/setup.tcl \
   flow/gsob_slice/place.tcl $(FLOW_SLICE_DIR)/pdn/gsob_slice.odb $(SLICE_SDC) $(FLOW_GRADE) flow-inputs
 	$(flow_stamp)
 
@@ -206,7 +207,7 @@ $(FLOW_TOP_DIR)/pdn/inputs.sha256: $(FLOW_LIB) flow/gsob_top/setup.tcl flow/gsob
 $(FLOW_TOP_DIR)/pdn/gsob_top.odb: $(FLOW_TOP_DIR)/pdn/inputs.sha256
 	$(call flow_run,gsob_top,$(FLOW_TOP_DIR),pdn,pdn,$(FLOW_TOP_ENV))
 
-$(FLOW_TOP_DIR)/place/inputs.sha256: $(FLOW_LIB) flow/gsob_top/setup.tcl flow/gsob_top/place.tcl \
+$(FLOW_TOP_DIR)/place/inputs.sha256: $(FLOW_LIB) $(FLOW_SPARE_LIB) flow/gsob_top/setup.tcl flow/gsob_top/place.tcl \
   $(FLOW_TOP_DIR)/pdn/gsob_top.odb $(TOP_SDC) $(FLOW_GRADE) flow-inputs
 	$(flow_stamp)
 
@@ -291,12 +292,12 @@ $(FLOW_TOP_GDS): $(FLOW_TOP_DIR)/final/inputs.sha256
 	@rm -f $(@D)/gsob_top_cells.gds
 	@cat $(@D)/gds.log
 
-# Pictures of the placed levels, drawn by KLayout with each unit in a colour
-# of its own and each region framed. The bank select has no colour, because
-# its cells lose the unit's name in synthesis.
-SLICE_PICTURE_UNITS = u_ingress u_count_store u_order u_prefix_sum u_compactor u_schedule u_drain u_out_fifo
+# Pictures of the placed levels, drawn by KLayout with each unit and the
+# spare cells in a colour of their own and each region framed. The bank
+# select has no colour, because its cells lose the unit's name in synthesis.
+SLICE_PICTURE_UNITS = u_ingress u_count_store u_order u_prefix_sum u_compactor u_schedule u_drain u_out_fifo spare_
 TOP_PICTURE_UNITS = u_order_queue u_wave_status u_scout u_drain_select u_merge u_vertex_offset u_out_stage \
-  u_axi_regs u_clock_reset
+  u_axi_regs u_clock_reset spare_
 
 define flow_picture
 	@mkdir -p $(@D) $(FLOW_OUT)/pictures

@@ -1,6 +1,7 @@
 # Measurements beyond the sign-off command
 
 .PHONY: measure measure-parasitics flat-timing clock-skew trunk-share idle-power targets measure-selftest
+.PHONY: spares spares-selftest
 
 MEASURE_DIR = build/measure
 MEASURE_THREADS ?= 4
@@ -122,3 +123,34 @@ measure-selftest: $(CHECKS_CELL_MODELS)
 	done
 	@echo "selftest: every measurement case failed for its reason"
 
+# Spare cell inventory of each routed level, with the count of groups that
+# the level's settings ask for
+SPARES_DIR = $(FLOW_OUT)/spares
+SPARES_SLICE_DEF ?= $(MEASURE_SLICE)/gsob_slice.def
+SPARES_TOP_DEF ?= $(MEASURE_TOP)/gsob_top.def
+spare_groups = $(shell sed -n 's/^set spare_groups //p' flow/$(1)/setup.tcl)
+
+spares:
+	python3 scripts/spare_inventory.py --level gsob_slice --def $(SPARES_SLICE_DEF) \
+	  --groups $(call spare_groups,gsob_slice) --report $(SPARES_DIR)/gsob_slice.txt
+	python3 scripts/spare_inventory.py --level gsob_top --def $(SPARES_TOP_DEF) \
+	  --groups $(call spare_groups,gsob_top) --report $(SPARES_DIR)/gsob_top.txt
+
+# The inventory must pass on the placed slice and fail on a spare input left
+# open and on a spare output that drives a net
+SPARES_SELFTEST_DEF ?= $(FLOW_SLICE_DIR)/place/gsob_slice.def
+SPARES_SELFTEST = python3 scripts/spare_inventory.py --level gsob_slice --groups $(call spare_groups,gsob_slice)
+
+spares-selftest: $(FLOW_SLICE_DIR)/place/gsob_slice.odb
+	@mkdir -p $(SPARES_DIR)/selftest
+	$(SPARES_SELFTEST) --def $(SPARES_SELFTEST_DEF) --report $(SPARES_DIR)/selftest/design.txt
+	@sed 's/( spare_order_0_nand A )//' $(SPARES_SELFTEST_DEF) > $(SPARES_DIR)/selftest/open_input.def
+	@if $(SPARES_SELFTEST) --def $(SPARES_DIR)/selftest/open_input.def --report $(SPARES_DIR)/selftest/open_input.txt \
+	  > $(SPARES_DIR)/selftest/open_input.log; then echo "spares-selftest: an open input passed"; exit 1; fi
+	@grep "FAIL.*spare_order_0_nand leaves A open" $(SPARES_DIR)/selftest/open_input.log
+	@sed 's/( spare_order_0_nand A )/( spare_order_0_nand A ) ( spare_order_0_nor Y )/' $(SPARES_SELFTEST_DEF) \
+	  > $(SPARES_DIR)/selftest/driven_net.def
+	@if $(SPARES_SELFTEST) --def $(SPARES_DIR)/selftest/driven_net.def --report $(SPARES_DIR)/selftest/driven_net.txt \
+	  > $(SPARES_DIR)/selftest/driven_net.log; then echo "spares-selftest: a driven net passed"; exit 1; fi
+	@grep "FAIL.*spare_order_0_nor drives" $(SPARES_DIR)/selftest/driven_net.log
+	@echo "spares-selftest: every bad case failed for its reason"

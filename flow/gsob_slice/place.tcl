@@ -24,6 +24,11 @@ if {$stage eq "gpl"} {
   exit [expr {$faults > 0}]
 }
 
+# Add the spare groups, clear of the scan chains
+source [file join $flow_root flow lib spares.tcl]
+flow_step "adding spare cells"
+flow_add_spares $spare_regions $spare_groups $build_dir/$stage/spares.txt
+
 # Buffer the scan enable too, which the functional constraints hold low
 flow_step "repairing slew, load and fanout"
 estimate_parasitics -placement

@@ -97,6 +97,23 @@ set scan_gate AND2x2_ASAP7_75t_R
 # Placement
 set place_density 0.60
 
+# Spare cells: the number of groups and the regions that they are shared
+# among, by query. The compactor keeps no names, so its group stands in the
+# logic in front of the schedule's lane lists, which it fills.
+set spare_groups 16
+set spare_regions {
+  ingress registers {*u_ingress.*}
+  count_store registers {*u_count_store.*}
+  order registers {*u_order.*}
+  prefix_sum registers {*u_prefix_sum.*}
+  compactor fanin {{*u_schedule.entry_lane* *u_schedule.entry_count*} 8}
+  schedule registers {*u_schedule.*}
+  drain registers {*u_drain.*}
+  out_fifo registers {*u_out_fifo.*}
+  channel_0 region channel_0
+  channel_1 region channel_1
+}
+
 # Clock tree. The leaf wires are estimated on M3, where most of them are
 # routed. LVT buffers far apart keep the insertion delay down. The root gate
 # is upsized to drive the trunk to the tree's root, and every other gate to

@@ -44,6 +44,11 @@ if {$stage eq "gpl"} {
   exit [expr {$faults > 0}]
 }
 
+# Add the spare groups, clear of the scan chains
+source [file join $flow_root flow lib spares.tcl]
+flow_step "adding spare cells"
+flow_add_spares $spare_regions $spare_groups $build_dir/$stage/spares.txt $spare_second_clocks
+
 # Give every port that switches a buffer beside it: the core ports' buffers
 # stand in the rows between the die edge and their slice. Clock ports have
 # their trunks, and the scan enable gets its tree from the repair below.

@@ -125,6 +125,30 @@ set scan_gate AND2x2_ASAP7_75t_R
 # Placement
 set place_density 0.60
 
+# Spare cells: the number of groups and the regions that they are shared
+# among, by query. The west column's groups stand among the AXI registers
+# and reset synchronizers that are placed there. The scout keeps no names, so
+# its group stands in the logic in front of the drain select's registers,
+# which take its result.
+set spare_groups 26
+set spare_regions {
+  axi_regs west_registers {*u_axi_regs.*}
+  reset_sync west_registers {*u_clock_reset.*reset_sync*}
+  order_queue registers {*u_order_queue.*}
+  wave_status registers {*u_wave_status.*}
+  scout fanin {{*u_drain_select.*} 6}
+  drain_select registers {*u_drain_select.*}
+  vertex_offset registers {*u_vertex_offset.*}
+  out_stage registers {*u_out_stage.*}
+  merge0 registers {*u_merge0.*}
+  merge1 registers {*u_merge1.*}
+  merge2 registers {*u_merge2.*}
+  merge3 registers {*u_merge3.*}
+}
+# The west column's synchronizers serve both domains, and the core's reset
+# registers have no other spare flop on the free-running clock nearby
+set spare_second_clocks {reset_sync clk}
+
 # Clock trunk. It runs along the middle of the centre channel from a buffer
 # beside the clock pin to the middle of the four column taps, which lies west
 # of the die's middle because the east column is the wider one, and then
