@@ -11,7 +11,10 @@ clocks and power budgets, with the delays of the top's clock gates placed
 behind them and the AXI registers fenced) against the requirements alone.
 Rows D1 to D10 come from a reading of the plan as changed again, with the
 local trees balanced branch by branch and the gates' delay chains spread
-along the trunk, against the requirements alone. Run names are those
+along the trunk, against the requirements alone. Rows E1 to E10 come from a
+reading of the plan as changed for spare cells (spare flops clocked from the
+start, the gates' delay chains counted short of the target, and the table of
+trunk nets), against the requirements alone. Run names are those
 of the top testbench (`+test=...`), described in the verification guide.
 
 .. list-table::
@@ -256,3 +259,53 @@ of the top testbench (`+test=...`), described in the verification guide.
      - major, partly rejected
      - Flat timing runs both modes at SS and FF, and sign-off times both modes at every corner, so the FF balance and shift are checked though not budgeted in this section. Scan is in the specification's section on clocks, resets and test. The delay cell keeps rise and fall within about 2 ps, and sign-off checks the minimum pulse width; ageing is the grade's 4% derate, which the specification gives.
      - flat-timing script; sign-off slack and clocks checks
+   * - E1
+     - Below each root the branch and group delays are still rounded to the nearest buffer at the nominal 20 ps, though the delay buffer gives about 24 ps, so a branch that lacks 50 ps can end about 22 ps late, and a late group is not sped up.
+     - major, rejected for this release
+     - These delays go in front of groups that are earlier than the root's latest group, so an overshoot moves them towards that group and not past the latest register of the root. The routed top of spares-2 has its latest `clk` register at 562.2 ps and a skew of 44.5 ps.
+     - clock-skew script (latest register, skew)
+   * - E2
+     - The requirement runs a trunk from the root to the partition clock ports and gates, which the AXI clock has neither of, and the plan leaves the net behind its last tap out of the trunk only because it would fail the share.
+     - major
+     - The plan now says that the AXI clock has no trunk in the requirements' sense, and that its spine to the column taps is held to the trunk rule by choice, without the last tap's short net.
+     - trunk-share script
+   * - E3
+     - The plan does not give the 20 ps margin of the target over the slices, nor how far a chain may stay short of it.
+     - major
+     - The plan now gives the target with its margin and reason, and bounds the shortfall at one buffer (about 29 ps), within the 50 ps window of the port registers and the skew limit.
+     - clock-skew script (port register gap, skew); sign-off clocks
+   * - E4
+     - Each group's flops take one clock, so both west column groups went to `s_axi_aclk` and a fix in the core's reset registers found no `clk` spare flop nearby.
+     - major
+     - The synchronizers' group now has one flop on each clock. A spare flop has no asynchronous reset, so it cannot stand in for a synchronizer stage, and the plan says so.
+     - spare inventory (flops by clock net)
+   * - E5
+     - A spare flop taken into use is on no scan chain and has no reset, so coverage drops and the flop is unknown after reset.
+     - major
+     - The plan now says that a fix builds the synchronous reset into D with the group's AND gate, and either stitches the flop into a chain in metal and runs the scan-shift check again, or lists the flop as unscanned.
+     - scan-shift script on the fixed netlist
+   * - E6
+     - Nothing bounds a spare flop's arrival against the register that a fix path captures in, and a hold gap larger than the group's two buffers can close is possible.
+     - major, rejected for this release
+     - Spare flops are balanced with the registers around them like any register. A fix is signed off again, which times its hold at FF, and the plan names the group's two buffers as its only delay cells.
+     - sign-off slack (hold at FF) of the fixed layout
+   * - E7
+     - Spare flops on the free-running clock run at idle although most of their neighbours are gated, and the gated share of the top falls.
+     - minor, rejected for this release
+     - The spares' flops follow the clock above the enable gates of their unit. Their cost is in the measured figures of the release run: the idle-power script and the gated-flop share of the targets script.
+     - idle-power script; targets script (gated flops)
+   * - E8
+     - The written chain rule did not match the flow: the first count is at a nominal delay, a single buffer is laid whole, and the 3 ps excess comes from one run.
+     - minor
+     - The plan now gives the rule as the flow applies it. The excess was read in the run route-4 and again in spares-1, and the routed clocks are measured after every layout.
+     - clock-skew script; flow's clock report of the routed top
+   * - E9
+     - The spare inventory accepts any net on a spare flop's clock pin.
+     - minor, partly rejected
+     - The inventory fails on an open clock pin and lists the flops by clock net. The clock-skew script fails on any register without a clock arrival, spare flops included. It does not check the domain.
+     - spare inventory; clock-skew script (unclocked registers)
+   * - E10
+     - The plan cites a figure of the run spares-1, which had no record.
+     - minor
+     - The release 1.2 record describes the runs spares-1 to spares-3.
+     - release 1.2 run record

@@ -575,7 +575,20 @@ trees of its stretch of the centre channel, and the end taps also feed the
 west and east columns. The delay that brings a gate's registers to the
 slices' mean arrival stands in front of the gate, as a chain of small
 buffers that stand 4 um to either side of it in turn, so that each net of
-the chain runs about 8 um on the trunk layers and keeps its share. Behind
+the chain runs about 8 um on the trunk layers and keeps its share. The
+target is the slices' registers (their clock pins' mean arrival and the
+latency of the slice's slow view) and 20 ps more, because the core ports'
+hold into the slices, which no cell of the top can mend, counts from the
+top's mean arrival. The chain is counted in whole buffers that stay short of
+the target. The first round lays half of them at 23 ps a buffer (the nominal
+20 ps and 3 ps that the wide wire and via stacks add once routed), or a
+single buffer whole, and each later round counts at the delay per buffer that
+the last round measured and the same 3 ps. A chain so ends up to one buffer
+(about 29 ps) short of the target, which falls within the 50 ps window of the
+port registers and the skew limit. Rounded to the nearest buffer at the
+nominal 20 ps, the chains overshot, since a spread buffer delays 24 to 26 ps,
+and the channel 1 merge stage's registers came out at 619.6 ps in the run
+spares-1. Behind
 the gate, the same delay took 111 ps from the gate's enable setup (the drain
 select's credit into the channel 0 gate), which the enable does not have.
 The enables of these gates come from registers of the top, and the flow

@@ -128,6 +128,42 @@ flow_step "extracting parasitics"
 flow_extract $build_dir/eco/$design.spef
 flow_report_timing eco route [flow_clock_figures $clock_name $port_pins]
 
+# Mend the slew that the routes left over the limits on the extracted wires,
+# and route the changes. The last pass above routes every net afresh, and in
+# the outer band a few long nets from the capture registers came out up to
+# 9 ps over the 80 ps limit.
+set file [open $build_dir/eco/route_limits.rpt]
+set over [regexp -all -line {VIOLATED} [read $file]]
+close $file
+if {$over > 0} {
+  flow_step "mending $over limit violations on the routed layout"
+  set snapshot [flow_eco_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  flow_free_scan_enable $scan_enable
+  repair_design -slew_margin [expr {2 * $eco_slew_margin}]
+  flow_hold_scan_enable $scan_enable
+  flow_upsize_clock_drivers $clock_buffers $eco_clock_slew 3
+  set locked [flow_eco_lock_unchanged $snapshot]
+  detailed_placement
+  flow_eco_unlock $locked
+  check_placement -verbose
+  flow_step "nets touched by the mending: [llength [flow_eco_touched_nets $snapshot]]"
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco/mend_drc.rpt -bottom_routing_layer $min_layer \
+    -top_routing_layer $max_layer -verbose 1
+  filler_placement $fill_masters
+  global_connect
+  check_placement -verbose
+  drt::check_drc -output_file $build_dir/eco/drc.rpt
+  set violations [flow_count_violations $build_dir/eco/drc.rpt]
+  flow_step "router violations after mending and fill: $violations"
+  flow_save eco
+  flow_write_netlist eco
+  flow_extract $build_dir/eco/$design.spef
+  flow_report_timing eco mend [flow_clock_figures $clock_name $port_pins]
+}
+
 flow_step "trunk layer share from the routed DEF"
 flow_report_trunk $build_dir/eco/$design.def $trunk_layers $build_dir/eco/trunk.txt
 

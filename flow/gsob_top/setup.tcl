@@ -201,6 +201,11 @@ set delay_step 20
 # clean and kept 92%.
 set gate_feed_spacing 4
 set level_rounds 2
+set chain_rounds 3
+# Each buffer of a spread chain in front of a gate reads this much (ps) later
+# once routed than the clock stage estimates, from its 8 um of wide wire and
+# the via stacks down to its pins
+set chain_routed_excess 3
 
 # The top's registers aim this much (ps) after the slices' own, because the
 # core ports' hold into the slices, which no cell of the top can mend, counts

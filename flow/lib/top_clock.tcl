@@ -311,7 +311,7 @@ proc top_tree_groups {inst leaves} {
 # target stay as they are. Returns the buffers added and the greatest gap
 # left above the target.
 proc top_balance_root {clock root target master strong_master step rounds} {
-  global gate_feed_spacing
+  global gate_feed_spacing chain_routed_excess chain_rounds
   set block [ord::get_db_block]
   set prefix [$root getName]_delay
 
@@ -321,17 +321,34 @@ proc top_balance_root {clock root target master strong_master step rounds} {
   if {[string match ICG* [[$root getMaster] getName]]} {
     set spacing $gate_feed_spacing
   }
+  # Delay the root in rounds. A spread chain in front of a gate is counted in
+  # whole buffers that stay short of the target, each worth the delay that
+  # the last round measured and the excess that its wire shows once routed,
+  # and its first round lays only half, to measure.
+  # Rounded to the nearest buffer at the nominal step, these chains overshot
+  # by up to 35 ps, because a spread buffer delays 24 to 26 ps there.
   set leaves [top_leaves $clock $root]
   set added 0
-  for {set round 0} {$round < $rounds} {incr round} {
+  set per_buffer $step
+  set root_rounds [expr {$spacing > 0 ? $chain_rounds : $rounds}]
+  for {set round 0} {$round < $root_rounds} {incr round} {
     set latest [tcl::mathfunc::max {*}[lmap {net pair} $leaves {lindex $pair 1}]]
-    set count [expr {round(($target - $latest) / $step)}]
+    if {$spacing > 0} {
+      set count [expr {int(floor(($target - $latest) / ($per_buffer + $chain_routed_excess)))}]
+      if {$round == 0 && $count > 1} {
+        set count [expr {$count / 2}]
+      }
+    } else {
+      set count [expr {round(($target - $latest) / $step)}]
+    }
     if {$count <= 0} {
       break
     }
     top_delay_pin [lindex [top_root_pins $root] 0] $count $master $prefix $spacing
     incr added $count
     set leaves [top_leaves $clock $root]
+    set now [tcl::mathfunc::max {*}[lmap {net pair} $leaves {lindex $pair 1}]]
+    set per_buffer [expr {max($step, ($now - $latest) / $count)}]
   }
 
   set aim [expr {min($target, [tcl::mathfunc::max {*}[lmap {net pair} $leaves {lindex $pair 1}]])}]
