@@ -5,7 +5,8 @@ The top-level testbench drives `gsob_top` at its ports alone and scores it
 against a reference model that was written from the Bluster-GSOB
 specification and the Bluster-GSOB interface, not from the RTL. The design is
 instanced once as `dut`, with its parameters at their defaults. The bench
-never reaches inside it.
+that the sign-off runs never reaches inside it. `make bench` adds one more
+file, the slice watch, which is bound into every slice (see Slices).
 
 The bench is made of these files:
 
@@ -15,7 +16,10 @@ File                          Content
 `tb/gsob_tb.sv`               top module `gsob_tb`: clocks, resets, the
                               drivers of the shader cores, the dispatcher, the
                               primitive assembler and the AXI host, and the
-                              runs
+                              runs, with the package that collects the slice
+                              watch's results
+`tb/gsob_slice_watch.sv`      slice watch, bound into every `gsob_slice` and
+                              every SRAM macro (`make bench` only)
 `tb/gsob_port_checks.sv`      protocol and reset checks on every port
 `model/gsob_model.sv`         reference model: it takes every handshake and
                               predicts the stream, the releases, the error
@@ -239,6 +243,54 @@ Releases
 * A slot is never released in two cycles in a row, and the run ends only when
   every wave has been released.
 
+Slices
+~~~~~~
+
+The slice watch is bound to every `gsob_slice`, so it checks all eight
+slices in every run of `make bench`. The sign-off's design check allows no
+bench to reach inside the design, and a `bind` does, so the bench in
+`design.json` leaves the watch file out. The sign-off's runs therefore print
+`BENCH slice watch not run`, and its mutant figures do not count the watch.
+The watch binds by module name, so it also runs on a flattened `gsob_slice`
+netlist, which was tried on the slice's mutant build.
+
+* The drain port keeps to the Bluster-GSOB interface, section Slice ports.
+  `drn_valid` is high in the cycle after each pull and low otherwise.
+  Between pulls, `drn_data`, `drn_lane`, `drn_index` and `drn_last` keep the
+  last row pulled, and after `rst` the last three are zero.
+* The root clock keeps to the Bluster-GSOB specification, section Clock
+  gating. It must pass the edge that ends every cycle in which the slice has
+  work, and the edges of the first four idle cycles after that work, and no
+  edge after those until the slice has work again. This also holds the clock
+  to the first transfer: it must pass the edge that samples a token, a pull
+  or a skip, and the edge after the one that captures a write or count word.
+
+The watch sees work at the slice's ports only:
+
+========================  ====================================================
+Work                      Seen at the slice's ports as
+========================  ====================================================
+request                   `rst`, `scan_en`, `ord_valid`, `drn_pull` or a
+                          non-zero `drn_skip`
+captured word             a handshake on `wr_` or `cnt_` at the edge before
+output pulse              `wave_valid`, `drn_valid`, `rel_valid`,
+                          `err_write` or `err_count`
+slot in use               from its first write or count word to its release
+                          on `rel_`
+unreported token          tokens pushed on `ord_` less the waves reported,
+                          which are `wave_skips` plus one when `wave_rows`
+                          is not zero
+========================  ====================================================
+
+No port shows the root clock, so the watch counts the rising edges at the
+clock pins of the slice's SRAM macros, which hang on the root gate's tree.
+The macro keeps its name in every build, where the gate cell itself is
+resized and renamed by the layout flow. A failure prints a `BENCH ERROR` line
+that says the clock was read inside the slice, and fails the run, as does a
+slice whose SRAM clock pins were not found. At the end, every run prints for
+each slice the cycles checked, the stops and restarts of its clock, and the
+rows pulled and the cycles held on its drain port.
+
 Registers
 ~~~~~~~~~
 
@@ -338,11 +390,11 @@ What is not covered
 * A reset of one domain while a write of the other is in flight is not run.
 * A write, count word or token for a slot in the cycle of its release pulse
   is not run. The earliest that the bench sends them is the next cycle.
-* A clock-gate enable that is held on cannot be seen at the ports, because
-  the registers behind the gate load the same values with the clock running
-  and only the power changes. Mutants of this kind (the wake term of a
-  slice's root gate and the enables of the finer gates) are not testable at
-  the ports.
+* The finer clock gates of a slice and the top's datapath gate are not
+  checked. A held-on enable of such a gate cannot be seen at the ports,
+  because the registers behind the gate load the same values with the clock
+  running and only the power changes. The slice's root gate is checked
+  inside the slice by `make bench` alone (see Slices).
 * `scan_en` is low in every run, and `scan_out` is not looked at.
 * Slot tags of `WAVE_SLOTS` or above cannot occur with 8 slots.
 
@@ -362,11 +414,84 @@ Verilator) with::
 
     make bench-slice
 
-The slice's surviving mutants hold the root clock gate or its hold counter
-open, which changes power only, or need a lane count above 8 after the count
-store has clamped it, which no input reaches. The sign-off command's release
-bars judge the slice's mutants by its own bench alone, which is the top's
-testbench: there `drn_pull` stuck at 1 as the condition that loads `drn_lane`,
-`drn_index` and `drn_last` survives too, because it changes them only between
-pulls, where the top does not read them. The slice bench catches it (release
-1.1's recorded run, latency run with seed 11 in column 0).
+Proofs
+------
+
+`make prove` runs two proofs with the SAT solver of Yosys and fails unless
+both pass. Their logs go to `build/prove/`.
+
+=================  ===========================================================
+Proof              What it shows
+=================  ===========================================================
+compactor          `slice_compactor` equals a plain reference compaction for
+                   every one of the 2^32 lane patterns
+schedule           invariants of the count store, the order, the prefix sums
+                   and the schedule hold after every reset, by induction
+=================  ===========================================================
+
+The schedule proof (`formal/schedule_proof.sv`) wires the count store, the
+order, the prefix sums, the compactor, the schedule and the drain as
+`gsob_slice` does, and leaves every other input of theirs free. These are
+its invariants:
+
+* Any two waiting slots are ordered one behind the other, so at most one
+  slot is selected for the prefix sums.
+* A counted slot, the first prefix stage while it holds a wave, the second
+  stage while its list is pushed, and the compacted list being pushed all
+  hold lane counts of 8 or less.
+* The front and tail of the schedule are one-hot, the tail lies the number
+  of held lists past the front, and no list is pushed while three are held.
+* Position 30 of every held list names lane 30 or 31.
+
+All the registers involved run on the slice's root-gated clock, so a closed
+gate only repeats a state in which the invariants hold. The proof was seen
+to fail on edited copies of the RTL: with the clamp taken out of the count
+store, with `list_room` promising a fourth list, and with position 30 of the
+compacted list taken from lane 29.
+
+Mutants
+-------
+
+These mutants survived the sign-off's mutant check before the slice watch
+and the schedule proof were added. Top and slice name the level whose
+configuration drew them. The sign-off cannot see either answer, so all of
+them but the `drn_pull` mutant, which the slice bench catches, still count
+as survivors in its figures.
+
+=========  ===========================================  =======================
+Level      Mutant                                       Answered by
+=========  ===========================================  =======================
+slice      `ord_valid` stuck at 1 in the root gate's    root clock check of the
+           wake                                         slice watch
+slice      `rst | scan_en` stuck at 1 in the root       root clock check
+           gate's enable
+slice      bit 0 of `hold_count - 1` inverted, which    root clock check
+           closes the gate after two idle cycles
+slice      the order's busy term stuck at 1             root clock check
+slice      `drn_pull` stuck at 1 as the condition that  drain port check of the
+           loads `drn_lane`, `drn_index` and            slice watch
+           `drn_last`
+slice      bit 3 of `packed_count[0]` stuck at 0 in     schedule proof: a
+           the bypass test for a lane's last row        pushed list has no
+                                                        count above 8, so the
+                                                        test is unchanged
+top        bit 1 of lane position 30 of schedule list   schedule proof: the
+           2 stuck at 1 (`u_slice3`)                    bit is 1 whenever the
+                                                        list is held
+top        the skip term of `stage1_report` stuck at 0  not answered
+           (`u_slice4`)
+=========  ===========================================  =======================
+
+The last mutant makes a slice hold a run of empty waves until the wave
+behind it has room in the schedule, and report both together. Three
+non-empty waves of the same slice fill the schedule ahead of such a run, and
+the first of their lists frees before the drain can come to the run, so no
+run has shown a difference at the top's ports. The slice watch does not
+check the timing of `wave_` reports, and the top's mutant builds have no
+`gsob_slice` for it to watch. No proof has been made.
+
+The sign-off command's release bars judge the slice's mutants by its own
+bench alone, which is the top's testbench without the watch. There the
+`drn_pull` mutant and the four mutants of the root clock still survive,
+because the top never reads `drn_` between pulls and no port shows the root
+clock.

@@ -6,8 +6,11 @@ BENCH_DIR = build/bench
 BENCH_THREADS ?= 4
 BENCH_TOP = gsob_tb
 BENCH_PERIOD_NS ?= 1
+# The slice watch binds into the design, which the sign-off's bench must not
+# do, so it is built here and left out of the bench in design.json
 BENCH_SOURCES = tb/gsob_tb.sv tb/gsob_port_checks.sv model/gsob_model.sv \
-	$(sort $(wildcard rtl/*.sv)) sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv
+	$(sort $(wildcard rtl/*.sv)) sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv \
+	tb/gsob_slice_watch.sv
 BENCH_DATA = tests/cases/compaction.hex
 
 # One word per run, its plusargs joined by commas

@@ -29,6 +29,7 @@ ci-early:
 
 ci-checks:
 	@echo "ci: the project's own simulations and their self-tests"
+	$(MAKE) bench
 	$(MAKE) four-state
 	$(MAKE) gatesim-slice-random
 	$(MAKE) scan-shift

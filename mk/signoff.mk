@@ -37,7 +37,7 @@ signoff-top-run:
 	signoff run signoff/gsob_top.toml $(SIGNOFF_FLAGS)
 
 # The project's own checks of what the command does not judge
-SIGNOFF_SCRIPTS ?= scan-shift four-state gatesim-slice-random clock-skew trunk-share idle-power targets spares
+SIGNOFF_SCRIPTS ?= bench scan-shift four-state gatesim-slice-random clock-skew trunk-share idle-power targets spares
 SIGNOFF_LATE_SCRIPTS ?= flat-timing
 
 signoff-scripts signoff-late-scripts: gds-top

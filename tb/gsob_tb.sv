@@ -2,6 +2,38 @@
 
 `timescale 1ns/1ps
 
+// Results of the slice watches
+package gsob_watch_pkg;
+
+    localparam int SLICES      = 8;
+    localparam int OPEN_CYCLES = 4;
+
+    int unsigned clock_edges  [SLICES] = '{default: 0};
+    bit          clock_found  [SLICES] = '{default: 0};
+    bit          watched      [SLICES] = '{default: 0};
+    int          clock_cycles [SLICES] = '{default: 0};
+    int          clock_stops  [SLICES] = '{default: 0};
+    int          clock_starts [SLICES] = '{default: 0};
+    int          drain_holds  [SLICES] = '{default: 0};
+    int          drain_pulls  [SLICES] = '{default: 0};
+    int          errors = 0;
+
+    function automatic void fail(input string text);
+        errors = errors + 1;
+        if (errors <= 40)
+            $display("BENCH ERROR at %0.1f ns: %s", $realtime, text);
+    endfunction
+
+    // Take the slice number from the first u_slice<N> in an instance path
+    function automatic int slice_of(input string path);
+        for (int i = 0; i + 7 < path.len(); i++)
+            if (path.substr(i, i + 6) == "u_slice" && path[i + 7] >= "0" && path[i + 7] <= "7")
+                return int'(path[i + 7] - "0");
+        return -1;
+    endfunction
+
+endpackage
+
 module gsob_tb;
 
     localparam int CORES      = 8;
@@ -2093,6 +2125,30 @@ module gsob_tb;
         finish_run();
     end
 
+    // Report the slice watches
+    // The sign-off builds the bench without the watch file, and a build that flattens the
+    // slices has no gsob_slice to watch. Both say so here.
+    function automatic void report_slice_watch();
+        int slices;
+        slices = 0;
+        for (int n = 0; n < gsob_watch_pkg::SLICES; n++) begin
+            if (!gsob_watch_pkg::watched[n])
+                continue;
+            slices = slices + 1;
+            if (!gsob_watch_pkg::clock_found[n])
+                gsob_watch_pkg::fail($sformatf("slice %0d SRAM clock pins not found, so its root clock was not checked", n));
+            else
+                $display("BENCH slice %0d root clock, read inside the slice at its SRAM clock pins: %0d cycles checked, %0d stops within %0d idle cycles, %0d restarts",
+                         n, gsob_watch_pkg::clock_cycles[n], gsob_watch_pkg::clock_stops[n], gsob_watch_pkg::OPEN_CYCLES,
+                         gsob_watch_pkg::clock_starts[n]);
+            $display("BENCH slice %0d drain port: %0d rows pulled, %0d cycles held between pulls",
+                     n, gsob_watch_pkg::drain_pulls[n], gsob_watch_pkg::drain_holds[n]);
+        end
+        if (slices == 0)
+            $display("BENCH slice watch not run: it is not compiled into this build, or the build has no gsob_slice module");
+        $display("BENCH %0d slice watch errors", gsob_watch_pkg::errors);
+    endfunction
+
     task automatic finish_run();
         int total;
         wait_cycles(10);
@@ -2110,7 +2166,8 @@ module gsob_tb;
             $display("FIGURE idle_start_ns %0d", int'(idle_start_ns));
             $display("FIGURE idle_end_ns %0d", int'(idle_end_ns));
         end
-        total = model_errors + port_errors + bench_errors;
+        report_slice_watch();
+        total = model_errors + port_errors + bench_errors + gsob_watch_pkg::errors;
         $display("BENCH %0d model errors, %0d port errors, %0d bench errors", model_errors, port_errors, bench_errors);
         if (total == 0)
             $display("BENCH PASS");
