@@ -462,6 +462,42 @@ manifest  manifest.txt        every view with its size and sum    none
 The last column names the run that built each view. release-1.1 built
 them all into its own build folder, with 26 views listed in its manifest.
 
+Spare cells
+-----------
+
+Both levels carry groups of 16 spare cells for fixes in metal and vias
+alone: two scan flops (`SDFHx1`), `NAND2x1`, `NOR2x1`, `AND2x2`, `OR2x2`,
+two `INVx1`, `AO22x1` (the 2:1 mux), `AOI21x1`, `OAI21x1`, `XOR2x2`, two
+`BUFx2` and a `TIEHIx1` and `TIELOx1` of their own, all RVT. Every input is on
+the group's low tie and every output is open, and the flops are already on
+the clock of the registers around them, so a fix changes no clock wire. The
+specification's section on spare cells gives the rules. ``make spares``
+writes the inventory of each routed level, with every spare's instance, cell,
+location and region, to ``build/spares/gsob_slice.txt`` and
+``build/spares/gsob_top.txt``.
+
+==================  ======  =================================================
+Level               Groups  Regions (groups)
+==================  ======  =================================================
+`gsob_slice`        16      ingress (1), count store (3), order (1), prefix
+(256 cells, 0.98%)          sum (1), compactor (2), schedule (3), drain (1),
+                            output FIFO (2), pair channels 0 and 1 (1 each)
+`gsob_top`          26      west column: AXI registers (1), reset
+(416 cells, 0.99%)          synchronizers (1); east column: order queue (1),
+                            wave status (9), scout (1), drain select (1),
+                            vertex offset (1), output stage (7); centre
+                            channel: merge stages 0 to 3 (1 each)
+==================  ======  =================================================
+
+The shares count the spares against the level's placed standard cells
+without taps and fill (26,212 in the slice, 42,113 in the top). By cell, a
+slice holds 32 `SDFHx1`, 32 `INVx1`, 32 `BUFx2` and 16 of each other cell,
+and the top 52, 52, 52 and 26. The slice's spare flops are on the root
+gate's clock. At the top, the flops of the output stage and the merge stages
+are on the datapath gate's clock, those of the other east column units on
+`clk`, and the west column's on `s_axi_aclk`, but for one flop of the
+synchronizers' group on `clk`. The figures come from spares-3.
+
 Open items
 ----------
 

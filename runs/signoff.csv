@@ -7,18 +7,18 @@ gsob_slice,bench_full_start_ns,2301
 gsob_slice,bench_idle_end_ns,19613
 gsob_slice,bench_idle_start_ns,17413
 gsob_slice,bench_stream_idle_cycles,0
-gsob_slice,cell_area_um2,3432.18
+gsob_slice,cell_area_um2,3459.02
 gsob_slice,core_area_um2,27784.2
 gsob_slice,die_area_um2,28847.4
 gsob_slice,excepted_endpoints,0
 gsob_slice,exceptions,2
-gsob_slice,hold_slack_ns,0.013906
+gsob_slice,hold_slack_ns,0.013108
 gsob_slice,period_ns,1
-gsob_slice,power_mw,52.6789
-gsob_slice,setup_slack_ns,0.005085
+gsob_slice,power_mw,52.6928
+gsob_slice,setup_slack_ns,0.012075
 gsob_slice,synth_cells,11233
 gsob_slice,timed_endpoints,19435
-gsob_slice,wire_length_um,251446
+gsob_slice,wire_length_um,248913
 gsob_top,bench_count_to_row_cycles,12
 gsob_top,bench_count_to_row_waves,17
 gsob_top,bench_cycles,19623

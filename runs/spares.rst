@@ -1,0 +1,97 @@
+spares-1 to spares-3: spare cells in the layouts
+================================================
+
+These three runs laid out both levels with the spare cell groups in, from
+the placement stage on, with `make gds-top` and the flow's own reports. They
+ran on the working tree between commits bc205b4 and the release commit, one
+after another as each fix went in, and only the changes named below differ
+between them. Figures are the flow's own, read after the ECO on the
+extracted routes, unless a line names the clock-skew or idle-power script or
+a sign-off check run on that layout with `--only`.
+
+spares-1
+--------
+
+The first layout with the spares, 16 groups in the slice and 26 in the top,
+shared among the regions by their cell count (the compactor's and the
+scout's logic counted as cells, which gave the scout 11 of the top's groups).
+
+=====================================  ===============  ===============
+Figure                                 gsob_slice       gsob_top
+=====================================  ===============  ===============
+setup at SS / hold at FF               +4.8 / +14.5 ps  +7.6 / +10.5 ps
+limit violations (flow)                7                2
+clk latest register (flow)             285.7 ps         619.6 ps
+=====================================  ===============  ===============
+
+Two things failed. In the slice, sign-off's electrical check on this layout
+(`--only electrical,clocks`) found six pins over the 80 ps slew limit, at
+worst 88.6 ps on `wire23926/A` behind `write_lane_q[2]`, long nets of the
+capture registers in the outer band that the ECO's last full route had
+lengthened. At the top, the registers of merge stage 1 came out at 619.6 ps,
+past the 600 ps limit:
+
+::
+
+    LATE u_merge1.data_q[66]$_DFFE_PP_/CLK     619.6
+    LATE spare_merge1_0_flop1/CLK              619.4
+    [flow] balanced u_clock_reset.u_datapath_gate.u_cell_channel1 with 8 buffers, its latest registers 35.1 ps past the target
+
+The chain in front of the channel 1 copy of the datapath gate had eight
+`BUFx2` buffers, counted at the nominal 20 ps each, while each spread buffer
+of the chain gave 23 to 27 ps once routed, so the chain overshot by about
+40 ps. Release 1.1 had the same overshoot with seven buffers, which put its
+latest register at 595.0 ps.
+
+spares-2
+--------
+
+Three changes: the groups are shared by register count, the chains in front
+of the top's gates are counted short of the target with the delay that each
+round measures and 3 ps of routed excess a buffer, and the slice's ECO mends
+the slew that its routes leave over the limits.
+
+=====================================  ===============  ===============
+Figure                                 gsob_slice       gsob_top
+=====================================  ===============  ===============
+setup at SS / hold at FF               +7.5 / +13.1 ps  +7.9 / +10.5 ps
+limit violations (flow)                1                3
+clk insertion / skew (clock-skew)      562.2 / 44.5 ps
+s_axi_aclk insertion / skew            558.6 / 56.0 ps
+port registers from the mean           18.7 / 35.5 ps
+=====================================  ===============  ===============
+
+The flow's remaining slew figures are on the clock: the slice's capture
+branch buffer at 51.8 ps and the top's trunk buffers at up to 55.7 ps against
+50 ps, estimates that sign-off does not share. Sign-off's electrical check
+passed on both levels of this layout (13 of 13 items at the top, and in the
+slice's whole run), and the slice's whole run passed every check but DRC and
+LVS, which it ran on a GDS that was being written again beside it. Run again
+on the finished GDS, both passed (`--only drc,lvs`).
+
+spares-3
+--------
+
+The reset synchronizers' group in the west column takes one flop on each
+clock, as review row E4 asked. The slice is the same as in spares-2 (its DEF
+has the same SHA-256 sum), and a second build of the top in another folder
+gave the same DEF too.
+
+=====================================  ===============
+Figure                                 gsob_top
+=====================================  ===============
+setup at SS / hold at FF               +11.7 / +10.7 ps
+clk insertion / skew (clock-skew)      574.4 / 52.3 ps
+s_axi_aclk insertion / skew            563.9 / 65.0 ps
+port registers from the mean           19.9 / 35.1 ps
+idle power (idle-power)                11.9% of full load
+standard cell area                     5,508.0 um2
+=====================================  ===============
+
+The top's standard cell area is 2.2% above release 1.1's 5,387.8 um2: the
+416 spares take about 55 um2, and the east column's local tree about 300
+delay buffers more, because its latest group stands 12 ps past the target
+and every earlier group is delayed to it. That is past the 2% that the
+sign-off command's record check allows, so the figures were recorded again
+for release 1.2 (see release-1.2). The free-running clock at idle rose to
+2.67 mW, which takes the idle power from 10.7% to 11.9%.
