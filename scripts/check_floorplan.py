@@ -22,6 +22,8 @@ TARGETS = {
 UTILIZATION_TOLERANCE = 0.015
 SLICE_MASTER = "gsob_slice"
 CLOCK_GATE_PREFIX = "ICG"
+# Spare flops stay off the scan chains until a fix takes one into use
+SPARE_PREFIX = "spare_"
 
 
 class Checker:
@@ -461,16 +463,20 @@ def check_scan(checker, settings, design, masters):
     scan = []
     plain = []
     synchronizers = []
+    spares = []
     for name, component in design["components"].items():
         master = component["master"]
-        if master.startswith("SDF"):
+        if master.startswith("SDF") and unescape(name).startswith(SPARE_PREFIX):
+            spares.append(name)
+        elif master.startswith("SDF"):
             scan.append(name)
         elif master.startswith("DFFASR") or any(re.match("^" + re.escape(p).replace(r"\*", ".*") + "$", unescape(name)) for p in keep):
             synchronizers.append(name)
         elif master.startswith("DFF"):
             plain.append(name)
     checker.result("scan flops", not plain and scan,
-                   f"{len(scan)} scan flops, {len(synchronizers)} synchronizer flops kept, {len(plain)} plain flops"
+                   f"{len(scan)} scan flops, {len(synchronizers)} synchronizer flops kept, {len(plain)} plain flops, "
+                   f"{len(spares)} spare flops left off the chains"
                    + (f", first {unescape(plain[0])}" if plain else ""))
     enable = settings.get("scan_enable", "scan_en")
     pin_nets = {}

@@ -186,7 +186,10 @@ def main():
 
     # Hold the lists to the scan flops of the netlist
     errors = 0
-    scan_flops = {name for name, master in instances.items() if master.startswith("SDF")}
+    # Leave out the spare flops, which stay off the chains until a fix takes
+    # one into use
+    spare_flops = {name for name, master in instances.items() if master.startswith("SDF") and name.startswith("spare_")}
+    scan_flops = {name for name, master in instances.items() if master.startswith("SDF")} - spare_flops
     listed = [flop.replace("\\", "") for chain in chains for flop in chain["flops"]]
     strangers = [name for name in listed if name not in scan_flops]
     unlisted = scan_flops - set(listed)
@@ -199,7 +202,8 @@ def main():
     if len(set(listed)) != len(listed):
         fail(f"chain list: {len(listed) - len(set(listed))} flops are listed twice")
         errors += 1
-    say(f"{args.level}: {len(scan_flops)} scan flops in the netlist, {len(listed)} on the listed chains")
+    say(f"{args.level}: {len(scan_flops)} scan flops in the netlist, {len(listed)} on the listed chains, "
+        f"{len(spare_flops)} spare flops left off them")
 
     # Map each scan input to its chain and length
     expected = {}
