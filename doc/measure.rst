@@ -221,6 +221,21 @@ gated. The utilization target is set after placement, and routing adds
 repair and hold cells, so a routed slice sits above the figure that the
 floorplan was sized for.
 
+Spare inventory
+---------------
+
+``make spares`` reads the routed DEF of each level and writes its spare
+inventory to ``build/spares/gsob_slice.txt`` and ``build/spares/gsob_top.txt``:
+every spare with its cell, location and region, then counts by region, by
+cell and by the clock net of the flops, and the spares' share of the placed
+standard cells without taps and fill. It fails when a level holds another
+number of groups than its settings ask for (``spare_groups``), when a group
+lacks a cell of its kind, when a spare's input is open or on a net other than
+its group's low tie (a flop's clock aside), and when a spare's output drives a
+net. ``make spares-selftest``, which CI runs on the placed slice, passes only
+when the inventory fails on a copy of the DEF with one spare input left open
+and on one with a spare output joined to a net.
+
 Self-test
 ---------
 
