@@ -165,7 +165,11 @@ if {$over > 0} {
 }
 
 flow_step "trunk layer share from the routed DEF"
-flow_report_trunk $build_dir/eco/$design.def $trunk_layers $build_dir/eco/trunk.txt
+set trunk_short [flow_report_trunk $build_dir/eco/$design.def $trunk_layers $build_dir/eco/trunk.txt]
+
+if {$trunk_short} {
+  error "a trunk net keeps less than its share on the trunk layers, see $build_dir/eco/trunk.txt"
+}
 
 if {$violations > 0} {
   error "the ECO left $violations router violations"

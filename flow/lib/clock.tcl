@@ -202,7 +202,8 @@ proc flow_delay_side_gates {clock port root_gate buffer step} {
 }
 
 # Find the level's trunk nets in a routed DEF, sum each one's wire length by
-# layer and print the share on the trunk layers. The nets are found in the DEF
+# layer and print the share on the trunk layers, returning 1 when a net keeps
+# too little there. The nets are found in the DEF
 # by the trunk-share script's definition, not taken from the lists that hold
 # the trunk on its layers, which also hold the AXI clock's last tap net.
 proc flow_report_trunk {def layers report} {
@@ -215,6 +216,7 @@ proc flow_report_trunk {def layers report} {
   foreach line [split $result \n] {
     puts "  $line"
   }
+  return [regexp -line {^FAIL} $result]
 }
 
 # Find the register clock pins on paths from input ports or to output ports,
