@@ -588,7 +588,10 @@ the last round measured and the same 3 ps. A chain so ends up to one buffer
 port registers and the skew limit. Rounded to the nearest buffer at the
 nominal 20 ps, the chains overshot, since a spread buffer delays 24 to 26 ps,
 and the channel 1 merge stage's registers came out at 619.6 ps in the run
-spares-1. Behind
+spares-1. A second round can start on the side of the gate where the first
+ended, which leaves two buffers side by side on a net too short for the
+trunk layers (three such nets kept 0% in spares-3), so the top's ECO mirrors
+the rest of such a chain about its gate before its repairs. Behind
 the gate, the same delay took 111 ps from the gate's enable setup (the drain
 select's credit into the channel 0 gate), which the enable does not have.
 The enables of these gates come from registers of the top, and the flow

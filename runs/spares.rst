@@ -1,7 +1,7 @@
-spares-1 to spares-3: spare cells in the layouts
+spares-1 to spares-5: spare cells in the layouts
 ================================================
 
-These three runs laid out both levels with the spare cell groups in, from
+These five runs laid out both levels with the spare cell groups in, from
 the placement stage on, with `make gds-top` and the flow's own reports. They
 ran on the working tree between commits bc205b4 and the release commit, one
 after another as each fix went in, and only the changes named below differ
@@ -95,3 +95,47 @@ and every earlier group is delayed to it. That is past the 2% that the
 sign-off command's record check allows, so the figures were recorded again
 for release 1.2 (see release-1.2). The free-running clock at idle rose to
 2.67 mW, which takes the idle power from 10.7% to 11.9%.
+
+The trunk-share script, run in the first attempt at the release run on this
+layout, failed the top: three nets of the gates' delay chains, 0.1 um long on
+M2, kept 0% on the trunk layers.
+
+::
+
+    trunk-share:   u_clock_reset.u_datapath_gate.u_cell_channel1_delay_net22744: 0.1 um, 0.0 % on M6+M7 (M2 0.1 M3 0.0)
+    trunk-share: FAIL trunk layer share of gsob_top: 0.0 % at u_clock_reset.u_datapath_gate.u_cell_channel1_delay_net22744 (at least 90 %)
+
+A chain laid in two rounds had started its second round on the side of the
+gate where the first round ended, so two buffers stood side by side. The
+flow's own trunk report had printed the same failure, and nothing acted on
+it.
+
+spares-4
+--------
+
+The chain's sides alternate across its rounds in the clock stage. The trunk
+passed (93.5% at worst), but every cell from the clock stage on moved, and
+setup at SS came out at -20.8 ps on two long paths across the die
+(`u_drain_select.g_column[4].pull_port_q` to `u_slice4/drn_pull`, and
+`u_slice7/err_write` to `u_axi_regs.err_q[7]` behind eight hold buffers),
+which the ECO's setup repair did not mend. This change was taken back.
+
+spares-5
+--------
+
+The clock stage is spares-3's again, and the top's ECO mirrors the rest of a
+chain about its gate where two buffers in a row stand on one side, before
+its repairs, and routes the moved buffers again. It mirrored 64 buffers.
+
+=====================================  ===============
+Figure                                 gsob_top
+=====================================  ===============
+setup at SS / hold at FF (flow)        +0.4 / +10.7 ps
+least trunk share (flow)               93.5%
+router violations                      0
+=====================================  ===============
+
+The moved chains made hold at FF 3.1 ps before the ECO's hold repair, which
+added 434 hold buffers and left setup at +0.4 ps, on the path from the core
+reset synchronizer to `u_axi_regs.err_q[0]`. This is the layout of release
+1.2.
