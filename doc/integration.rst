@@ -503,6 +503,11 @@ Open items
 
 These items of release-1.1 bear on integration.
 
+* Release 1.2, which adds the spare cells, is not signed off. In its layout
+  (spares-3) three nets of the top's gate delay chains keep 0% on the trunk
+  layers, and its recorded sign-off run and release-bar runs are not made.
+  There, clk's latest register is at 574.4 ps and its skew 52.3 ps.
+
 * The core clock uses most of its budget inside the block: its latest
   register is at 595.0 ps against 600 ps and its skew is 90.1 ps against
   100 ps, at SS with the grade. The Liberty views carry these arrivals, so

@@ -264,3 +264,66 @@ and compared by its `record` check; it is not edited by hand.
      - 0
      - 0
      - 295,886 die
+   * - `spares-1 <spares.rst>`_
+     - slice
+     - ECO (flow)
+     - 0 (+4.8)
+     - 0
+     - +14.5
+     - \-
+     - 0
+     - 28,847 die
+   * - `spares-1 <spares.rst>`_
+     - top
+     - ECO (flow)
+     - 0 (+7.6)
+     - 0
+     - +10.5
+     - \-
+     - 0
+     - 295,886 die
+   * - `spares-3 <spares.rst>`_
+     - slice
+     - whole sign-off, release bars, PASS
+     - +12.1
+     - 0
+     - +13.1
+     - \-
+     - 0
+     - 28,847 die
+   * - `spares-3 <spares.rst>`_
+     - top
+     - ECO (flow); trunk-share fails
+     - 0 (+11.7)
+     - 0
+     - +10.7
+     - \-
+     - 0
+     - 295,886 die
+   * - `spares-4 <spares.rst>`_
+     - top
+     - ECO (flow)
+     - -20.8
+     - -40.7
+     - +10.8
+     - \-
+     - 0
+     - 295,886 die
+   * - `spares-5 <spares.rst>`_
+     - top
+     - ECO (flow); clock-skew fails
+     - 0 (+0.4)
+     - 0
+     - +10.7
+     - \-
+     - 0
+     - 295,886 die
+   * - `spares-6 <spares.rst>`_
+     - top
+     - ECO (flow)
+     - 0 (+11.3)
+     - 0
+     - -4.1
+     - \-
+     - 0
+     - 295,886 die

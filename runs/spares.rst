@@ -123,19 +123,53 @@ which the ECO's setup repair did not mend. This change was taken back.
 spares-5
 --------
 
-The clock stage is spares-3's again, and the top's ECO mirrors the rest of a
-chain about its gate where two buffers in a row stand on one side, before
-its repairs, and routes the moved buffers again. It mirrored 64 buffers.
+The clock stage is spares-3's again, and the top's ECO mirrored the rest of
+a chain about its gate where two buffers in a row stood on one side, before
+its repairs. It mirrored 64 buffers, because it also took the unspread
+chains in front of the inferred gates below the roots for gate chains. The
+trunk passed (93.5%) and sign-off's slack check passed on this layout
+(48 of 48 items, in a run limited to the checks that record figures), but
+the clock-skew script put clk's latest register at 604.0 ps, past the
+600 ps limit: the registers of merge stage 1 came 30 ps later than in
+spares-3.
 
-=====================================  ===============
-Figure                                 gsob_top
-=====================================  ===============
-setup at SS / hold at FF (flow)        +0.4 / +10.7 ps
-least trunk share (flow)               93.5%
-router violations                      0
-=====================================  ===============
+::
 
-The moved chains made hold at FF 3.1 ps before the ECO's hold repair, which
-added 434 hold buffers and left setup at +0.4 ps, on the path from the core
-reset synchronizer to `u_axi_regs.err_q[0]`. This is the layout of release
-1.2.
+    FIGURE clock_insertion_clk_ps 604.0
+    clock-skew: FAIL insertion delay of clk: 604.0 ps (at most 600 ps)
+
+A second try that moved the second buffer of every pair within 2 um, on the
+same wrong set of chains, moved 87 buffers and was worse (hold at FF -3.8 ps,
+latest register 630.4 ps in the flow's report); it was not measured further.
+
+spares-6
+--------
+
+The ECO looked only at the chains in front of the top's instantiated gates,
+and moved the second buffer of a pair that stood within 1 um outwards, 8 um
+from the first. It moved the three buffers of spares-3's short nets (two in
+the channel 1 gate's chain, one in channel 2's), and the trunk passed
+(93.5%), but the flow's report after the ECO put the merge stage 1 registers
+at 631.3 ps and hold at FF at -4.1 ps. In the routed clock path the two
+moved buffers of the channel 1 chain drive 5.3 and 5.6 fF at 34 ps each,
+against about 2.7 fF and 26 ps for the others, which does not account for
+the whole rise. The cause was not found in the session, and the ECO's chain
+moves were taken out again.
+
+Where the layouts stand
+-----------------------
+
+The flow builds spares-3's layout again (the clock stage of spares-3, and an
+ECO without chain moves). Of the project's scripts on it, the clock-skew,
+idle-power and spare inventory pass and the trunk-share script fails on the
+three short chain nets of the top. The release run of release 1.2, a clean
+`make signoff` with the release bars, was started three times and stopped:
+the first time because the floorplan check and the scan shift counted the
+spare flops as unstitched (fixed in 1cd0bae), the second time once the
+trunk-share script had failed on spares-3 in it, and the third time once the
+clock-skew script had failed on spares-5 (604.0 ps). In the second and third
+runs the slice's sign-off passed with the release bars:
+
+::
+
+    SIGNOFF PASS gsob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
