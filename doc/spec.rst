@@ -590,10 +590,11 @@ nominal 20 ps, the chains overshot, since a spread buffer delays 24 to 26 ps,
 and the channel 1 merge stage's registers came out at 619.6 ps in the run
 spares-1. A second round can start on the side of the gate where the first
 ended, which leaves two buffers side by side on a net too short for the
-trunk layers. Three such nets keep 0% in spares-3, the current layout, and
-the trunk-share script fails on them. The fixes tried so far, in the clock
-stage and in the ECO, moved other paths or the gates' registers past their
-limits (spares-4 to spares-6), so this stays open. Behind
+trunk layers (three such nets kept 0% in spares-3). The top's ECO takes out
+the second buffer of such a pair, which makes the gate's registers one
+buffer earlier, within the bound above. Moving the buffer apart instead, or
+alternating the sides across rounds in the clock stage, moved the gates'
+registers or other paths past their limits (spares-4 to spares-6). Behind
 the gate, the same delay took 111 ps from the gate's enable setup (the drain
 select's credit into the channel 0 gate), which the enable does not have.
 The enables of these gates come from registers of the top, and the flow

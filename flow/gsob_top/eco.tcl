@@ -95,6 +95,56 @@ set snapshot [flow_eco_snapshot]
 remove_fillers
 global_route -start_incremental
 
+# Take out the second of two buffers in a row that stand within 1 um in the
+# delay chain in front of one of the top's instantiated gates. A chain laid
+# in two rounds can start its second round on the side where the first ended,
+# which leaves a net of 0.1 um that cannot keep its share on the trunk
+# layers. Moving such a buffer instead put the gate's registers 30 to 56 ps
+# later (spares-5 and spares-6).
+set removed 0
+set gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match $trunk_gate_pattern [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set chain {}
+  set iterm [$gate findITerm CLK]
+  while {[$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![flow_is_repeater $inst] || ![string match *_delay* [$inst getName]]} {
+      break
+    }
+    set chain [linsert $chain 0 $inst]
+    set iterm [$inst findITerm A]
+  }
+  set previous ""
+  foreach inst $chain {
+    if {$previous ne "" && abs([[$inst getBBox] xCenter] - [[$previous getBBox] xCenter]) < [flow_um 1.0]} {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      $input setDoNotTouch 0
+      $output setDoNotTouch 0
+      foreach load [flow_net_loads $output] {
+        $load disconnect
+        $load connect $input
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      $input setDoNotTouch 1
+      incr removed
+      continue
+    }
+    set previous $inst
+  }
+}
+flow_step "took out $removed delay buffers of the gates' chains that stood beside the one before"
+
 
 # The scan enable's tree and the scan wires between the slices are repaired
 # too, which the functional constraints hold low everywhere else. Left
