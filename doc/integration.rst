@@ -490,23 +490,22 @@ Level               Groups  Regions (groups)
 ==================  ======  =================================================
 
 The shares count the spares against the level's placed standard cells
-without taps and fill (26,212 in the slice, 42,113 in the top). By cell, a
+without taps and fill (26,212 in the slice, 42,110 in the top). By cell, a
 slice holds 32 `SDFHx1`, 32 `INVx1`, 32 `BUFx2` and 16 of each other cell,
 and the top 52, 52, 52 and 26. The slice's spare flops are on the root
 gate's clock. At the top, the flops of the output stage and the merge stages
 are on the datapath gate's clock, those of the other east column units on
 `clk`, and the west column's on `s_axi_aclk`, but for one flop of the
-synchronizers' group on `clk`. The figures come from spares-3.
+synchronizers' group on `clk`. The figures come from spares-7.
 
 Open items
 ----------
 
 These items of release-1.1 bear on integration.
 
-* Release 1.2, which adds the spare cells, is not signed off. In its layout
-  (spares-3) three nets of the top's gate delay chains keep 0% on the trunk
-  layers, and its recorded sign-off run and release-bar runs are not made.
-  There, clk's latest register is at 574.4 ps and its skew 52.3 ps.
+* Release 1.2, which adds the spare cells, is not signed off: its recorded
+  sign-off run and release-bar runs are not made. In its current layout
+  (spares-7) clk's latest register is at 566.5 ps and its skew 49.6 ps.
 
 * The core clock uses most of its budget inside the block: its latest
   register is at 595.0 ps against 600 ps and its skew is 90.1 ps against

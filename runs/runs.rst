@@ -327,3 +327,12 @@ and compared by its `record` check; it is not edited by hand.
      - \-
      - 0
      - 295,886 die
+   * - `spares-7 <spares.rst>`_
+     - top
+     - ECO (flow); scripts pass
+     - 0 (+12.0)
+     - 0
+     - +10.7
+     - \-
+     - 0
+     - 295,886 die

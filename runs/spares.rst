@@ -1,7 +1,7 @@
-spares-1 to spares-5: spare cells in the layouts
+spares-1 to spares-7: spare cells in the layouts
 ================================================
 
-These five runs laid out both levels with the spare cell groups in, from
+These seven runs laid out both levels with the spare cell groups in, from
 the placement stage on, with `make gds-top` and the flow's own reports. They
 ran on the working tree between commits bc205b4 and the release commit, one
 after another as each fix went in, and only the changes named below differ
@@ -153,22 +153,47 @@ the channel 1 gate's chain, one in channel 2's), and the trunk passed
 at 631.3 ps and hold at FF at -4.1 ps. In the routed clock path the two
 moved buffers of the channel 1 chain drive 5.3 and 5.6 fF at 34 ps each,
 against about 2.7 fF and 26 ps for the others, which does not account for
-the whole rise. The cause was not found in the session, and the ECO's chain
-moves were taken out again.
+the whole rise. The cause was not found, and the ECO's chain moves were
+taken out again.
+
+spares-7
+--------
+
+The top's ECO takes out the second buffer of each pair that stands within
+1 um in the chains in front of the top's instantiated gates, before its
+repairs. It took out three: two in the channel 1 gate's chain and one in
+channel 2's. Setup and hold needed no repair in the ECO.
+
+=====================================  ===============
+Figure                                 gsob_top
+=====================================  ===============
+setup at SS / hold at FF (flow)        +12.0 / +10.7 ps
+router violations                      0
+clk insertion / skew (clock-skew)      566.5 / 49.6 ps
+s_axi_aclk insertion / skew            564.0 / 65.1 ps
+port registers from the mean           19.9 / 35.1 ps
+trunk share, slice / top               94.4% / 93.5%
+gated flops, slice / top               99.9% / 91.3%
+SLVT share, slice / top                6.8% / 12.1%
+slice utilization, centre channel      53.34%, 11.880 um
+idle power (idle-power)                11.9% of full load
+spares, slice / top                    256 (0.98%) / 416 (0.99%)
+=====================================  ===============
+
+Sign-off's checks run on this top with `--only` are given below; the rest of
+the sign-off, and the release runs, were not made on it.
 
 Where the layouts stand
 -----------------------
 
-The flow builds spares-3's layout again (the clock stage of spares-3, and an
-ECO without chain moves). Of the project's scripts on it, the clock-skew,
-idle-power and spare inventory pass and the trunk-share script fails on the
-three short chain nets of the top. The release run of release 1.2, a clean
-`make signoff` with the release bars, was started three times and stopped:
-the first time because the floorplan check and the scan shift counted the
-spare flops as unstitched (fixed in 1cd0bae), the second time once the
-trunk-share script had failed on spares-3 in it, and the third time once the
-clock-skew script had failed on spares-5 (604.0 ps). In the second and third
-runs the slice's sign-off passed with the release bars:
+The flow builds spares-7's layout, and the slice of spares-2, which has not
+changed since. The release run of release 1.2, a clean `make signoff` with
+the release bars, was started three times and stopped: the first time
+because the floorplan check and the scan shift counted the spare flops as
+unstitched (fixed in 1cd0bae), the second time once the trunk-share script
+had failed on spares-3 in it, and the third time once the clock-skew script
+had failed on spares-5 (604.0 ps). In the second and third runs the slice's
+sign-off passed with the release bars:
 
 ::
 
