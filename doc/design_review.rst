@@ -307,5 +307,5 @@ of the top testbench (`+test=...`), described in the verification guide.
    * - E10
      - The plan cites a figure of the run spares-1, which had no record.
      - minor
-     - The release 1.2 record describes the runs spares-1 to spares-3.
-     - release 1.2 run record
+     - The run record of the spare layouts describes the runs spares-1 to spares-7.
+     - run record of the spare layouts
