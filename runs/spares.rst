@@ -180,8 +180,18 @@ idle power (idle-power)                11.9% of full load
 spares, slice / top                    256 (0.98%) / 416 (0.99%)
 =====================================  ===============
 
-Sign-off's checks run on this top with `--only` are given below; the rest of
-the sign-off, and the release runs, were not made on it.
+Sign-off's equivalence, slack, electrical, LVS and DRC checks passed on this
+top, in one run limited to them (`--only equiv,slack,electrical,lvs,drc`).
+The rest of the top's sign-off, and the release runs, were not made on it.
+
+::
+
+    PASS  equiv        6 of 6 items passed, 52 s
+    PASS  electrical   13 of 13 items passed, 1078 s
+    PASS  slack        48 of 48 items passed, 1079 s
+    PASS  lvs          7 of 7 items passed, 1174 s
+    PASS  drc          3 of 3 items passed, 2125 s
+    figures: period_ns=1 setup_slack_ns=0.01537 hold_slack_ns=0.006964
 
 Where the layouts stand
 -----------------------
