@@ -75,7 +75,8 @@
       "+test=empty",
       "+test=single +verilator+rand+reset+2",
       "+test=errors",
-      "+test=directed"
+      "+test=directed",
+      "+test=full_skips"
     ]
   },
   "spec": "doc/spec.rst",

@@ -128,6 +128,11 @@ Plusargs                    What the run does
                             schedules under back-pressure, and waves with
                             rewrites, uncounted rows and a count word in the
                             cycle of the last row.
+`+test=full_skips`          In every slice, a wave of 5, 8 or 12 rows and two
+                            one-row waves fill the schedule, and an empty run
+                            and a one-row wave follow them. Then the same
+                            with a one-row wave of the next slice between
+                            the run and the slice's own wave.
 ==========================  ==================================================
 
 The slot-reuse trace queues X (slice 1, not counted), then A (slice 0, slot
@@ -167,6 +172,16 @@ Empty run reported alone
     an uncounted wave of the next slice holds in the schedule, so the run is
     reported without the wave behind it. The case is repeated with the wave
     behind the run counted only after the run has been reported.
+
+Empty run behind a full schedule
+    Slice s holds A1 (5, 8 or 12 rows), A2 and A3 (one row each), a run of
+    one or two empty waves and B (one row), with A1 counted last. The three
+    lists fill the schedule, so the slice reports the run alone and B only
+    when the list of A1 frees. In column 3 the top pulls the row of A3 in the
+    cycle in which B's report is in its capture register. The rows must
+    leave in consecutive cycles, because B is counted long before it is next
+    (Bluster-GSOB interface, section Output port). The case is repeated with
+    a one-row wave of slice s + 1 between the run and B.
 
 Token for a reused slot
     Slice s holds A (two rows) and E (empty), and the next wave is in another
@@ -478,17 +493,57 @@ slice      bit 3 of `packed_count[0]` stuck at 0 in     schedule proof: a
 top        bit 1 of lane position 30 of schedule list   schedule proof: the
            2 stuck at 1 (`u_slice3`)                    bit is 1 whenever the
                                                         list is held
-top        the skip term of `stage1_report` stuck at 0  not answered
-           (`u_slice4`)
+top        the skip term of `stage1_report` stuck at 0  no change at the ports
+           (`u_slice4`)                                 in columns 0 to 2 (see
+                                                        below); the
+                                                        `full_skips` run in
+                                                        column 3
 =========  ===========================================  =======================
 
 The last mutant makes a slice hold a run of empty waves until the wave
-behind it has room in the schedule, and report both together. Three
-non-empty waves of the same slice fill the schedule ahead of such a run, and
-the first of their lists frees before the drain can come to the run, so no
-run has shown a difference at the top's ports. The slice watch does not
-check the timing of `wave_` reports, and the top's mutant builds have no
-`gsob_slice` for it to watch. No proof has been made.
+behind it has room in the schedule, and report both together. Only the
+slice's `wave_` reports change. The top sees the change only if it comes to
+the run before the held report has reached its wave status.
+
+Let A1, A2 and A3 be the waves of the slice whose lists fill the schedule,
+in order, with the run behind A3 and B, the wave that is held with it, after
+the run. Let A1 be reported at edge r with its last row n. The held report leaves at the edge X at which the drain reads
+row n of A1, because that read frees the list. The drain reads at most one
+row per cycle and only while the output FIFO has room, and the top pulls row
+k of A1 no earlier than edge r + 4 + c + k at a slice of column c. So either
+X = r + 1 + n, and the slice samples the pull of row n at X + 3 + c or
+later, or the read waited for the pull of row n - 4, which the slice sampled
+at X, and the pull of row n comes at X + 4 or later. A2 and A3 add a row
+each, and the top registers a pull c + 1 edges before the slice samples it.
+The top therefore decides the pull of the last row of A3, and with it the
+pop that reaches the run, in the cycle that ends at X + 4 (columns 0 and 1),
+X + 3 (column 2) or X + 2 (column 3) at the earliest. The held report is
+captured at X + 1 and applied to the wave status at X + 2.
+
+In columns 0 to 2 the status therefore holds the run and the wave behind it
+when the top decides that pop. From X + 2 on the status is the same as
+after the design's two reports, because the run moves the slice's unreported
+pointer by its length and the wave is marked at the same entry. Before
+X + 2, the design's early report of the run moves only that pointer. The
+top reads it when it takes a report against the slice's stop, which needs
+the stop on the first unreported token or the head waiting for a report of
+that slice, and neither holds while A3 lies behind the head. It also reads
+it to place the slice's stop after a pop, which reaches past A3 only with
+the pop that makes A3 the head. That pop comes at least a cycle before the
+last pull of A3, in the cycle that ends at X + 2 or later. There the held
+report, or the status that it has updated, places the stop on B, as the
+design's report of B does. The mutant in `u_slice4` (column 0) therefore
+changes nothing at the top's ports. The `+trace` output of every run of
+`make bench` and of random seeds 5 to 40 was the same, cycle by cycle, for
+the design and this mutant. No formal proof has been made.
+
+In column 3, with A2 and A3 of one row each and A1 long enough to fill the
+output FIFO, the held report is still in the capture register when the top
+pops A3. The top then makes the run its head, and because it never pulls a
+one-row wave in the cycle that pops the empty run ahead of it, B leaves one
+cycle late. The `full_skips` run fails on that idle cycle with the mutant
+in `u_slice7` alone or in every slice (then in slices 3 and 7), and passes on
+the design.
 
 The sign-off command's release bars judge the slice's mutants by its own
 bench alone, which is the top's testbench without the watch. There the

@@ -1606,6 +1606,48 @@ module gsob_tb;
         read_all();
     endtask
 
+    task automatic run_full_skips();
+        int cores[$];
+        int slots[$];
+        logic [127:0] counts[$];
+        int long_rows[3] = '{5, 8, 12};
+        knobs_plain();
+
+        // Fill the schedule ahead of an empty run and a one-row wave
+        // The two one-row waves bring the last pull of the third list close to the report
+        // that the run's wave gets when the first list frees.
+        for (int s = 0; s < CORES; s++)
+            foreach (long_rows[k]) begin
+                $display("BENCH slice %0d: %0d rows, two one-row waves, %0d empty waves and a one-row wave",
+                         s, long_rows[k], k < 2 ? 2 : 1);
+                cores = '{s, s, s, s};
+                slots = '{0, 1, 2, 3};
+                counts = '{lane_rows(s, 4) | lane_rows(31 - s, long_rows[k] - 4), one_row_counts(k),
+                           one_row_counts(31 - k), '0};
+                if (k < 2) begin
+                    cores.push_back(s);
+                    slots.push_back(4);
+                    counts.push_back('0);
+                end
+                cores.push_back(s);
+                slots.push_back(5);
+                counts.push_back(one_row_counts(16 + s));
+                unbroken_burst("one-row wave behind an empty run", cores, slots, counts);
+            end
+
+        // Put a one-row wave of the next slice behind the run
+        for (int s = 0; s < CORES; s++) begin
+            $display("BENCH slice %0d: the same with a one-row wave of slice %0d after the empty run",
+                     s, (s + 1) % CORES);
+            cores = '{s, s, s, s, (s + 1) % CORES, s};
+            slots = '{0, 1, 2, 3, 6, 4};
+            counts = '{lane_rows(s, 8), one_row_counts(2), one_row_counts(29), '0,
+                       one_row_counts(s), lane_rows(31 - s, 2)};
+            unbroken_burst("one-row wave of another slice behind an empty run", cores, slots, counts);
+        end
+        read_all();
+    endtask
+
     task automatic run_single();
         int cores[$];
         int slots[$];
@@ -2119,6 +2161,7 @@ module gsob_tb;
             "single":     run_single();
             "errors":     run_errors();
             "directed":   run_directed();
+            "full_skips": run_full_skips();
             default:      bench_fail($sformatf("unknown test %s", test_name));
         endcase
 
