@@ -75,8 +75,7 @@
       "+test=empty",
       "+test=single +verilator+rand+reset+2",
       "+test=errors",
-      "+test=directed",
-      "+test=full_skips"
+      "+test=directed"
     ]
   },
   "spec": "doc/spec.rst",

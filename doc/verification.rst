@@ -96,7 +96,9 @@ Plusargs                    What the run does
                             the core must keep. Then the four control toggle
                             cases for an AXI reset, and an AXI reset followed
                             by a core reset with no `CTRL` write between them.
-`+test=empty`               Sixteen empty waves across slices between two
+`+test=empty`               First the case of an empty run behind a full
+                            schedule below, from reset, in every slice.
+                            Then sixteen empty waves across slices between two
                             one-row waves, runs of empty waves inside every
                             slice, the two traces of the protocol models
                             below in every slice, an empty run reported
@@ -128,11 +130,14 @@ Plusargs                    What the run does
                             schedules under back-pressure, and waves with
                             rewrites, uncounted rows and a count word in the
                             cycle of the last row.
-`+test=full_skips`          In every slice, a wave of 5, 8 or 12 rows and two
-                            one-row waves fill the schedule, and an empty run
-                            and a one-row wave follow them. Then the same
-                            with a one-row wave of the next slice between
-                            the run and the slice's own wave.
+`+test=full_skips`          The first part of `+test=empty` alone: in every
+                            slice, a wave of 5, 8 or 12 rows and two one-row
+                            waves fill the schedule, and an empty run and a
+                            one-row wave follow them. Then the same with a
+                            one-row wave of the next slice between the run
+                            and the slice's own wave. It is not in the list
+                            of runs, because the sign-off command takes at
+                            most twelve and `+test=empty` holds it.
 ==========================  ==================================================
 
 The slot-reuse trace queues X (slice 1, not counted), then A (slice 0, slot
@@ -496,8 +501,8 @@ top        bit 1 of lane position 30 of schedule list   schedule proof: the
 top        the skip term of `stage1_report` stuck at 0  no change at the ports
            (`u_slice4`)                                 in columns 0 to 2 (see
                                                         below); the
-                                                        `full_skips` run in
-                                                        column 3
+                                                        `empty` run's first
+                                                        case in column 3
 =========  ===========================================  =======================
 
 The last mutant makes a slice hold a run of empty waves until the wave
@@ -534,14 +539,19 @@ last pull of A3, in the cycle that ends at X + 2 or later. There the held
 report, or the status that it has updated, places the stop on B, as the
 design's report of B does. The mutant in `u_slice4` (column 0) therefore
 changes nothing at the top's ports. The `+trace` output of every run of
-`make bench` and of random seeds 5 to 40 was the same, cycle by cycle, for
-the design and this mutant. No formal proof has been made.
+`make bench`, taken while the case was a run of its own, and of random seeds
+5 to 40 was the same, cycle by cycle, for the design and this mutant. Since
+the case moved to the start of the `empty` run, the evidence for the new
+`empty` run is the sign-off's mutant check, which draws this mutant in
+`u_slice4` and finds every run of its bench passing. No formal proof has
+been made.
 
 In column 3, with A2 and A3 of one row each and A1 long enough to fill the
 output FIFO, the held report is still in the capture register when the top
 pops A3. The top then makes the run its head, and because it never pulls a
 one-row wave in the cycle that pops the empty run ahead of it, B leaves one
-cycle late. The `full_skips` run fails on that idle cycle with the mutant
+cycle late. The first case of the `empty` run (which `+test=full_skips`
+runs alone) fails on that idle cycle with the mutant
 in `u_slice7` alone or in every slice (then in slices 3 and 7), and passes on
 the design.
 

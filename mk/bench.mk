@@ -16,7 +16,7 @@ BENCH_DATA = tests/cases/compaction.hex
 # One word per run, its plusargs joined by commas
 BENCH_RUNS ?= test=workload test=random,seed=1 test=random,seed=2 test=random,seed=3 \
 	test=random,seed=4 test=core_reset,seed=1 test=core_reset,seed=2 test=axi_reset \
-	test=empty test=single,verilator+rand+reset+2 test=errors test=directed test=full_skips
+	test=empty test=single,verilator+rand+reset+2 test=errors test=directed
 
 bench-build: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 

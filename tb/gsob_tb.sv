@@ -1497,6 +1497,10 @@ module gsob_tb;
         int cores[$];
         int slots[$];
         logic [127:0] counts[$];
+
+        // Start from reset with an empty run behind a full schedule, the scenario that
+        // +test=full_skips runs alone, so that the sign-off's list of runs holds it too
+        run_full_skips();
         knobs_plain();
 
         // Place sixteen empty waves across slices between two one-row waves
