@@ -8,16 +8,16 @@ them. You place `gsob_top` as a macro and connect it at its pins. The views
 of the slice are handed over as well, for timing and checks level by level,
 but you do not place a slice yourself.
 
-Both levels pass their whole sign-off runs in release-1.1, the run of
-release 1.1 (commit aaace3d), and the sign-off command's release bars, and
-every target of the project's own scripts is met. The items that bear on integration are listed under `Open items`_
-at the end. Every figure in this guide names the run that produced it.
-Figures marked release-1.1 come from that run or from the project's scripts
-in it. Figures marked release-1.0 or signoff-3 come from earlier runs
-(commits 55bb50c and 0181d15), where release-1.1 gave none in their place;
-the floorplan, the pins, the power grid and the scan chains are the same in
-all three. The pin and
-grid coordinates were read from the routed DEFs and the slice abstract.
+Both levels pass their whole sign-off runs in release-1.2, the run of
+release 1.2 (commit 677df06), whose release-bar runs are not yet made, and every target of the project's
+own scripts is met. The items that bear on integration are listed under
+`Open items`_ at the end. Every figure in this guide names the run that
+produced it. Figures marked release-1.2 come from that run or from the
+project's scripts in it. Figures marked release-1.0 or signoff-3 come from
+earlier runs (commits 55bb50c and 0181d15), where release-1.2 gave none in
+their place; the floorplan, the pins, the power grid and the scan chains are
+the same in all of them. The pin and grid coordinates were read from the
+routed DEFs and the slice abstract.
 
 The two levels
 --------------
@@ -149,10 +149,10 @@ path between them as synchronous.
 
 ==============  ===========  ============  =============  ==================
 Clock           Period       Period        Mean arrival   Insertion / skew
-                (`func`)     (`shift`)     (release-1.1)  (release-1.1)
+                (`func`)     (`shift`)     (release-1.2)  (release-1.2)
 ==============  ===========  ============  =============  ==================
-`clk`           1.0 ns       10 ns         535.1 ps       595.0 / 90.1 ps
-`s_axi_aclk`    2.0 ns       10 ns         523.1 ps       547.4 / 49.5 ps
+`clk`           1.0 ns       10 ns         545.0 ps       566.5 / 49.6 ps
+`s_axi_aclk`    2.0 ns       10 ns         528.8 ps       564.0 / 65.1 ps
 ==============  ===========  ============  =============  ==================
 
 The arrivals are taken from each pin to the registers, flat across both
@@ -170,7 +170,7 @@ the source jitter does not enter it. You must therefore bring each rising
 edge of `s_axi_aclk` to its pin within 8 ps of the coinciding edge of `clk`
 at its pin, early or late, across corners and on-chip variation. The 22 ps of
 setup uncertainty that the offset leaves covers the cycle jitter of the
-source. The worst hold path of the top in release-1.1 had +9.5 ps at FF. Any
+source. The worst hold path of the top in release-1.2 had +7.0 ps at FF. Any
 margin on the paths between the domains is particular to that layout and is
 not part of the allowance. The port budgets
 leave no room for the offset either, because each is counted within the
@@ -246,8 +246,8 @@ every port, `shift`  all but clocks and resets  both          3,000  3,000
 The reset pins have no budget against a clock, as described under Resets.
 
 The block was signed off with a `BUFx4_ASAP7_75t_R` driving every input and
-10 fF on every output. With these budgets the top met setup by +10.7 ps at
-SS and hold by +9.5 ps at FF in release-1.1. When you time the chip with the
+10 fF on every output. With these budgets the top met setup by +15.4 ps at
+SS and hold by +7.0 ps at FF in release-1.2. When you time the chip with the
 Liberty views, their arcs carry the real clock arrivals of the block, and
 the budgets then serve to plan your side of each path.
 
@@ -285,12 +285,13 @@ corner (0.70 V), so the currents below are the power over 0.70 V.
 ==================================  ========  =======  ======================
 Load                                Power     Current  Run
 ==================================  ========  =======  ======================
-whole block, as the IR analysis     430.6 mW  615 mA   release-1.1, sign-off
+whole block, as the IR analysis     431.0 mW  616 mA   release-1.2, sign-off
 loaded it (estimate)                                   of the top
-of which the 64 SRAMs (estimate)    399.8 mW  571 mA   signoff-3, the same
-standard cells at full load         37.8 mW   54 mA    release-1.1,
+of which the 64 SRAMs (estimate)    399.8 mW  571 mA   release-1.2, sign-off
+                                                       of the slice, times 8
+standard cells at full load         38.2 mW   55 mA    release-1.2,
                                                        idle-power
-standard cells idle                 4.0 mW    5.8 mA   release-1.1,
+standard cells idle                 4.5 mW    6.5 mA   release-1.2,
                                                        idle-power
 ==================================  ========  =======  ======================
 
@@ -313,12 +314,13 @@ fed only at its ends adds a drop along itself, which no run has computed.
 ==========  ===========================  ===================  ==========
 Level       Share                        Worst drop           Run
 ==========  ===========================  ===================  ==========
-top grid    2.0%                         VDD 1.57% (11.0 mV)  release-1.1
+top grid    2.0%                         VDD 1.57% (11.0 mV)  release-1.2
                                          VSS 1.57%
-slice       1.0%                         0.47% (3.3 mV)       release-1.1
+slice       1.0%                         VDD 0.48% (3.4 mV)   release-1.2
+                                         VSS 0.44%
 ==========  ===========================  ===================  ==========
 
-Both levels are within their shares in release-1.1. Both figures rest on
+Both levels are within their shares in release-1.2. Both figures rest on
 the SRAM power estimate above.
 
 Routing layers
@@ -420,8 +422,8 @@ Keep these limits in mind when you time the chip with them.
 * The SRAM has only a typical view, which the grade times with 10% more on
   each side at every corner. The slice has a register between every port and
   its SRAMs, and no arc of the views passes through an SRAM. The internal
-  slacks of the slice (+5.1 ps setup at SS and +13.9 ps hold at FF in
-  release-1.1) and the flat timing across the levels include the SRAM paths, and
+  slacks of the slice (+12.1 ps setup at SS and +13.1 ps hold at FF in
+  release-1.2) and the flat timing across the levels include the SRAM paths, and
   those paths are estimates.
 
 Views
@@ -437,18 +439,18 @@ alone. In the table, NAME stands for `gsob_slice` or `gsob_top`.
 ========  ==================  ==================================  =========
 View      Files               Content                             Run
 ========  ==================  ==================================  =========
-GDS       NAME.gds            the filled layout, and in the top   release-1.1
+GDS       NAME.gds            the filled layout, and in the top   release-1.2
                               the routed slice's GDS merged
                               whole into each slice cell
-LEF       NAME.lef            abstract with outline, pins,        release-1.1
+LEF       NAME.lef            abstract with outline, pins,        release-1.2
                               supply pins and obstructions
-Liberty   NAME_ss.lib,        one corner a session, without the   release-1.1
+Liberty   NAME_ss.lib,        one corner a session, without the   release-1.2
           NAME_tt.lib,        port driving cell, with functional
           NAME_ff.lib         and scan arcs
-Verilog   NAME.v,             the netlist without and with the    release-1.1
+Verilog   NAME.v,             the netlist without and with the    release-1.2
           NAME_physical.v     physical cells (taps, fill) and
                               their supplies
-SPEF      NAME_slow.spef,     the parasitics of each corner, as   release-1.1
+SPEF      NAME_slow.spef,     the parasitics of each corner, as   release-1.2
           NAME_typical.spef,  OpenROAD extracts them with the
           NAME_fast.spef      kit's via resistances
 SDC       NAME.func.sdc,      one standalone file for each mode,  none
@@ -459,7 +461,7 @@ SDC       NAME.func.sdc,      one standalone file for each mode,  none
 manifest  manifest.txt        every view with its size and sum    none
 ========  ==================  ==================================  =========
 
-The last column names the run that built each view. release-1.1 built
+The last column names the run that built each view. release-1.2 built
 them all into its own build folder, with 26 views listed in its manifest.
 
 Spare cells
@@ -496,22 +498,18 @@ and the top 52, 52, 52 and 26. The slice's spare flops are on the root
 gate's clock. At the top, the flops of the output stage and the merge stages
 are on the datapath gate's clock, those of the other east column units on
 `clk`, and the west column's on `s_axi_aclk`, but for one flop of the
-synchronizers' group on `clk`. The figures come from spares-7.
+synchronizers' group on `clk`. The figures come from the spare inventory
+script in release-1.2, which found the same counts as in spares-7.
 
 Open items
 ----------
 
-These items of release-1.1 bear on integration.
+These items of release-1.2 bear on integration.
 
-* Release 1.2, which adds the spare cells, is not signed off: its recorded
-  sign-off run and release-bar runs are not made. In its current layout
-  (spares-7) clk's latest register is at 566.5 ps and its skew 49.6 ps.
-
-* The core clock uses most of its budget inside the block: its latest
-  register is at 595.0 ps against 600 ps and its skew is 90.1 ps against
-  100 ps, at SS with the grade. The Liberty views carry these arrivals, so
-  your timing sees them, but the block leaves no room for a later clock
-  inside it.
+* The clocks use most of their insertion budget inside the block: clk's
+  latest register is at 566.5 ps and `s_axi_aclk`'s at 564.0 ps against
+  600 ps, at SS with the grade (release-1.2). The Liberty views carry these
+  arrivals, so your timing sees them.
 * The top's Liberty views carry clock arcs to all 18 scan outputs, also in
   the functional mode. Hold the slices' scan pins, or the scan outputs, at 0
   in your functional mode, as the block's own constraints do, or cut them.

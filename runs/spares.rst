@@ -208,3 +208,8 @@ sign-off passed with the release bars:
 ::
 
     SIGNOFF PASS gsob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Two more starts were stopped (on 31cc0ac, by a shutdown of the machine, and
+on e727fdf, once continuous integration had failed the top's `design`
+check), and the run of release-1.2, on 677df06, built spares-7's layout
+again and passed at both levels.
