@@ -9,9 +9,9 @@ of the slice are handed over as well, for timing and checks level by level,
 but you do not place a slice yourself.
 
 Both levels pass their whole sign-off runs in release-1.2, the run of
-release 1.2 (commit 677df06), whose release-bar runs are not yet made, and every target of the project's
-own scripts is met. The items that bear on integration are listed under
-`Open items`_ at the end. Every figure in this guide names the run that
+release 1.2 (commit 677df06), and the sign-off command's release bars, and
+every target of the project's own scripts is met. The items that bear on
+integration are listed under `Open items`_ at the end. Every figure in this guide names the run that
 produced it. Figures marked release-1.2 come from that run or from the
 project's scripts in it. Figures marked release-1.0 or signoff-3 come from
 earlier runs (commits 55bb50c and 0181d15), where release-1.2 gave none in

@@ -16,15 +16,16 @@ were the audit of the constraints (5,080 s) and the IR analysis (5,903 s). make 
 
     signoff: every level and script passed
 
-The changes since release 1.1 are in spares-1 to spares-7 (`spares.rst`):
-the spare cell groups at both levels, the chains in front of the top's
-clock gates counted short of their target, with the second buffer of a pair
-that stands side by side taken out in the top's ECO, one definition of the
-trunk nets for the flow and the trunk-share script, the slice watch in
-`make bench` and the schedule proof. After spares-7 one case went into the
-top testbench: the `empty` run now begins with an empty run behind a full
-schedule in every slice (the Bluster-GSOB verification plan, section
-Mutants). The RTL is the same as in release 1.1.
+The layout changes since release 1.1 are those of spares-1 to spares-7
+(`spares.rst`): the spare cell groups at both levels, the chains in front of
+the top's clock gates counted short of their target, with the second buffer
+of a pair that stands side by side taken out in the top's ECO, and one
+definition of the trunk nets for the flow and the trunk-share script. Beside
+the layouts, the slice watch went into `make bench` and the schedule proof
+into `make prove`, and after spares-7 one case went into the top testbench:
+the `empty` run now begins with an empty run behind a full schedule in every
+slice (the Bluster-GSOB verification plan, section Mutants). The RTL is the
+same as in release 1.1.
 
 Two earlier starts of this run were stopped. One, on 31cc0ac, ended when
 its machine was shut down during the top's sign-off; its slice sign-off
@@ -164,7 +165,77 @@ slice's utilization counts them too: 53.34% against 53.25% in release 1.1.
 Release bars
 ------------
 
-The release-bar runs on this build have not been made yet.
+The release bars were applied on the same build of 677df06 (the clean clone
+built by the recorded `make signoff` above), each level in a folder of its
+own and one run at a time, with nothing else running beside them:
+
+::
+
+    signoff run signoff/gsob_top.toml --release --out build/signoff/gsob_top_release
+    signoff run signoff/gsob_slice.toml --release --out build/signoff/gsob_slice_release
+
+The top's run took 1 h 54 min (05:12 to 07:06 UTC on 23 December 2026), the
+slice's 8 min 40 s (07:06 to 07:15 UTC). Both end SIGNOFF PASS, with nothing
+open, and their `record` check finds every recorded figure within its bound
+of `runs/signoff.csv`:
+
+::
+
+    SIGNOFF PASS gsob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS gsob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Excerpts of the top's run:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 438 s
+            note: survivor 6 (all): rtl/slice_schedule.sv:58: u_slice3.u_schedule.entry_lane[471] stuck at 1 (Yosys's $dff, pin Q, bit 1 of 5)
+            note: survivor 97 (control): rtl/slice_order.sv:144: 'stage1_skips != '0' stuck at 0, in the logic of u_slice4.u_order.stage1_report
+    PASS  slack        48 of 48 items passed, 2193 s
+    PASS  drc          3 of 3 items passed, 2462 s
+            note: the deck ran on 601 of the die's 3003 windows; --seed draws others
+    PASS  clocks       16 of 16 items passed, 5958 s
+    PASS  sdc          23 of 23 items passed, 5960 s
+    PASS  ir           2 of 2 items passed, 6614 s
+    PASS  routing      6 of 6 items passed, 6816 s
+    PASS  record       23 of 23 items passed, 0 s
+    figures: ... setup_slack_ns=0.01537 hold_slack_ns=0.006964 ... power_mw=431 ...
+
+Excerpts of the slice's run:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 519 s
+            note: survivor 2 (all): rtl/gsob_slice.sv:166: u_order.ord_valid stuck at 1 in 'write_valid_q | count_valid_q | ord_valid', in the logic of u_clock_ctrl.wake
+            note: survivor 6 (all): rtl/slice_out_fifo.sv:77: u_drain.drn_pull stuck at 1 as the condition of 'if (drn_pull) begin', in the logic of u_out_fifo.drn_index
+            note: survivor 12 (all): rtl/slice_clock_ctrl.sv:24: 'rst | scan_en' stuck at 1 in 'rst | scan_en | wake', in the logic of u_clock_ctrl.gate_enable
+            note: survivor 32 (all): rtl/slice_schedule.sv:102: u_compactor.packed_count[3] stuck at 0 in 'packed_count[0] == 4'd1', in the logic of u_schedule.lane_done (Yosys's $eq, pin A, bit 3 of 4)
+            note: survivor 95 (control): rtl/slice_clock_ctrl.sv:21: bit 0 of 'hold_count - 3'd1' inverted, in the logic of u_clock_ctrl.hold_count (Yosys's $sub, pin Y, bit 0 of 3)
+            note: survivor 96 (control): rtl/slice_order.sv:222: '(|waiting) | (order_head != order_tail) | stage1_valid' stuck at 1 in '(|waiting) | (order_head != order_tail) | stage1_valid | stage2_valid', in the logic of u_order.busy
+    PASS  drc          3 of 3 items passed, 433 s
+    PASS  ir           2 of 2 items passed, 519 s
+    PASS  record       22 of 22 items passed, 0 s
+
+At a release the slice's mutants are judged by its own bench alone: 26 of
+30 caught in all (86.7%, limit 85%) and 18 of 20 in control (90.0%, limit
+70%). The recorded run counted the slice's extra bench too and caught 27 of
+30 there (90.0%); the mutant that only the extra bench catches is `drn_pull`
+stuck at 1 in the output FIFO (survivor 6 above). Every other figure in the
+two runs' reports equals the recorded run's, but for the RTL simulation's
+run time (7.6 against 8.2 s at the top, 8.4 against 6.8 s at the slice).
+
+Release 1.2 is therefore signed off at both levels, under the release bars
+too.
+
+Pictures
+--------
+
+The layout pictures (`doc/images/gsob_slice.png` and
+`doc/images/gsob_top.png`, of the placed layouts with each unit and the
+spares in a colour of their own) were drawn again from this build with the
+commands of `make pictures`, into a folder outside the checkout. Both are
+byte for byte the pictures committed with the spare groups, so they were
+left as they are.
 
 Surviving mutants
 -----------------

@@ -354,3 +354,21 @@ and compared by its `record` check; it is not edited by hand.
      - 0
      - 0
      - 295,886 die
+   * - `release-1.2 <release-1.2.rst>`_
+     - slice
+     - whole sign-off, release bars, PASS
+     - +12.1
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 28,847 die
+   * - `release-1.2 <release-1.2.rst>`_
+     - top
+     - whole sign-off, release bars, PASS
+     - +15.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 295,886 die
