@@ -37,22 +37,22 @@ Shader core ports
 Each core has one write port, one count port and one release output, all in
 the `clk` domain.
 
-=======================  =====  ==============================================
-Port                     Dir    Description
-=======================  =====  ==============================================
-`coreN_wr_valid`         in     a row is offered
-`coreN_wr_ready`         out    high whenever the core domain is out of reset
-`coreN_wr_slot[SW-1:0]`  in     wave slot
-`coreN_wr_lane[4:0]`     in     lane
-`coreN_wr_row[2:0]`      in     row within the lane
-`coreN_wr_data[127:0]`   in     attribute row
-`coreN_cnt_valid`        in     a count word is offered
-`coreN_cnt_ready`        out    high whenever the core domain is out of reset
-`coreN_cnt_slot[SW-1:0]` in     wave slot
-`coreN_cnt_data[127:0]`  in     32 four-bit row counts, lane 0 in bits 3:0
-`coreN_rel_valid`        out    one-cycle pulse: the slot is free
-`coreN_rel_slot[SW-1:0]` out    the released slot
-=======================  =====  ==============================================
+========================  =====  ==============================================
+Port                      Dir    Description
+========================  =====  ==============================================
+`coreN_wr_valid`          in     a row is offered
+`coreN_wr_ready`          out    high whenever the core domain is out of reset
+`coreN_wr_slot[SW-1:0]`   in     wave slot
+`coreN_wr_lane[4:0]`      in     lane
+`coreN_wr_row[2:0]`       in     row within the lane
+`coreN_wr_data[127:0]`    in     attribute row
+`coreN_cnt_valid`         in     a count word is offered
+`coreN_cnt_ready`         out    high whenever the core domain is out of reset
+`coreN_cnt_slot[SW-1:0]`  in     wave slot
+`coreN_cnt_data[127:0]`   in     32 four-bit row counts, lane 0 in bits 3:0
+`coreN_rel_valid`         out    one-cycle pulse: the slot is free
+`coreN_rel_slot[SW-1:0]`  out    the released slot
+========================  =====  ==============================================
 
 A core writes a wave's rows in any order and then sends its count word. It
 may reuse a slot only after the slot's release pulse. The outcome of each
@@ -87,7 +87,9 @@ Port                   Dir    Description
 =====================  =====  ================================================
 `ord_valid`            in     an order token is offered
 `ord_ready`            out    the queue has room and the core domain is out
-                              of reset
+                              of reset. A refused token (a duplicate, or a
+                              slot tag of `S` or above) counts against the
+                              room for the two cycles after it is accepted.
 `ord_slice[2:0]`       in     slice (core) of the wave
 `ord_slot[SW-1:0]`     in     slot of the wave
 =====================  =====  ================================================
@@ -95,7 +97,9 @@ Port                   Dir    Description
 The queue holds 8 x `S` tokens. The token may arrive before or after the
 wave's rows and count word. A token for a `{slice, slot}` that already has a
 token in the queue is accepted and dropped, and sets the order error. A token
-whose slot tag is `S` or above is handled alike.
+whose slot tag is `S` or above is handled alike. The token of a slot's next
+wave may come as soon as the previous wave's token has left the queue, before
+the slot's release.
 
 Output port
 -----------
@@ -113,12 +117,15 @@ Port                   Dir    Description
 
 Rows of non-empty waves leave in token order, each wave's rows lane by lane
 and row by row. While `out_valid` is low the other outputs carry no row, and
-`out_last` is low from the end of a core reset until the first row. Empty waves produce nothing. With `out_ready` high, a counted
-non-empty wave that is next in order and whose count word arrived at least 12
-cycles earlier leaves its first row in the cycle after the previous wave's
-last row, so the stream has no idle cycle between non-empty waves. A count
-word accepted at edge 0 for the wave at the head of the queue puts its first
-row on `out_` by edge 12.
+`out_last` is low from the end of a core reset until the first row. Empty
+waves produce nothing. With `out_ready` high, a counted non-empty wave that is
+next in order, whose count word arrived at least 12 cycles earlier and whose
+token and the count words of the empty waves before it arrived at least 13
+cycles earlier, leaves its first row in the cycle after the previous wave's
+last row. A count word accepted at edge 0 for the wave at the head of the
+queue puts its first row on `out_` by edge 12. A token accepted at edge 0 for
+a counted wave, with no other token queued, puts its first row on `out_` by
+edge 13.
 
 AXI4-Lite port
 --------------
@@ -133,7 +140,8 @@ data, in the `s_axi_aclk` domain: `s_axi_awvalid`, `s_axi_awready`,
 * AW and W are accepted in the same cycle: `s_axi_awready` and
   `s_axi_wready` rise only while both valids are high and no write response
   is waiting.
-* The write has taken effect in the core before `s_axi_bvalid` rises. The
+* The write has taken effect in the core before `s_axi_bvalid` rises, unless
+  the core domain is in reset. The table below gives that outcome. The
   response is always OKAY.
 * `s_axi_arready` rises only while no read response is waiting. The response
   is always OKAY, and an unmapped address reads zero.
@@ -154,12 +162,17 @@ Offset       Name             Access  Reset   Content
                                       0008    `WAVE_SLOTS`
 0x004        `CTRL`           RW      0x1     bit 0 `DRAIN_EN`: when low, no
                                               new pull or skip is issued; rows
-                                              already pulled still leave
+                                              already pulled still leave. When
+                                              it is set again, pulls resume by
+                                              the third `clk` edge after
+                                              `s_axi_bvalid` rises. Bits 31:1
+                                              read zero and ignore writes.
 0x008        `VERTEX_BASE`    RW      0x0     read: the current vertex base;
                                               write: the base of the next wave
 0x00C        `STATUS`         RO      0x100   bits 6:0 tokens in the queue;
                                               bit 8 idle: no token queued and
-                                              no row in flight or waiting
+                                              no pulled row that has not yet
+                                              left on `out_`
 0x010        `ERR`            W1C     0x0     bits 7:0 write error of slice
                                               N, bits 15:8 count error of
                                               slice N, bit 16 order error
@@ -190,16 +203,23 @@ error events on any core cycle, odd or even         each one is seen
 `CTRL` written while the core domain is in reset    taken when the core leaves
                                                     reset
 `VERTEX_BASE` written while the core domain is in   lost; the base is zero
-reset                                               after the reset
+reset                                               after the reset. A write
+                                                    accepted after `rst_n`
+                                                    rises and before the core
+                                                    readies rise may be lost
+                                                    or taken.
 AXI reset alone                                     the core keeps `CTRL` and
                                                     `VERTEX_BASE`; no write
                                                     is made or replayed; the
                                                     AXI side's copy of `CTRL`
                                                     returns to 0x1
 core reset alone                                    counters, `ERR` and the
-                                                    base clear; `CTRL` is
-                                                    reloaded from the last AXI
-                                                    write, or its reset value
+                                                    base clear; the core
+                                                    reloads `CTRL` from the
+                                                    AXI side's copy, which
+                                                    holds the last `DRAIN_EN`
+                                                    written since the last AXI
+                                                    reset, or 0x1
 ==================================================  ==========================
 
 Test ports

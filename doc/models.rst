@@ -274,12 +274,11 @@ These points must be settled in the Bluster-GSOB specification or the
 Bluster-GSOB interface. Where a document says nothing, the models take the
 reading given here.
 
-1. The interface does not say when the dispatcher may send the token of a
-   slot's next wave. A token sent after the previous token has left the queue
-   but before its skip or last pull has reached the slice overflows the
-   slice's order list, as the second trace shows. The models assume that the
-   token of a wave follows the release of the slot's previous wave. The
-   interface should state this rule under the order port.
+1. The interface (Order port) lets the dispatcher send the token of a slot's
+   next wave as soon as the previous wave's token has left the queue, before
+   the slot's release. In the models, a token sent before its skip or last
+   pull has reached the slice overflows the slice's order list, as the second
+   trace shows, so the models cover only tokens sent after the release.
 2. The promise of the slice (Bluster-GSOB specification, The pipeline) does
    not hold when the output FIFO is full, which happens when the top drains
    other slices for a while. A row that finds the FIFO full enters it two

@@ -62,10 +62,10 @@ retired        the top has retired the wave and the release is pending
 
 Only the top retires a wave. A non-empty wave is retired when the pull of its
 last row reaches the slice. An empty wave is retired when a skip for it
-reaches the slice. A retired slot is released on `rel_` and is free again in
-the cycle after its release pulse. Because the release never comes before the
-top has dropped the token, at most one token per slot is ever outstanding, and
-a reused slot can never overwrite a wave that the top still holds.
+reaches the slice. A retired slot is released on `rel_` and is free from the
+cycle of its release pulse. Because the release never comes before the top
+has dropped the token, at most one token per slot is in the queue, and a
+reused slot can never overwrite a wave that the top still holds.
 
 Writes and count words follow these rules.
 
@@ -212,8 +212,8 @@ reported.
 
 Up to `WAVE_SLOTS` slots can retire in one cycle. Each retired slot sets a
 pending-release bit. The slice sends one release per cycle on `rel_`, lowest
-slot number first, and the slot is free in the next cycle. The root clock
-gate stays open while any bit is pending.
+slot number first, and the slot is free from the cycle of its release pulse.
+The root clock gate stays open while any bit is pending.
 
 Schedule depth
 ~~~~~~~~~~~~~~
@@ -370,8 +370,9 @@ Edge    Event
 The requirement is at most 12 edges, which this meets with no edge to spare:
 the capture of the core ports took the edge that remained. Back to back
 non-empty waves leave with no idle cycle between them, whichever slices hold
-them and however many empty waves lie between them, once their reports have
-arrived.
+them and however many empty waves lie between them, once their count words
+and tokens have arrived as the Bluster-GSOB interface, section Output port,
+requires.
 
 Clocks, resets and test
 -----------------------
@@ -395,18 +396,20 @@ keeps its own copy of the control fields.
 
 Each reset has a two-flop synchronizer in its own domain, asserted
 asynchronously and released synchronously. Every other flop takes its
-domain's synchronized reset synchronously. The slices get their `rst` from a
-register in the top, held for eight cycles with the clock running after the
-synchronized core reset ends.
+domain's synchronized reset synchronously, except the slices' reset
+registers, which the core reset sets asynchronously. The slices get their
+`rst` from a register in the top, held for eight cycles with the clock
+running after the synchronized core reset ends.
 
 * A reset of the core domain alone discards every wave, empties the queue,
   frees every slot without release pulses, clears the counters and sticky
   error bits, and sets the vertex base to zero. The AXI registers keep their
-  values, and after the reset the core reloads its control copy from the last
-  value written over AXI.
+  values, and after the reset the core reloads `CTRL` from the AXI side's
+  copy, which holds the last `DRAIN_EN` written since the last AXI reset, or
+  0x1.
 * A reset of the AXI domain alone discards any AXI transfer in progress and
-  clears the AXI side's copy of `CTRL`. The core keeps its programmed control
-  and goes on working.
+  returns the AXI side's copy of `CTRL` to 0x1. The core keeps its programmed
+  control and goes on working.
 * While either domain is in reset, the core's copy of the toggle follows the
   AXI toggle without making a pulse, so a reset never makes or replays a
   control write.

@@ -191,8 +191,8 @@ Empty run behind a full schedule
 Token for a reused slot
     Slice s holds A (two rows) and E (empty), and the next wave is in another
     slice. When slot 0 or slot 1 is released, the bench writes a new wave
-    into it and offers its token in the next cycle, which is the earliest
-    that the interface allows. The token must be taken in that cycle.
+    into it and offers its token in the next cycle. The token must be taken
+    in that cycle.
 
 Full schedules
     Five waves with most lanes written are queued in every slice while
@@ -391,9 +391,8 @@ Figure                    Meaning
 `cycles`                  length of the run
 ========================  ====================================================
 
-The token lead of 16 cycles is the bench's own choice. The specification
-bounds the time from a count word to the first row with the token already
-queued, but not the time from a late token to the first row.
+The token lead of 16 cycles is the bench's own choice, above the 13 cycles
+that the Bluster-GSOB interface, section Output port, asks of a token.
 
 What is not covered
 -------------------
