@@ -55,7 +55,7 @@ Port                      Dir    Description
 ========================  =====  ==============================================
 
 A core writes a wave's rows in any order and then sends its count word. It
-may reuse a slot only after the slot's release pulse. The outcome of each
+may reuse a slot from the cycle of the slot's release pulse. The outcome of each
 case where requests meet:
 
 ==============================================  =============================

@@ -289,12 +289,11 @@ reading given here.
    the pull of the same edge, the rows in the read pipeline and the row being
    read. This is the reading that gives the two edges after a full FIFO is
    pulled.
-4. The interface (Output port) promises no idle cycle for a counted non-empty
-   wave whose count word arrived at least 12 cycles earlier, but the empty
-   waves between it and the previous wave also need their count words in time.
-   The models require the reports of the next wave and of every empty wave
-   before it to have left their slices no later than two edges before the edge
-   that registers the previous wave's last pull.
+4. The interface (Output port) asks for the next wave's count word 12 cycles
+   ahead, and for its token and the count words of the empty waves before it
+   13 cycles ahead. The models require the reports of the next wave and of
+   every empty wave before it to have left their slices no later than two
+   edges before the edge that registers the previous wave's last pull.
 5. A counted empty run at the head with no wave being drained is popped in one
    edge without a pull, and the wave behind it is pulled in the next edge.
    This costs a cycle only when the run was reported after the previous wave's
