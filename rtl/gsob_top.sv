@@ -255,7 +255,9 @@ module gsob_top #(
   );
 
   // Slices
-  gsob_slice u_slice0 (
+  gsob_slice #(
+    .WAVE_SLOTS (WAVE_SLOTS)
+  ) u_slice0 (
     .clk        (clk),
     .rst        (slice_rst[0]),
     .wr_valid   (core0_wr_valid),
@@ -289,7 +291,9 @@ module gsob_top #(
     .scan_out   (scan_out[1:0])
   );
 
-  gsob_slice u_slice1 (
+  gsob_slice #(
+    .WAVE_SLOTS (WAVE_SLOTS)
+  ) u_slice1 (
     .clk        (clk),
     .rst        (slice_rst[1]),
     .wr_valid   (core1_wr_valid),
@@ -323,7 +327,9 @@ module gsob_top #(
     .scan_out   (scan_out[3:2])
   );
 
-  gsob_slice u_slice2 (
+  gsob_slice #(
+    .WAVE_SLOTS (WAVE_SLOTS)
+  ) u_slice2 (
     .clk        (clk),
     .rst        (slice_rst[2]),
     .wr_valid   (core2_wr_valid),
@@ -357,7 +363,9 @@ module gsob_top #(
     .scan_out   (scan_out[5:4])
   );
 
-  gsob_slice u_slice3 (
+  gsob_slice #(
+    .WAVE_SLOTS (WAVE_SLOTS)
+  ) u_slice3 (
     .clk        (clk),
     .rst        (slice_rst[3]),
     .wr_valid   (core3_wr_valid),
@@ -391,7 +399,9 @@ module gsob_top #(
     .scan_out   (scan_out[7:6])
   );
 
-  gsob_slice u_slice4 (
+  gsob_slice #(
+    .WAVE_SLOTS (WAVE_SLOTS)
+  ) u_slice4 (
     .clk        (clk),
     .rst        (slice_rst[4]),
     .wr_valid   (core4_wr_valid),
@@ -425,7 +435,9 @@ module gsob_top #(
     .scan_out   (scan_out[9:8])
   );
 
-  gsob_slice u_slice5 (
+  gsob_slice #(
+    .WAVE_SLOTS (WAVE_SLOTS)
+  ) u_slice5 (
     .clk        (clk),
     .rst        (slice_rst[5]),
     .wr_valid   (core5_wr_valid),
@@ -459,7 +471,9 @@ module gsob_top #(
     .scan_out   (scan_out[11:10])
   );
 
-  gsob_slice u_slice6 (
+  gsob_slice #(
+    .WAVE_SLOTS (WAVE_SLOTS)
+  ) u_slice6 (
     .clk        (clk),
     .rst        (slice_rst[6]),
     .wr_valid   (core6_wr_valid),
@@ -493,7 +507,9 @@ module gsob_top #(
     .scan_out   (scan_out[13:12])
   );
 
-  gsob_slice u_slice7 (
+  gsob_slice #(
+    .WAVE_SLOTS (WAVE_SLOTS)
+  ) u_slice7 (
     .clk        (clk),
     .rst        (slice_rst[7]),
     .wr_valid   (core7_wr_valid),
