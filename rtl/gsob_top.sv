@@ -146,6 +146,8 @@ module gsob_top #(
   logic                                axi_rst;
   logic [7:0]                          slice_rst;
   logic                                core_ready;
+  logic                                core_port_enable;
+  logic                                axi_port_enable;
   logic                                datapath_clk;
   logic                                datapath_enable;
 
@@ -226,6 +228,7 @@ module gsob_top #(
   logic                                vertex_load;
   logic                                vertex_write;
   logic                                out_valid_q;
+  logic                                out_last_q;
   logic                                out_transfer;
   logic [31:0]                         rows_out;
   logic [31:0]                         waves_out;
@@ -543,38 +546,43 @@ module gsob_top #(
     .scan_out   (scan_out[15:14])
   );
 
-  // Hold the core valid and ready outputs low from the reset input
-  assign core0_wr_ready  = slice_wr_ready[0] && rst_n;
-  assign core0_cnt_ready = slice_cnt_ready[0] && rst_n;
-  assign core0_rel_valid = slice_rel_valid[0] && rst_n;
+  // Hold the core valid and ready outputs low through reset
+  // The registers behind these ports reset on a clock edge, so a pulse on rst_n between two
+  // edges leaves them set. The synchronized reset keeps the ports closed until they have been
+  // reset, and the slices' own ready and release registers stay low until the slices leave theirs.
+  assign core_port_enable = rst_n && !core_rst;
+
+  assign core0_wr_ready  = slice_wr_ready[0] && core_port_enable;
+  assign core0_cnt_ready = slice_cnt_ready[0] && core_port_enable;
+  assign core0_rel_valid = slice_rel_valid[0] && core_port_enable;
   assign core0_rel_slot  = slice_rel_slot[0];
-  assign core1_wr_ready  = slice_wr_ready[1] && rst_n;
-  assign core1_cnt_ready = slice_cnt_ready[1] && rst_n;
-  assign core1_rel_valid = slice_rel_valid[1] && rst_n;
+  assign core1_wr_ready  = slice_wr_ready[1] && core_port_enable;
+  assign core1_cnt_ready = slice_cnt_ready[1] && core_port_enable;
+  assign core1_rel_valid = slice_rel_valid[1] && core_port_enable;
   assign core1_rel_slot  = slice_rel_slot[1];
-  assign core2_wr_ready  = slice_wr_ready[2] && rst_n;
-  assign core2_cnt_ready = slice_cnt_ready[2] && rst_n;
-  assign core2_rel_valid = slice_rel_valid[2] && rst_n;
+  assign core2_wr_ready  = slice_wr_ready[2] && core_port_enable;
+  assign core2_cnt_ready = slice_cnt_ready[2] && core_port_enable;
+  assign core2_rel_valid = slice_rel_valid[2] && core_port_enable;
   assign core2_rel_slot  = slice_rel_slot[2];
-  assign core3_wr_ready  = slice_wr_ready[3] && rst_n;
-  assign core3_cnt_ready = slice_cnt_ready[3] && rst_n;
-  assign core3_rel_valid = slice_rel_valid[3] && rst_n;
+  assign core3_wr_ready  = slice_wr_ready[3] && core_port_enable;
+  assign core3_cnt_ready = slice_cnt_ready[3] && core_port_enable;
+  assign core3_rel_valid = slice_rel_valid[3] && core_port_enable;
   assign core3_rel_slot  = slice_rel_slot[3];
-  assign core4_wr_ready  = slice_wr_ready[4] && rst_n;
-  assign core4_cnt_ready = slice_cnt_ready[4] && rst_n;
-  assign core4_rel_valid = slice_rel_valid[4] && rst_n;
+  assign core4_wr_ready  = slice_wr_ready[4] && core_port_enable;
+  assign core4_cnt_ready = slice_cnt_ready[4] && core_port_enable;
+  assign core4_rel_valid = slice_rel_valid[4] && core_port_enable;
   assign core4_rel_slot  = slice_rel_slot[4];
-  assign core5_wr_ready  = slice_wr_ready[5] && rst_n;
-  assign core5_cnt_ready = slice_cnt_ready[5] && rst_n;
-  assign core5_rel_valid = slice_rel_valid[5] && rst_n;
+  assign core5_wr_ready  = slice_wr_ready[5] && core_port_enable;
+  assign core5_cnt_ready = slice_cnt_ready[5] && core_port_enable;
+  assign core5_rel_valid = slice_rel_valid[5] && core_port_enable;
   assign core5_rel_slot  = slice_rel_slot[5];
-  assign core6_wr_ready  = slice_wr_ready[6] && rst_n;
-  assign core6_cnt_ready = slice_cnt_ready[6] && rst_n;
-  assign core6_rel_valid = slice_rel_valid[6] && rst_n;
+  assign core6_wr_ready  = slice_wr_ready[6] && core_port_enable;
+  assign core6_cnt_ready = slice_cnt_ready[6] && core_port_enable;
+  assign core6_rel_valid = slice_rel_valid[6] && core_port_enable;
   assign core6_rel_slot  = slice_rel_slot[6];
-  assign core7_wr_ready  = slice_wr_ready[7] && rst_n;
-  assign core7_cnt_ready = slice_cnt_ready[7] && rst_n;
-  assign core7_rel_valid = slice_rel_valid[7] && rst_n;
+  assign core7_wr_ready  = slice_wr_ready[7] && core_port_enable;
+  assign core7_cnt_ready = slice_cnt_ready[7] && core_port_enable;
+  assign core7_rel_valid = slice_rel_valid[7] && core_port_enable;
   assign core7_rel_slot  = slice_rel_slot[7];
 
   // Capture the slice reports
@@ -614,7 +622,7 @@ module gsob_top #(
     .idle            (idle)
   );
 
-  assign ord_ready = ord_ready_q && rst_n;
+  assign ord_ready = ord_ready_q && core_port_enable;
 
   // Wave status
   top_wave_status #(
@@ -865,14 +873,15 @@ module gsob_top #(
     .out_valid    (out_valid_q),
     .out_data     (out_data),
     .out_lane     (out_lane),
-    .out_last     (out_last),
+    .out_last     (out_last_q),
     .out_vertex   (out_vertex),
     .out_transfer (out_transfer),
     .rows_out     (rows_out),
     .waves_out    (waves_out)
   );
 
-  assign out_valid = out_valid_q && rst_n;
+  assign out_valid = out_valid_q && core_port_enable;
+  assign out_last  = out_last_q && core_port_enable;
 
   // AXI registers
   top_axi_regs #(
@@ -913,12 +922,14 @@ module gsob_top #(
     .vertex_write  (vertex_write)
   );
 
-  // Hold the AXI valid and ready outputs low from the reset input
-  assign s_axi_awready = axi_awready && s_axi_aresetn;
-  assign s_axi_wready  = axi_wready && s_axi_aresetn;
-  assign s_axi_bvalid  = axi_bvalid && s_axi_aresetn;
-  assign s_axi_arready = axi_arready && s_axi_aresetn;
-  assign s_axi_rvalid  = axi_rvalid && s_axi_aresetn;
+  // Hold the AXI valid and ready outputs low through reset
+  assign axi_port_enable = s_axi_aresetn && !axi_rst;
+
+  assign s_axi_awready = axi_awready && axi_port_enable;
+  assign s_axi_wready  = axi_wready && axi_port_enable;
+  assign s_axi_bvalid  = axi_bvalid && axi_port_enable;
+  assign s_axi_arready = axi_arready && axi_port_enable;
+  assign s_axi_rvalid  = axi_rvalid && axi_port_enable;
 
   // Tie off the top chains until they are stitched in the layout
   assign scan_out[17:16] = 2'b00;

@@ -86,7 +86,9 @@ module top_axi_regs #(
   end
 
   // Accept AW and W together, answer one cycle after the core took the write
-  assign write = awready_q && s_axi_awvalid && s_axi_wvalid;
+  // Leave out the edges in reset, where the top holds the port's ready low but awready_q
+  // has not yet been cleared, so that no write is taken that the host did not see accepted.
+  assign write = awready_q && !axi_rst && s_axi_awvalid && s_axi_wvalid;
 
   always_ff @(posedge s_axi_aclk) begin
     if (axi_rst) begin
