@@ -202,14 +202,17 @@ module top_axi_regs #(
   assign pulse = toggle_q != toggle_seen_q && !reset_flag_q;
 
   // Keep the core copy of CTRL, reloaded from the AXI side after a core reset
+  // A CTRL write takes the AXI copy only when its byte 0 strobe is set. After an AXI reset
+  // alone the AXI copy is 1 while the core may hold 0, and a write that leaves byte 0 out
+  // must not carry that 1 across.
+  assign ctrl_write = pulse && write_select_q[0] && write_strobe_q[0];
+  assign ctrl_value = axi_ctrl_q;
+
   always_ff @(posedge clk) begin
-    if (core_rst || (pulse && write_select_q[0])) begin
+    if (core_rst || ctrl_write) begin
       core_ctrl_q <= axi_ctrl_q;
     end
   end
-
-  assign ctrl_write = pulse && write_select_q[0];
-  assign ctrl_value = axi_ctrl_q;
 
   assign vertex_write = pulse && write_select_q[1];
 
