@@ -70,6 +70,7 @@ module top_drain_select #(
   logic             head_skip;
   logic             pull;
   logic             pull_next;
+  logic             next_settled;
   logic             pop_wave;
   logic             pop_skip;
   logic             pop;
@@ -147,8 +148,10 @@ module top_drain_select #(
   // Pull the next wave while its empty head run is popped, unless that pull would retire it
   // A last row pulled beside skips of the same slice would retire the wave before the empty
   // waves ahead of it, so a one-row wave waits a cycle.
-  assign pull_next = pop_skip && !chosen_none && next_counted && !next_empty && next_rows != 9'd1
-                     && credit_q != '0;
+  // Only a stop reported before this cycle is pulled. A stop still taken from the capture
+  // register would be pulled at edge 5, before the row is in a column 0 slice's FIFO.
+  assign next_settled = |(next_win & ~stop_fresh);
+  assign pull_next    = pop_skip && !next_none && next_settled && next_rows != 9'd1 && credit_q != '0;
 
   // Pop through an empty run that the head slice reports as its head wave finishes
   // The run is reported in the same cycle as the last pull, too late for the registered stops,
