@@ -58,6 +58,7 @@ module top_drain_select #(
   logic             head_empty_q;
   logic [8:0]       head_rows_q;
   logic             head_last_q;
+  logic             head_spent_q;
   logic [PW-1:0]    head_pos_q;
   logic [3:0]       credit_q;
   logic             drain_enable_q;
@@ -70,6 +71,7 @@ module top_drain_select #(
   logic             head_skip;
   logic             pull;
   logic             pull_next;
+  logic             pull_whole;
   logic             next_settled;
   logic             pop_wave;
   logic             pop_skip;
@@ -145,13 +147,14 @@ module top_drain_select #(
   assign pop_skip  = drain_enable_q && head_skip;
   assign pop       = pop_wave || pop_skip;
 
-  // Pull the next wave while its empty head run is popped, unless that pull would retire it
-  // A last row pulled beside skips of the same slice would retire the wave before the empty
-  // waves ahead of it, so a one-row wave waits a cycle.
+  // Pull the next wave while the empty head run is popped
   // Only a stop reported before this cycle is pulled. A stop still taken from the capture
   // register would be pulled at edge 5, before the row is in a column 0 slice's FIFO.
+  // A wave whose only row goes here becomes a spent head, popped in the next cycle like an
+  // empty one but never skipped, because the slice retires it with this pull.
   assign next_settled = |(next_win & ~stop_fresh);
-  assign pull_next    = pop_skip && !next_none && next_settled && next_rows != 9'd1 && credit_q != '0;
+  assign pull_next    = pop_skip && !next_none && next_settled && credit_q != '0;
+  assign pull_whole   = pull_next && next_rows == 9'd1;
 
   // Pop through an empty run that the head slice reports as its head wave finishes
   // The run is reported in the same cycle as the last pull, too late for the registered stops,
@@ -256,7 +259,7 @@ module top_drain_select #(
       end else if (!chosen_none) begin
         head_valid_q   <= 1'b1;
         head_counted_q <= next_counted;
-        head_empty_q   <= next_empty;
+        head_empty_q   <= next_empty || pull_whole;
       end else begin
         head_valid_q   <= push_valid;
         head_counted_q <= 1'b0;
@@ -271,6 +274,15 @@ module top_drain_select #(
     end else if (wait_report) begin
       head_counted_q <= 1'b1;
       head_empty_q   <= wait_skips != '0;
+    end
+  end
+
+  // Mark a head whose only row is already pulled
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_spent_q <= 1'b0;
+    end else if (pop) begin
+      head_spent_q <= pull_whole;
     end
   end
 
@@ -325,7 +337,7 @@ module top_drain_select #(
 
   assign head_pos   = head_pos_q;
   assign head_slice = head_slice_q;
-  assign count_head = head_skip;
+  assign count_head = head_skip && !head_spent_q;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
@@ -366,7 +378,7 @@ module top_drain_select #(
       popped_win_q <= skip_now;
       popped_pos_q <= head_pos_q;
       for (int s = 0; s < 8; s++) begin
-        popped_head_q[s] <= pop_wave && head_slice_q == 3'(s);
+        popped_head_q[s] <= (pop_wave || head_spent_q) && head_slice_q == 3'(s);
       end
     end
   end
