@@ -105,6 +105,7 @@ module top_wave_status #(
     logic [SW-1:0]                  found_index;
     logic [SW-1:0]                  next_index;
     logic                           next_live;
+    logic [WAVE_SLOTS-1:0]          reported_live;
 
     assign report       = wave_valid[s];
     assign skips        = wave_skips[s];
@@ -303,11 +304,25 @@ module top_wave_status #(
       end
     end
 
+    // Mark each slot that has a reported token in the queue
+    // A reused slot's next token may already be queued when the old wave is released, but it
+    // cannot be reported before the slot is counted again, so only reported tokens are checked.
+    always_comb begin
+      for (int t = 0; t < WAVE_SLOTS; t++) begin
+        reported_live[t] = 1'b0;
+        for (int j = 0; j < WAVE_SLOTS; j++) begin
+          if (valid_q[j] && slot_q[j] == SW'(t) && KW'(index_sub(SW'(j), unreported_q)) >= unreported_count_q) begin
+            reported_live[t] = 1'b1;
+          end
+        end
+      end
+    end
+
     // Check the reports and releases against the queue
     assert property (@(posedge clk) disable iff (rst) report |-> (skips != '0 || counted_wave));
     assert property (@(posedge clk) disable iff (rst) report |-> reported <= unreported_count_q);
     assert property (@(posedge clk) disable iff (rst)
-                     rel_valid[s] |-> !token_live[s][rel_slot[s]]);
+                     rel_valid[s] |-> !reported_live[rel_slot[s]]);
 
   end
 
