@@ -4,7 +4,9 @@ Verification
 The top-level testbench drives `gsob_top` at its ports alone and scores it
 against a reference model that was written from the Bluster-GSOB
 specification and the Bluster-GSOB interface, not from the RTL. The design is
-instanced once as `dut`, with its parameters at their defaults. The bench
+instanced once as `dut`. Its `WAVE_SLOTS` comes from the bench's own
+parameter of that name, which is 8 unless the build sets it, and the model
+takes the same value. The bench
 that the sign-off runs never reaches inside it. `make bench` adds one more
 file, the slice watch, which is bound into every slice (see Slices).
 
@@ -47,6 +49,23 @@ plusargs of the table below, for example::
 
     build/bench/obj/Vgsob_tb +test=random +seed=2 +period_ns=1
 
+After the twelve runs, `make bench` builds the bench again with `WAVE_SLOTS`
+at 12 and at 6, each in its own folder, and runs a few runs on each build.
+It fails when any of these fails as well. `make bench-slots` runs only these
+builds.
+
+============  =====================  =========================================
+`WAVE_SLOTS`  Build folder           Runs
+============  =====================  =========================================
+12            `build/bench/slots12`  `slot_tags`, `early_token`, `random`
+                                     with seeds 1 and 2
+6             `build/bench/slots6`   `slot_tags`, `early_token`, `random`
+                                     with seed 1
+============  =====================  =========================================
+
+The other runs assume at least eight slots in places, so they are run at the
+default only.
+
 Add `+trace` to print every count word, token, row and release with its cycle.
 This is the first thing to look at when a run reports an idle cycle.
 
@@ -88,7 +107,8 @@ Plusargs                    What the run does
                             high, and a wave is queued for every other core.
                             `CTRL` and `VERTEX_BASE` are written during the
                             first reset. Then the four control toggle cases
-                            for a core reset. Seeds 1 and 2 are run.
+                            for a core reset, and last a pulse of `rst_n`
+                            between two edges. Seeds 1 and 2 are run.
 `+test=axi_reset`           Three AXI resets alone while the cores stream,
                             each with a read response waiting. A read is
                             offered from the first edge after each reset.
@@ -96,6 +116,9 @@ Plusargs                    What the run does
                             the core must keep. Then the four control toggle
                             cases for an AXI reset, and an AXI reset followed
                             by a core reset with no `CTRL` write between them.
+                            Last come a `CTRL` write without byte 0 after an
+                            AXI reset alone, and a pulse of `s_axi_aresetn`
+                            between two `s_axi_aclk` edges.
 `+test=empty`               First the case of an empty run behind a full
                             schedule below, from reset, in every slice.
                             Then sixteen empty waves across slices between two
@@ -105,7 +128,8 @@ Plusargs                    What the run does
                             alone in every slice, the order W0 to W7 of
                             every slice with W1 to W6 empty and W0 counted
                             last, a stream of empty waves only and a stream
-                            of mostly empty waves.
+                            of mostly empty waves. Last, two one-row waves
+                            with an empty wave between them, in every slice.
 `+test=single`              One-row waves at the head of the queue in every
                             slice, twice, back to back inside every slice,
                             back to back across slices alternating columns 0
@@ -122,14 +146,18 @@ Plusargs                    What the run does
                             `DRAIN_EN` cleared with waves waiting, writes to
                             read-only and unmapped addresses, reads and
                             writes of addresses with their low bits set and
-                            partial strobes.
+                            partial strobes. Last, the slot tag cases of
+                            `+test=slot_tags`.
 `+test=directed`            The slot-reuse trace behind an uncounted wave,
                             the compaction cases of
                             `tests/cases/compaction.hex`, tokens for reused
                             slots in the cycle after the release, full
                             schedules under back-pressure, and waves with
                             rewrites, uncounted rows and a count word in the
-                            cycle of the last row.
+                            cycle of the last row. Last, an empty head wave
+                            counted one edge before the wave behind it, in
+                            every slice, and the cases of
+                            `+test=early_token`.
 `+test=full_skips`          The first part of `+test=empty` alone: in every
                             slice, a wave of 5, 8 or 12 rows and two one-row
                             waves fill the schedule, and an empty run and a
@@ -138,6 +166,12 @@ Plusargs                    What the run does
                             and the slice's own wave. It is not in the list
                             of runs, because the sign-off command takes at
                             most twelve and `+test=empty` holds it.
+`+test=slot_tags`           The slot tag cases below alone. With 8 slots
+                            every tag is a slot and the run only says so.
+                            The end of `+test=errors` runs them.
+`+test=early_token`         The case of a token sent before the slot's
+                            release below, in every slice. The end of
+                            `+test=directed` runs it.
 ==========================  ==================================================
 
 The slot-reuse trace queues X (slice 1, not counted), then A (slice 0, slot
@@ -223,7 +257,68 @@ Lane counts above 8
     eight rows of those lanes written. Each step must set all eight count
     error bits.
 
-All runs take about 12 s together in Verilator.
+Empty head beside the next report
+    With the queue empty, tokens {3, 3} and {s, 3} are taken at edges -3 and
+    -2. Slice 3 slot 3 is counted empty at edge -1, and slice s slot 3, whose
+    four rows of lane 5 are written, is counted at edge 0. The four rows must
+    leave with lane 5 and the data written, loaded on `out_` at edges 12 to
+    15 (Bluster-GSOB specification, sections The pipeline and Latency). The
+    case runs for every slice s, with the empty wave in slice 7 when s is 3.
+    The design's assertions are off during this case, so that a pull from
+    an empty output FIFO is judged by the rows that leave and does not stop
+    the simulator.
+
+One-row waves around an empty wave
+    Tokens {s, 7}, {s, 1} and {t, 5} are sent in that order, with t = s - 1
+    modulo 8. Slot 1 of slice s is counted empty and slot 5 of slice t with
+    one row in lane 20, at least 20 cycles before edge 0. Slot 7 of slice s,
+    with one row in lane 17, is counted at edge 0. Its row must be loaded on
+    `out_` at edge 12 and the row of slice t at edge 13, with no idle cycle
+    between them. The case runs for every slice s.
+
+Token before the release
+    With `DRAIN_EN` at 0, slice c gets a token and an empty count word for
+    each slot, from slot S - 1 down to slot 0. When `DRAIN_EN` is set, the
+    slice must release slots 0 to S - 1 in consecutive cycles. In the cycle
+    after the release of slot 0 the bench sends the token of slot S - 1's
+    next wave, whose previous token has left the queue, so the token is
+    legal. Once slot S - 1 is released, its new wave of three rows is written
+    and counted. The token must be taken at once, the three rows must leave
+    with their data, and `ERR` must read 0. The case runs for every slice
+    and at every slot count.
+
+Slot tags
+    With 12 slots, core 1 writes and counts a one-row wave in each of slots
+    0 to 3 with no token, and a one-row wave in each of slots 8 to 11 with
+    its token. The rows of slots 8 to 11 must leave with their own data,
+    and slots 0 to 3 must stay unreleased until their tokens are sent,
+    after which their rows leave. Then, at 12 and at 6 slots, core 2 offers
+    a write and a count word with each slot tag from `WAVE_SLOTS` to the
+    largest tag. `ERR` must then read exactly the write and count errors of
+    slice 2 (0x0000_0404), and a wave written into the slot that the tag
+    would reach with its top bit cut must leave with no error.
+
+Partial `CTRL` write after an AXI reset
+    `CTRL` is written to 0 with all strobes, and the AXI domain is reset
+    alone. `CTRL` must read 0. A write of 0x0000_0100 with strobes 4'b0010
+    follows, after which `CTRL` must still read 0 and no row or release may
+    come within 120 cycles, until `CTRL` is written to 1.
+
+Reset pulses
+    A wave's row waits on `out_` with `out_ready` low. One cycle before the
+    pulse, `out_ready` is raised and core 5 offers a write. `rst_n` then
+    falls 0.05 cycles after a `clk` edge and rises 0.9 cycles later, before
+    the next edge. The wave is discarded, so no row may be offered, and 30
+    cycles later `out_valid` and `out_last` must be low. A wave in every
+    slice must then leave within 120 cycles. For the AXI domain, a write
+    response waits with `s_axi_bready` low, and `s_axi_aresetn` falls 0.3
+    cycles after an `s_axi_aclk` edge for 0.9 ns. The response is
+    discarded, so `s_axi_bvalid` must be low 12 cycles later with
+    `s_axi_bready` high. The model, the drivers and the port checks all
+    take a pulse with no edge in it as a reset of its domain.
+
+All runs take about 13 s together in Verilator, and the runs at 12 and 6
+slots about 3 s more.
 
 Checks
 ------
@@ -345,6 +440,11 @@ Ports and resets
 
 * Every valid and ready output of a domain is low 10 ps after its reset input
   falls and at every edge while it is low, and no transfer is accepted then.
+* From the fall of a reset input until the second edge of its clock after
+  the input rises, which is when the synchronizer lets the logic out of
+  reset, every valid and ready output of the domain is sampled every 0.1 ns
+  and must be low, and no transfer may be taken at those edges. This catches
+  an output that the pin alone gates, after a pulse with no edge in it.
 * Core readies rise within 16 `clk` cycles of `rst_n` rising. `wr_ready` and
   `cnt_ready` then stay high. `ord_ready` may be low only while the queue can
   hold 64 tokens.
@@ -416,7 +516,14 @@ What is not covered
   running and only the power changes. The slice's root gate is checked
   inside the slice by `make bench` alone (see Slices).
 * `scan_en` is low in every run, and `scan_out` is not looked at.
-* Slot tags of `WAVE_SLOTS` or above cannot occur with 8 slots.
+* Slot tags of `WAVE_SLOTS` or above cannot occur with 8 slots, so they are
+  run in the builds at 12 and 6 slots only. Tokens with such tags are not
+  run.
+* The runs at 12 and 6 slots hold the slice watch, whose slot ports are four
+  bits wide to fit both slot counts.
+* The design's assertions are evaluated in every run except during the
+  empty head case. A failing assertion stops the simulator, so that run ends
+  without a `BENCH` verdict, which `make bench` counts as a failure.
 
 Slice bench
 -----------

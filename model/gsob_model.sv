@@ -2,7 +2,10 @@
 
 `timescale 1ns/1ps
 
-module gsob_model (
+module gsob_model #(
+    parameter int SLOTS = 8,
+    localparam int SW = $clog2(SLOTS)
+) (
     input  logic              clk,
     input  logic              rst_n,
     input  logic              s_axi_aclk,
@@ -10,21 +13,21 @@ module gsob_model (
 
     input  logic [7:0]        wr_valid,
     input  logic [7:0]        wr_ready,
-    input  logic [7:0][2:0]   wr_slot,
+    input  logic [7:0][SW-1:0] wr_slot,
     input  logic [7:0][4:0]   wr_lane,
     input  logic [7:0][2:0]   wr_row,
     input  logic [7:0][127:0] wr_data,
     input  logic [7:0]        cnt_valid,
     input  logic [7:0]        cnt_ready,
-    input  logic [7:0][2:0]   cnt_slot,
+    input  logic [7:0][SW-1:0] cnt_slot,
     input  logic [7:0][127:0] cnt_data,
     input  logic [7:0]        rel_valid,
-    input  logic [7:0][2:0]   rel_slot,
+    input  logic [7:0][SW-1:0] rel_slot,
 
     input  logic              ord_valid,
     input  logic              ord_ready,
     input  logic [2:0]        ord_slice,
-    input  logic [2:0]        ord_slot,
+    input  logic [SW-1:0]     ord_slot,
 
     input  logic              out_valid,
     input  logic              out_ready,
@@ -64,7 +67,6 @@ module gsob_model (
     output bit                quiet
 );
 
-    localparam int SLOTS        = 8;
     localparam int CORES        = 8;
     localparam int QUEUE_DEPTH  = 8 * SLOTS;
     localparam int RECORDS      = 256;
@@ -74,7 +76,7 @@ module gsob_model (
     localparam int CREDITS      = 8;
     localparam int NEVER        = 32'h3fff_ffff;
     localparam int LONG_AGO     = -32'h3fff_ffff;
-    localparam logic [31:0] ID_VALUE = 32'h4753_0008;
+    localparam logic [31:0] ID_VALUE = {16'h4753, 8'h00, 8'(SLOTS)};
 
     // Waves, one record per slot occupancy
     logic [127:0] rec_data    [RECORDS][256];
@@ -95,6 +97,7 @@ module gsob_model (
 
     int free_records[$];
     int slot_record [CORES][SLOTS];
+    int slot_next   [CORES][SLOTS];
     int order[$];
     int head;
 
@@ -174,8 +177,10 @@ module gsob_model (
         for (int i = 0; i < RECORDS; i++)
             free_records.push_back(i);
         for (int c = 0; c < CORES; c++)
-            for (int s = 0; s < SLOTS; s++)
+            for (int s = 0; s < SLOTS; s++) begin
                 slot_record[c][s] = -1;
+                slot_next[c][s]   = -1;
+            end
         order.delete();
         head           = 0;
         vertex_chain   = '0;
@@ -407,6 +412,10 @@ module gsob_model (
     function automatic void check_release(input int core, input int slot);
         int index;
         int at;
+        if (slot >= SLOTS) begin
+            fail($sformatf("release of core %0d slot %0d, which is not a slot", core, slot));
+            return;
+        end
         index = slot_record[core][slot];
         if (index < 0 || !rec_counted[index]) begin
             fail($sformatf("release of core %0d slot %0d, which holds no counted wave", core, slot));
@@ -427,8 +436,19 @@ module gsob_model (
             fail($sformatf("release of core %0d slot %0d with %0d rows of it and earlier waves not yet on out_",
                            core, slot, rows_ahead(at)));
         rec_released[index] = 1;
-        slot_record[core][slot] = -1;
+        slot_record[core][slot] = slot_next[core][slot];
+        slot_next[core][slot] = -1;
     endfunction
+
+    // Note reset pulses that fall between two edges
+    bit core_pulse = 0;
+    bit axi_pulse  = 0;
+
+    always @(negedge rst_n)
+        core_pulse = 1;
+
+    always @(negedge s_axi_aresetn)
+        axi_pulse = 1;
 
     // Take the handshakes of one edge
     always @(posedge clk) begin
@@ -447,7 +467,8 @@ module gsob_model (
 
         // AXI domain
         if (axi_edge) begin
-            if (!s_axi_aresetn) begin
+            if (!s_axi_aresetn || axi_pulse) begin
+                axi_pulse = 0;
                 if (!axi_in_reset) begin
                     axi_in_reset = 1;
                     if (write_open && !write_done)
@@ -579,7 +600,8 @@ module gsob_model (
         end
 
         // Core domain
-        if (!rst_n) begin
+        if (!rst_n || core_pulse) begin
+            core_pulse = 0;
             if (!core_in_reset) begin
                 core_in_reset = 1;
                 if (vertex_pending && vertex_done_cycle == NEVER)
@@ -662,8 +684,8 @@ module gsob_model (
                     int slot;
                     slot = wr_slot[c];
                     last_handshake_cycle = cycle;
-                    index = slot_record[c][slot];
-                    if (index >= 0 && rec_counted[index]) begin
+                    index = (slot < SLOTS) ? slot_record[c][slot] : -1;
+                    if (slot >= SLOTS || (index >= 0 && rec_counted[index])) begin
                         error_event(c);
                     end else begin
                         if (index < 0)
@@ -681,8 +703,8 @@ module gsob_model (
                     bit over;
                     slot = cnt_slot[c];
                     last_handshake_cycle = cycle;
-                    index = slot_record[c][slot];
-                    if (index >= 0 && rec_counted[index]) begin
+                    index = (slot < SLOTS) ? slot_record[c][slot] : -1;
+                    if (slot >= SLOTS || (index >= 0 && rec_counted[index])) begin
                         error_event(8 + c);
                     end else begin
                         if (index < 0)
@@ -724,8 +746,20 @@ module gsob_model (
             // Queue order tokens
             if (ord_valid && ord_ready) begin
                 last_handshake_cycle = cycle;
-                index = slot_record[ord_slice][ord_slot];
-                if (index >= 0 && rec_token[index]) begin
+                index = (ord_slot < SLOTS) ? slot_record[ord_slice][ord_slot] : -1;
+
+                // A slot whose wave has left the queue but is not yet released takes the token of
+                // its next wave, which owns the slot from the release on
+                if (index >= 0 && rec_token[index] && rec_counted[index] && position(index) < head
+                    && slot_next[ord_slice][ord_slot] < 0) begin
+                    int next;
+                    next = new_record(ord_slice, ord_slot);
+                    slot_record[ord_slice][ord_slot] = index;
+                    slot_next[ord_slice][ord_slot]   = next;
+                    rec_token[next]       = 1;
+                    rec_token_cycle[next] = cycle;
+                    order.push_back(next);
+                end else if (ord_slot >= SLOTS || (index >= 0 && rec_token[index])) begin
                     error_event(16);
                 end else begin
                     if (index < 0)

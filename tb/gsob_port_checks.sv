@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module gsob_port_checks (
+module gsob_port_checks #(
+    parameter int SW = 3
+) (
     input  logic              clk,
     input  logic              rst_n,
     input  logic              s_axi_aclk,
@@ -13,7 +15,7 @@ module gsob_port_checks (
     input  logic [7:0]        cnt_valid,
     input  logic [7:0]        cnt_ready,
     input  logic [7:0]        rel_valid,
-    input  logic [7:0][2:0]   rel_slot,
+    input  logic [7:0][SW-1:0] rel_slot,
     input  logic              ord_valid,
     input  logic              ord_ready,
 
@@ -69,11 +71,15 @@ module gsob_port_checks (
     logic        r_hold;
     logic [33:0] r_seen;
     logic [7:0]  rel_last;
-    logic [7:0][2:0] rel_slot_last;
+    logic [7:0][SW-1:0] rel_slot_last;
     int          ready_rise [17];
     int          core_releases;
     logic [164:0] out_at_release;
     bit          out_untouched;
+    bit          core_pulse = 0;
+    bit          axi_pulse  = 0;
+    int          core_low_edges = 0;
+    int          axi_low_edges  = 0;
 
     function automatic void fail(input string text);
         errors = errors + 1;
@@ -111,8 +117,63 @@ module gsob_port_checks (
             fail("AXI outputs not low after s_axi_aresetn fell");
     end
 
+    // Sample the outputs every 0.1 ns from the fall of a reset pin until its synchronizer lets go.
+    // A pulse with no clock edge in it leaves the registers behind these outputs unreset, so the
+    // pin alone must not open them again.
+    always @(negedge rst_n) begin
+        bit reported;
+        core_pulse = 1;
+        core_low_edges = 0;
+        reported = 0;
+        #0.01;
+        while (core_low_edges < SYNC_EDGES) begin
+            if (core_started && !reported && (core_readies() !== '0 || rel_valid !== '0 || out_valid !== 1'b0)) begin
+                fail($sformatf("core outputs high %0s rst_n rose, before %0d clk edges: ready %h rel %h out_valid %b",
+                               rst_n ? "after" : "before", SYNC_EDGES, core_readies(), rel_valid, out_valid));
+                reported = 1;
+            end
+            #0.1;
+        end
+    end
+
+    always @(negedge s_axi_aresetn) begin
+        bit reported;
+        axi_pulse = 1;
+        axi_low_edges = 0;
+        reported = 0;
+        #0.01;
+        while (axi_low_edges < SYNC_EDGES) begin
+            if (axi_started && !reported
+                && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== '0) begin
+                fail($sformatf("AXI outputs high %0s s_axi_aresetn rose, before %0d s_axi_aclk edges: awready %b wready %b arready %b bvalid %b rvalid %b",
+                               s_axi_aresetn ? "after" : "before", SYNC_EDGES,
+                               s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+                reported = 1;
+            end
+            #0.1;
+        end
+    end
+
     // Core domain
     always @(posedge clk) begin
+        if (core_started && core_low_edges < SYNC_EDGES
+            && ({wr_valid & wr_ready, cnt_valid & cnt_ready} != '0 || (ord_valid && ord_ready) || (out_valid && out_ready)))
+            fail($sformatf("core transfer taken %0d clk edges after rst_n rose, inside the synchronizer's %0d: wr %h cnt %h ord %b out %b",
+                           core_low_edges + 1, SYNC_EDGES, wr_valid & wr_ready, cnt_valid & cnt_ready,
+                           ord_valid && ord_ready, out_valid && out_ready));
+        if (rst_n && core_low_edges < SYNC_EDGES)
+            core_low_edges = core_low_edges + 1;
+
+        // Start the count after a pulse of rst_n between two edges as after a reset
+        if (rst_n && core_pulse) begin
+            core_was_reset = 1;
+            core_edges = 0;
+            core_rose  = '0;
+            out_hold = 0;
+            rel_last = '0;
+        end
+        core_pulse = 0;
+
         if (!rst_n) begin
             core_was_reset = 1;
             core_edges = 0;
@@ -177,6 +238,27 @@ module gsob_port_checks (
     // AXI domain, sampled at its rising edges
     always @(posedge clk) begin
         if (s_axi_aclk) begin
+            if (axi_started && axi_low_edges < SYNC_EDGES
+                && {s_axi_awvalid & s_axi_awready, s_axi_arvalid & s_axi_arready, s_axi_bvalid & s_axi_bready,
+                    s_axi_rvalid & s_axi_rready} != '0)
+                fail($sformatf("AXI transfer taken %0d s_axi_aclk edges after s_axi_aresetn rose, inside the synchronizer's %0d",
+                               axi_low_edges + 1, SYNC_EDGES));
+            if (s_axi_aresetn && axi_low_edges < SYNC_EDGES)
+                axi_low_edges = axi_low_edges + 1;
+
+            // Start the count after a pulse of s_axi_aresetn between two edges as after a reset
+            if (s_axi_aresetn && axi_pulse) begin
+                axi_was_reset = 1;
+                axi_edges = 0;
+                write_offered = 0;
+                write_taken   = 0;
+                read_offered  = 0;
+                read_taken    = 0;
+                b_hold = 0;
+                r_hold = 0;
+            end
+            axi_pulse = 0;
+
             if (!s_axi_aresetn) begin
                 axi_was_reset = 1;
                 axi_edges = 0;

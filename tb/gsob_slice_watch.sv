@@ -32,12 +32,12 @@ module gsob_slice_watch (
     input logic         scan_en,
     input logic         wr_valid,
     input logic         wr_ready,
-    input logic [2:0]   wr_slot,
+    input logic [3:0]   wr_slot,
     input logic         cnt_valid,
     input logic         cnt_ready,
-    input logic [2:0]   cnt_slot,
+    input logic [3:0]   cnt_slot,
     input logic         rel_valid,
-    input logic [2:0]   rel_slot,
+    input logic [3:0]   rel_slot,
     input logic         ord_valid,
     input logic         wave_valid,
     input logic [3:0]   wave_skips,
@@ -58,7 +58,7 @@ module gsob_slice_watch (
     int           slice       = -1;
     bit           armed       = 0;
     bit           captured    = 0;
-    logic [7:0]   slots_held  = '0;
+    logic [15:0]  slots_held  = '0;
     int           tokens_open = 0;
     int           idle_run    = 0;
     bit           edge_due    = 0;

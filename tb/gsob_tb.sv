@@ -34,10 +34,13 @@ package gsob_watch_pkg;
 
 endpackage
 
-module gsob_tb;
+module gsob_tb #(
+    parameter int WAVE_SLOTS = 8
+);
 
     localparam int CORES      = 8;
-    localparam int SLOTS      = 8;
+    localparam int SLOTS      = WAVE_SLOTS;
+    localparam int SW         = $clog2(WAVE_SLOTS);
     localparam int WAVE_RING  = 4096;
     localparam int NEVER      = 32'h3fff_ffff;
 
@@ -50,7 +53,7 @@ module gsob_tb;
     localparam logic [11:0] ADDR_WAVES_OUT   = 12'h018;
 
     typedef struct packed {
-        logic [2:0]   slot;
+        logic [SW-1:0] slot;
         logic [4:0]   lane;
         logic [2:0]   row;
         logic [127:0] data;
@@ -59,7 +62,7 @@ module gsob_tb;
     } beat_t;
 
     typedef struct packed {
-        logic [2:0]   slot;
+        logic [SW-1:0] slot;
         logic [127:0] data;
         int           wave;
         bit           with_last;
@@ -67,7 +70,7 @@ module gsob_tb;
 
     typedef struct packed {
         logic [2:0]   slice;
-        logic [2:0]   slot;
+        logic [SW-1:0] slot;
         int           after_wave;
         int           hold;
     } token_t;
@@ -89,21 +92,21 @@ module gsob_tb;
 
     logic [7:0]          wr_valid;
     wire  [7:0]          wr_ready;
-    logic [7:0][2:0]     wr_slot;
+    logic [7:0][SW-1:0]  wr_slot;
     logic [7:0][4:0]     wr_lane;
     logic [7:0][2:0]     wr_row;
     logic [7:0][127:0]   wr_data;
     logic [7:0]          cnt_valid;
     wire  [7:0]          cnt_ready;
-    logic [7:0][2:0]     cnt_slot;
+    logic [7:0][SW-1:0]  cnt_slot;
     logic [7:0][127:0]   cnt_data;
     wire  [7:0]          rel_valid;
-    wire  [7:0][2:0]     rel_slot;
+    wire  [7:0][SW-1:0]  rel_slot;
 
     logic                ord_valid;
     wire                 ord_ready;
     logic [2:0]          ord_slice;
-    logic [2:0]          ord_slot;
+    logic [SW-1:0]       ord_slot;
 
     wire                 out_valid;
     logic                out_ready;
@@ -134,7 +137,9 @@ module gsob_tb;
     logic [17:0]         scan_in;
     wire  [17:0]         scan_out;
 
-    gsob_top dut (
+    gsob_top #(
+        .WAVE_SLOTS (WAVE_SLOTS)
+    ) dut (
         .clk             (clk),
         .rst_n           (rst_n),
         .s_axi_aclk      (s_axi_aclk),
@@ -283,7 +288,9 @@ module gsob_tb;
     int  core_ready_edges;
     int  axi_ready_edges;
 
-    gsob_model model (
+    gsob_model #(
+        .SLOTS (WAVE_SLOTS)
+    ) model (
         .clk            (clk),
         .rst_n          (rst_n),
         .s_axi_aclk     (s_axi_aclk),
@@ -340,7 +347,9 @@ module gsob_tb;
         .quiet          (model_quiet)
     );
 
-    gsob_port_checks checks (
+    gsob_port_checks #(
+        .SW (SW)
+    ) checks (
         .clk              (clk),
         .rst_n            (rst_n),
         .s_axi_aclk       (s_axi_aclk),
@@ -429,14 +438,20 @@ module gsob_tb;
     int       releases_seen;
     int       token_cycle   [CORES][SLOTS];
 
+    // Early tokens for the top slot
+    bit           early_armed  [CORES];
+    int           early_cycle  [CORES];
+
     // Slots that a case refills in the cycle after their release
     bit           reuse_armed  [CORES][SLOTS];
     logic [127:0] reuse_counts [CORES][SLOTS];
     int           reuse_cycle  [CORES][SLOTS];
 
     // Cycles of the rows that a case watches on out_
-    bit       row_log;
-    int       row_cycles [$];
+    bit           row_log;
+    int           row_cycles [$];
+    logic [4:0]   row_lanes  [$];
+    logic [127:0] row_data   [$];
 
     // Loop bounds kept in variables so that the simulator does not unroll them
     int       lane_total = 32;
@@ -599,7 +614,7 @@ module gsob_tb;
             for (int lane = 0; lane < lane_total; lane++) begin
                 rows = counts[4 * lane +: 4];
                 if (row < rows && !(holes && chance(4))) begin
-                    beat.slot = 3'(slot);
+                    beat.slot = SW'(slot);
                     beat.lane = 5'(lane);
                     beat.row  = 3'(row);
                     beat.data = random_row();
@@ -618,7 +633,7 @@ module gsob_tb;
         if (extra) begin
             pick = below(32);
             if (counts[4 * pick +: 4] < 8) begin
-                beat.slot = 3'(slot);
+                beat.slot = SW'(slot);
                 beat.lane = 5'(pick);
                 beat.row  = 3'(counts[4 * pick +: 4]);
                 beat.data = random_row();
@@ -644,7 +659,7 @@ module gsob_tb;
             end
         end
 
-        count.slot      = 3'(slot);
+        count.slot      = SW'(slot);
         count.data      = counts;
         count.wave      = id;
         count.with_last = with_last;
@@ -657,7 +672,7 @@ module gsob_tb;
 
         if (token_mode != 0) begin
             token.slice      = 3'(core);
-            token.slot       = 3'(slot);
+            token.slot       = SW'(slot);
             token.after_wave = (token_mode == 2) ? id : -1;
             token.hold       = 0;
             token_q.push_back(token);
@@ -668,7 +683,7 @@ module gsob_tb;
     function automatic void queue_token(input int core, input int slot, input int hold = 0);
         token_t token;
         token.slice      = 3'(core);
-        token.slot       = 3'(slot);
+        token.slot       = SW'(slot);
         token.after_wave = -1;
         token.hold       = hold;
         token_q.push_back(token);
@@ -719,6 +734,16 @@ module gsob_tb;
         token_q.delete();
     endfunction
 
+    // Note reset pulses that fall between two edges
+    bit core_pulse = 0;
+    bit axi_pulse  = 0;
+
+    always @(negedge rst_n)
+        core_pulse = 1;
+
+    always @(negedge s_axi_aresetn)
+        axi_pulse = 1;
+
     // Drive the ports and follow the transfers
     always @(posedge clk) begin
         bit axi_edge;
@@ -734,12 +759,13 @@ module gsob_tb;
         axi_edge = s_axi_aclk;
         flushed = 0;
 
-        if (!rst_n) begin
+        if (!rst_n || core_pulse) begin
             if (!core_flushed) begin
                 flush_core();
                 flushed = 1;
             end
-            core_flushed = 1;
+            core_flushed = rst_n ? 0 : 1;
+            core_pulse = 0;
         end else begin
             core_flushed = 0;
 
@@ -766,8 +792,19 @@ module gsob_tb;
                 token = token_q.pop_front();
                 token_cycle[token.slice][token.slot] = cycle;
             end
-            if (row_log && out_valid && out_ready)
+            if (row_log && out_valid && out_ready) begin
                 row_cycles.push_back(cycle);
+                row_lanes.push_back(out_lane);
+                row_data.push_back(out_data);
+            end
+
+            // Send the top slot's next token after the first release
+            for (int c = 0; c < core_total; c++)
+                if (rel_valid[c] && early_armed[c]) begin
+                    early_armed[c] = 0;
+                    early_cycle[c] = rel_slot[c] == 0 ? cycle : NEVER;
+                    queue_token(c, SLOTS - 1, cycle + 1);
+                end
 
             // Refill an armed slot at once, as the interface allows
             for (int c = 0; c < core_total; c++)
@@ -852,7 +889,8 @@ module gsob_tb;
 
     // Drive the AXI master, one transfer at a time
     task automatic axi_step();
-        if (!s_axi_aresetn) begin
+        if (!s_axi_aresetn || axi_pulse) begin
+            axi_pulse = 0;
             if (axi_state != 0) begin
                 axi_done    = axi_done + 1;
                 axi_aborted = axi_aborted + 1;
@@ -1195,14 +1233,57 @@ module gsob_tb;
         wait_drained();
     endtask
 
+    // Log the rows that leave on out_
+    function automatic void start_row_log();
+        row_cycles.delete();
+        row_lanes.delete();
+        row_data.delete();
+        row_log = 1;
+    endfunction
+
+    // Collect a wave's unwritten rows in output order
+    function automatic void wave_data(input int core, input int wave, ref logic [127:0] data[$]);
+        for (int lane = 0; lane < lane_total; lane++)
+            for (int row = 0; row < row_total; row++)
+                foreach (write_q[core][i])
+                    if (write_q[core][i].wave == wave && write_q[core][i].lane == lane && write_q[core][i].row == row)
+                        data.push_back(write_q[core][i].data);
+    endfunction
+
+    // Compare the logged rows, with row k due on out_ at edge first + k after edge0
+    function automatic void check_rows(input string what, input logic [4:0] lanes[$], input logic [127:0] data[$],
+                                       input int edge0, input int first);
+        if (row_cycles.size() != lanes.size()) begin
+            bench_fail($sformatf("%s: %0d rows left, expected %0d", what, row_cycles.size(), lanes.size()));
+            return;
+        end
+        foreach (lanes[k]) begin
+            if (row_lanes[k] !== lanes[k] || row_data[k] !== data[k]) begin
+                bench_fail($sformatf("%s: row %0d left with lane %0d and data %h, expected lane %0d and data %h",
+                                     what, k, row_lanes[k], row_data[k], lanes[k], data[k]));
+                return;
+            end
+            if (row_cycles[k] - 1 - edge0 != first + k) begin
+                bench_fail($sformatf("%s: row %0d on out_ from edge %0d, expected edge %0d",
+                                     what, k, row_cycles[k] - 1 - edge0, first + k));
+                return;
+            end
+        end
+    endfunction
+
+    // Check that the stimulus of a timed case met its edges
+    function automatic void check_edge(input string what, input int seen, input int edge0, input int due);
+        if (seen != edge0 + due)
+            bench_fail($sformatf("%s taken at edge %0d, not at edge %0d as the case needs", what, seen - edge0, due));
+    endfunction
+
     // Run a burst and require its rows to leave with no idle cycle
     task automatic unbroken_burst(input string what, input int cores[$], input int slots[$], input logic [127:0] counts[$]);
         int rows;
         rows = 0;
         foreach (counts[i])
             rows = rows + wave_rows(counts[i]);
-        row_cycles.delete();
-        row_log = 1;
+        start_row_log();
         burst(cores, slots, counts);
         row_log = 0;
         if (row_cycles.size() != rows) begin
@@ -1440,6 +1521,9 @@ module gsob_tb;
         for (int drain = 0; drain < 2; drain++)
             for (int parity = 1; parity >= 0; parity--)
                 toggle_reset(1, parity, drain);
+
+        // Reset the core between two edges
+        core_reset_pulse();
         read_all();
     endtask
 
@@ -1490,6 +1574,10 @@ module gsob_tb;
             for (int parity = 1; parity >= 0; parity--)
                 toggle_reset(0, parity, drain);
         axi_then_core_reset();
+
+        // Reset the AXI domain between edges and before a partial CTRL write
+        partial_ctrl_after_axi_reset();
+        axi_reset_pulse();
         read_all();
     endtask
 
@@ -1607,6 +1695,9 @@ module gsob_tb;
         pct_dispatch = 30;
         start_traffic(400);
         finish_traffic();
+
+        // Keep one-row waves back to back around an empty wave
+        one_row_waves_around_empty();
         read_all();
     endtask
 
@@ -1962,6 +2053,9 @@ module gsob_tb;
         axi_read(ADDR_ERR, data);
         axi_write(ADDR_ERR, 32'hffff_ffff, 4'b0110, 2);
         axi_read(ADDR_ERR, data);
+
+        // Check slot tags against the slot count
+        slot_tags();
         read_all();
     endtask
 
@@ -2061,6 +2155,341 @@ module gsob_tb;
         for (int i = 0; i < 24; i++)
             void'(queue_wave(i % CORES, i / CORES, random_counts(), 1, 0, 1, 1, 1, i % 4 == 0, 1));
         wait_drained();
+
+        // Time the first rows against an empty head and a reused slot
+        empty_head_beside_report();
+        early_token();
+        read_all();
+    endtask
+
+    //
+    // Port cases
+    //
+
+    // Count an empty head wave one edge before the wave behind it in another slice
+    task automatic empty_head_beside_report();
+        int edge0;
+        int id;
+        int other;
+        string what;
+        logic [127:0] data[$];
+        logic [4:0] lanes[$];
+        knobs_plain();
+
+        // Turn the design's assertions off for this case. A pull from an empty output FIFO stops
+        // the simulator at the slice's assertion, and the rows that then leave are judged here.
+        $assertoff;
+        for (int s = 0; s < CORES; s++) begin
+            other = (s == 3) ? 7 : 3;
+            what = $sformatf("empty head in slice %0d, four rows in slice %0d", other, s);
+            $display("BENCH slice %0d slot 3 empty at the head, then four rows of lane 5 in slice %0d counted one edge later",
+                     other, s);
+            wait_drained();
+
+            // Place the tokens at edges -3 and -2 and the count words at -1 and 0
+            edge0 = cycle + 40;
+            id = queue_wave(s, 3, lane_rows(5, 4), 0, edge0);
+            void'(queue_wave(other, 3, '0, 0, edge0 - 1));
+            queue_token(other, 3, edge0 - 3);
+            queue_token(s, 3, edge0 - 2);
+            data.delete();
+            wave_data(s, id, data);
+            lanes = '{5, 5, 5, 5};
+
+            start_row_log();
+            wait_drained(3000);
+            row_log = 0;
+            check_edge($sformatf("token {%0d,3}", other), token_cycle[other][3], edge0, -3);
+            check_edge($sformatf("token {%0d,3}", s), token_cycle[s][3], edge0, -2);
+            check_edge($sformatf("count word of slice %0d slot 3", s), count_cycle[id], edge0, 0);
+            check_rows(what, lanes, data, edge0, 12);
+        end
+        $asserton;
+    endtask
+
+    // Send two one-row waves with an empty wave of the first one's slice between them
+    task automatic one_row_waves_around_empty();
+        int edge0;
+        int first;
+        int second;
+        int t;
+        string what;
+        logic [127:0] data[$];
+        logic [4:0] lanes[$];
+        knobs_plain();
+        for (int s = 0; s < CORES; s++) begin
+            t = (s + 7) % CORES;
+            what = $sformatf("one-row waves of slices %0d and %0d around an empty wave", s, t);
+            $display("BENCH tokens {%0d,7} {%0d,1} {%0d,5}: one row, empty, one row, the first counted last", s, s, t);
+            wait_drained();
+
+            // Count everything but the first wave 30 edges ahead of it
+            edge0 = cycle + 60;
+            queue_token(s, 7, edge0 - 40);
+            queue_token(s, 1, edge0 - 39);
+            queue_token(t, 5, edge0 - 38);
+            void'(queue_wave(s, 1, '0, 0, edge0 - 30));
+            second = queue_wave(t, 5, one_row_counts(20), 0, edge0 - 30);
+            first = queue_wave(s, 7, one_row_counts(17), 0, edge0);
+            data.delete();
+            wave_data(s, first, data);
+            wave_data(t, second, data);
+            lanes = '{17, 20};
+
+            start_row_log();
+            wait_drained(3000);
+            row_log = 0;
+            check_edge($sformatf("count word of slice %0d slot 7", s), count_cycle[first], edge0, 0);
+            check_rows(what, lanes, data, edge0, 12);
+        end
+    endtask
+
+    // Send the token of a slot's next wave before the slot's release
+    task automatic early_token();
+        logic [31:0] data;
+        logic [127:0] expected[$];
+        logic [4:0] lanes[$];
+        knobs_plain();
+        for (int c = 0; c < CORES; c++) begin
+            int ids[$];
+            int next;
+            int first_release;
+            int late;
+            $display("BENCH slice %0d: %0d empty waves held by DRAIN_EN, then the token of slot %0d's next wave after the first release",
+                     c, SLOTS, SLOTS - 1);
+            wait_drained();
+            axi_write(ADDR_ERR, 32'h1ffff);
+
+            // Queue a token and an empty count word per slot, highest slot first
+            axi_write(ADDR_CTRL, 32'h0);
+            for (int slot = SLOTS - 1; slot >= 0; slot--)
+                ids.push_back(queue_wave(c, slot, '0, 1));
+            foreach (ids[i])
+                wait_counted(ids[i]);
+            wait_cycles(20);
+
+            // Enable the drain and send the token one cycle after the first release
+            for (int slot = 0; slot < SLOTS; slot++)
+                release_cycle[c][slot] = NEVER;
+            token_cycle[c][SLOTS - 1] = NEVER;
+            early_cycle[c] = NEVER;
+            early_armed[c] = 1;
+            axi_write(ADDR_CTRL, 32'h1);
+            wait_slot(c, SLOTS - 1);
+            first_release = release_cycle[c][0];
+            late = 0;
+            for (int slot = 1; slot < SLOTS; slot++)
+                if (release_cycle[c][slot] != first_release + slot)
+                    late = slot;
+            if (early_cycle[c] != first_release || first_release == NEVER)
+                bench_fail($sformatf("core %0d: first release was not slot 0", c));
+            else if (late != 0)
+                bench_fail($sformatf("core %0d: slot %0d released at cycle %0d, slot 0 at %0d", c, late,
+                                     release_cycle[c][late], first_release));
+            if (token_cycle[c][SLOTS - 1] != first_release + 1)
+                bench_fail($sformatf("token {%0d,%0d} taken at cycle %0d, first release at %0d",
+                                     c, SLOTS - 1, token_cycle[c][SLOTS - 1], first_release));
+
+            // Write and count the new wave once its slot is free
+            next = queue_wave(c, SLOTS - 1, lane_rows(c, 2) | one_row_counts(31 - c), 0);
+            expected.delete();
+            wave_data(c, next, expected);
+            lanes = '{5'(c), 5'(c), 5'(31 - c)};
+            start_row_log();
+            wait_drained(3000);
+            row_log = 0;
+            if (!counted[next])
+                bench_fail($sformatf("count word of the wave behind the early token {%0d,%0d} not taken", c, SLOTS - 1));
+            check_rows($sformatf("wave behind the early token {%0d,%0d}", c, SLOTS - 1), lanes, expected,
+                       count_cycle[next], row_cycles.size() > 0 ? row_cycles[0] - 1 - count_cycle[next] : 0);
+            axi_read(ADDR_ERR, data);
+            if (data[16:0] !== '0)
+                bench_fail($sformatf("ERR read 0x%08h after the early token {%0d,%0d}", data, c, SLOTS - 1));
+        end
+    endtask
+
+    // Check slots above 7 and tags of S and above
+    task automatic slot_tags();
+        logic [31:0] data;
+        knobs_plain();
+        wait_drained();
+
+        if (SLOTS <= 8) begin
+            $display("BENCH slot tags: no slot above 7 at %0d slots", SLOTS);
+        end else begin
+            int low[$];
+            int high[$];
+            logic [127:0] expected[$];
+            logic [4:0] lanes[$];
+            $display("BENCH core 1 slots 8 to %0d with tokens, counted beside slots 0 to %0d without", SLOTS - 1, SLOTS - 9);
+            axi_write(ADDR_ERR, 32'h1ffff);
+            start_row_log();
+            for (int k = 8; k < SLOTS; k++) begin
+                low.push_back(queue_wave(1, k - 8, one_row_counts(6), 0));
+                high.push_back(queue_wave(1, k, one_row_counts(6), 1));
+                wave_data(1, high[$], expected);
+                lanes.push_back(6);
+            end
+            foreach (low[i])
+                wave_data(1, low[i], expected);
+            foreach (low[i]) begin
+                wait_counted(low[i]);
+                wait_counted(high[i]);
+            end
+            for (int k = 8; k < SLOTS; k++)
+                wait_slot(1, k);
+            wait_cycles(20);
+            for (int k = 0; k < SLOTS - 8; k++)
+                if (!slot_busy[1][k])
+                    bench_fail($sformatf("core 1 slot %0d released before its token was sent", k));
+            if (row_cycles.size() != SLOTS - 8)
+                bench_fail($sformatf("%0d rows left for the tokens of slots 8 to %0d, expected %0d",
+                                     row_cycles.size(), SLOTS - 1, SLOTS - 8));
+
+            // Send the tokens of the low slots
+            for (int k = 0; k < SLOTS - 8; k++) begin
+                queue_token(1, k);
+                lanes.push_back(6);
+            end
+            wait_drained(3000);
+            row_log = 0;
+            foreach (lanes[k])
+                if (k >= row_cycles.size() || row_lanes[k] !== lanes[k] || row_data[k] !== expected[k]) begin
+                    bench_fail($sformatf("core 1 row %0d of slots 8 to %0d, then 0 to %0d: %0s", k, SLOTS - 1, SLOTS - 9,
+                                         k >= row_cycles.size() ? "missing" : "wrong lane or data"));
+                    break;
+                end
+            axi_read(ADDR_ERR, data);
+            if (data[16:0] !== '0)
+                bench_fail($sformatf("ERR read 0x%08h after slots 8 to %0d were used", data, SLOTS - 1));
+        end
+
+        if (SLOTS == (1 << SW))
+            $display("BENCH slot tags: every %0d-bit tag is a slot at %0d slots", SW, SLOTS);
+        for (int tag = SLOTS; tag < (1 << SW); tag++) begin
+            int id;
+            int slot;
+            $display("BENCH core 2 write and count word with slot tag %0d", tag);
+            axi_write(ADDR_ERR, 32'h1ffff);
+            wait_cycles(20);
+
+            // Offer the write, then the count word of the same tag
+            write_q[2].push_back('{slot: SW'(tag), lane: 3, row: 0, data: random_row(), wave: -1, hold: 0});
+            id = next_wave % WAVE_RING;
+            next_wave = next_wave + 1;
+            writes_left[id] = 0;
+            count_hold[id]  = cycle + 4;
+            counted[id]     = 0;
+            count_cycle[id] = NEVER;
+            count_q[2].push_back('{slot: SW'(tag), data: one_row_counts(3), wave: id, with_last: 0});
+            wait_counted(id);
+            wait_cycles(20);
+            axi_read(ADDR_ERR, data);
+            if (data[16:0] !== 17'h00404)
+                bench_fail($sformatf("ERR read 0x%08h after a write and count word with slot tag %0d in core 2, expected 0x00000404",
+                                     data, tag));
+
+            // Use the slot that the tag would reach with its top bit cut
+            slot = (tag % 8 < SLOTS) ? tag % 8 : tag - SLOTS;
+            axi_write(ADDR_ERR, 32'h1ffff);
+            void'(queue_wave(2, slot, lane_rows(3, 1) | lane_rows(30, 2), 1));
+            wait_drained(3000);
+            axi_read(ADDR_ERR, data);
+            if (data[16:0] !== '0)
+                bench_fail($sformatf("ERR read 0x%08h after a wave in core 2 slot %0d, behind the dropped tag %0d",
+                                     data, slot, tag));
+        end
+        read_all();
+    endtask
+
+    // Write CTRL without byte 0 after an AXI reset alone with DRAIN_EN 0
+    task automatic partial_ctrl_after_axi_reset();
+        logic [31:0] data;
+        string when;
+        knobs_plain();
+        wait_drained();
+        $display("BENCH AXI reset alone with DRAIN_EN 0, then a CTRL write with byte 0 left out");
+        axi_write(ADDR_CTRL, 32'h0);
+        assert_axi_reset(0.35);
+        release_axi_reset(2, 0.4);
+        wait_cycles(10);
+        axi_read(ADDR_CTRL, data);
+        check_ctrl(data, 0, "after the AXI reset alone");
+        axi_write(ADDR_CTRL, 32'h0000_0100, 4'b0010);
+        wait_cycles(10);
+        when = "after a CTRL write with strobes 4'b0010 that followed an AXI reset";
+        axi_read(ADDR_CTRL, data);
+        check_ctrl(data, 0, when);
+        check_drain(0, when);
+    endtask
+
+    // Pulse rst_n between two clk edges while a row waits on out_ and a write is offered
+    task automatic core_reset_pulse();
+        int id;
+        int waited;
+        knobs_plain();
+        wait_drained();
+        $display("BENCH rst_n pulse of 0.9 cycles between two edges, a row waiting on out_");
+
+        // Hold a row on out_
+        pct_ready = 0;
+        wait_cycles(2);
+        id = queue_wave(2, 0, lane_rows(9, 2), 1);
+        waited = 0;
+        while (out_valid !== 1'b1 && waited < 100) begin
+            @(negedge clk);
+            waited = waited + 1;
+        end
+        if (out_valid !== 1'b1)
+            bench_fail("no row waiting on out_ before the rst_n pulse");
+
+        // Offer a write and raise out_ready for the edge after the pulse
+        pct_ready = 100;
+        write_q[5].push_back('{slot: 1, lane: 3, row: 0, data: random_row(), wave: -1, hold: cycle + 2});
+        @(posedge clk);
+        #(period_ns * 0.05);
+        rst_n = 0;
+        $display("BENCH core reset pulse at %0.2f ns", $realtime);
+        #(period_ns * 0.9);
+        rst_n = 1;
+        $display("BENCH core reset pulse released at %0.2f ns", $realtime);
+
+        // Expect nothing from the discarded wave, and out_last low before the next row
+        wait_cycles(30);
+        if (out_valid !== 1'b0 || out_last !== 1'b0)
+            bench_fail($sformatf("out_valid %b out_last %b 30 cycles after the rst_n pulse, with no wave queued",
+                                 out_valid, out_last));
+        check_drain(1, "after the rst_n pulse");
+    endtask
+
+    // Pulse s_axi_aresetn between two s_axi_aclk edges while a write response waits
+    task automatic axi_reset_pulse();
+        knobs_plain();
+        wait_drained();
+        $display("BENCH s_axi_aresetn pulse of 0.9 ns between two s_axi_aclk edges, a write response waiting");
+        pct_bready = 0;
+        wait_cycles(4);
+        axi_q.push_back('{write: 1, addr: ADDR_ID, data: 32'h0, strb: 4'hf, w_delay: 0, hold: 0});
+        axi_issued = axi_issued + 1;
+        for (int waited = 0; waited < 40 && s_axi_bvalid !== 1'b1; waited++)
+            @(negedge clk);
+        wait_cycles(3);
+        if (s_axi_bvalid !== 1'b1)
+            bench_fail("no write response waiting before the s_axi_aresetn pulse");
+
+        // Pulse inside one s_axi_aclk cycle, then take responses again
+        @(posedge s_axi_aclk);
+        #(period_ns * 0.3);
+        s_axi_aresetn = 0;
+        $display("BENCH AXI reset pulse at %0.2f ns", $realtime);
+        #(period_ns * 0.9);
+        s_axi_aresetn = 1;
+        $display("BENCH AXI reset pulse released at %0.2f ns", $realtime);
+        pct_bready = 100;
+        axi_wait(axi_issued);
+        wait_cycles(12);
+        if (s_axi_bvalid !== 1'b0)
+            bench_fail("s_axi_bvalid high after the s_axi_aresetn pulse, with no write accepted since");
         read_all();
     endtask
 
@@ -2098,6 +2527,8 @@ module gsob_tb;
         end
         for (int c = 0; c < CORES; c++) begin
             count_pick[c] = 0;
+            early_armed[c] = 0;
+            early_cycle[c] = NEVER;
             for (int s = 0; s < SLOTS; s++) begin
                 slot_busy[c][s] = 0;
                 slot_parked[c][s] = 0;
@@ -2166,6 +2597,8 @@ module gsob_tb;
             "errors":     run_errors();
             "directed":   run_directed();
             "full_skips": run_full_skips();
+            "slot_tags":   slot_tags();
+            "early_token": early_token();
             default:      bench_fail($sformatf("unknown test %s", test_name));
         endcase
 
