@@ -94,8 +94,11 @@ module top_out_stage #(
     end
   end
 
+  // Load no row in reset
+  // A reset pulse with no edge in it leaves rows in the FIFO, which the first edge in reset
+  // would otherwise move onto out_ behind the gated valid.
   always_ff @(posedge clk) begin
-    if (take && next_valid) begin
+    if (!rst && take && next_valid) begin
       out_data_q   <= next_data;
       out_lane_q   <= next_lane;
       out_vertex_q <= next_vertex;

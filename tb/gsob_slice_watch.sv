@@ -26,7 +26,9 @@ module gsob_slice_clock_probe (
 endmodule
 
 // Slice port watch
-module gsob_slice_watch (
+module gsob_slice_watch #(
+    parameter int WAVE_SLOTS = 8
+) (
     input logic         clk,
     input logic         rst,
     input logic         scan_en,
@@ -102,9 +104,10 @@ module gsob_slice_watch (
             end else if (armed) begin
                 if (rel_valid)
                     slots_held[rel_slot] = 1'b0;
-                if (wr_valid && wr_ready)
+                // Hold no slot for a tag that the slice drops
+                if (wr_valid && wr_ready && int'(wr_slot) < WAVE_SLOTS)
                     slots_held[wr_slot] = 1'b1;
-                if (cnt_valid && cnt_ready)
+                if (cnt_valid && cnt_ready && int'(cnt_slot) < WAVE_SLOTS)
                     slots_held[cnt_slot] = 1'b1;
                 if (ord_valid)
                     tokens_open = tokens_open + 1;
@@ -173,4 +176,4 @@ module gsob_slice_watch (
 endmodule
 
 bind fakeram_256x128 gsob_slice_clock_probe u_clock_probe (.sram_clk (clk));
-bind gsob_slice gsob_slice_watch u_slice_watch (.*);
+bind gsob_slice gsob_slice_watch #(.WAVE_SLOTS(WAVE_SLOTS)) u_slice_watch (.*);
