@@ -101,18 +101,24 @@ Insertion delay and skew
 The script loads the flat design as the timing script does, in the ``func``
 mode at the slow corner, and takes the rising clock arrival at every register
 clock pin of each domain (``clk`` and ``s_axi_aclk``) across the top and all
-slices. Each arrival is taken midway between its early and late arrival with
-the derates applied, as the port budgets take it. SRAMs and clock gates are
-not sinks of the tree and are left out.
+slices. The insertion delay and the skew are read from the late arrivals with
+the grade's derates, as the specification reads them. The port register gap
+is read from the arrivals midway between early and late, because the port
+budgets count from the mean of those. SRAMs and clock gates are not sinks of
+the tree and are left out.
 
-==================  ========================================  ==========
-Figure              Meaning                                   Limit
-==================  ========================================  ==========
-insertion delay     the latest arrival in the domain          600 ps
-skew                the latest arrival less the earliest one  100 ps
-port register gap   the largest distance from the domain's    50 ps
-                    mean of a register on a port path
-==================  ========================================  ==========
+==================  ==============================================  ==========
+Figure              Meaning                                         Limit
+==================  ==============================================  ==========
+insertion delay     the latest late arrival in the domain           600 ps
+skew                the latest late arrival less the earliest one   100 ps
+port register gap   the largest distance of a register on a port    50 ps
+                    path from the domain's mean midway arrival
+==================  ==============================================  ==========
+
+The late arrival is 5 to 7% above the midway one on the trees of this design,
+so the script also prints the latest midway arrival
+(``clock_latest_midway_*``) for comparison with earlier runs.
 
 A register is on a port path when a timed path runs from a functional input
 port to it or from it to a functional output port. The clocks, the resets

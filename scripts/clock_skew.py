@@ -43,10 +43,11 @@ def main():
         unclocked = None
         for line in lines:
             if line.startswith("ARRIVAL "):
-                found = re.fullmatch(r"ARRIVAL (\S+) (-?[\d.]+) (port|inner) (\S+)", line.strip())
+                found = re.fullmatch(r"ARRIVAL (\S+) (-?[\d.]+) (-?[\d.]+) (port|inner) (\S+)", line.strip())
                 if not found or found.group(1) not in arrivals:
                     raise Failure(f"unparsed line in {log}: {line}")
-                arrivals[found.group(1)].append((float(found.group(2)), found.group(3) == "port", found.group(4)))
+                arrivals[found.group(1)].append((float(found.group(2)), float(found.group(3)),
+                                                 found.group(4) == "port", found.group(5)))
             elif line.startswith("RESULT unclocked_registers "):
                 unclocked = int(line.split()[2])
         if unclocked is None:
@@ -58,17 +59,21 @@ def main():
         for clock, sinks in arrivals.items():
             if not sinks:
                 raise Failure(f"no register arrival of {clock} in {log}")
-            times = [time for time, _, _ in sinks]
-            mean = sum(times) / len(times)
+            # Insertion delay and skew go by the late arrivals. The port
+            # registers' gap stays on the midway arrivals, from which the port
+            # budgets count.
             latest = max(sinks)
             earliest = min(sinks)
-            port_sinks = [(abs(time - mean), name) for time, port, name in sinks if port]
+            midway = [time for _, time, _, _ in sinks]
+            mean = sum(midway) / len(midway)
+            port_sinks = [(abs(time - mean), name) for _, time, port, name in sinks if port]
             port_gap, port_pin = max(port_sinks) if port_sinks else (0.0, "none")
             reporter.say(f"{clock}: {len(sinks)} registers, {len(port_sinks)} on port paths, mean {mean:.1f} ps, "
-                         f"earliest {earliest[0]:.1f} ps at {earliest[2]}, latest {latest[0]:.1f} ps at {latest[2]}")
+                         f"late arrivals from {earliest[0]:.1f} ps at {earliest[3]} to {latest[0]:.1f} ps at {latest[3]}")
             reporter.figure(f"clock_insertion_{clock}_ps", f"{latest[0]:.1f}")
             reporter.figure(f"clock_skew_{clock}_ps", f"{latest[0] - earliest[0]:.1f}")
             reporter.figure(f"clock_mean_{clock}_ps", f"{mean:.1f}")
+            reporter.figure(f"clock_latest_midway_{clock}_ps", f"{max(midway):.1f}")
             reporter.figure(f"clock_port_gap_{clock}_ps", f"{port_gap:.1f}")
             reporter.check(latest[0] <= arguments.insertion_ps,
                            f"insertion delay of {clock}: {latest[0]:.1f} ps (at most {arguments.insertion_ps:.0f} ps)")

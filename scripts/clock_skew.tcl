@@ -50,8 +50,8 @@ measure_step "finding the registers on port paths"
 set port_pins [port_register_pins $skipped]
 measure_step "[dict size $port_pins] registers on port paths"
 
-# Print each domain's register arrivals, midway between early and late, as
-# the port budgets take them. Macros and clock gates are no sinks of a tree.
+# Print each domain's register arrivals, late and midway between early and
+# late. Macros and clock gates are no sinks of a tree.
 proc is_sink {pin} {
   set instance [$pin instance]
   return [expr {![get_property $instance is_macro] && ![string match ICG* [get_property $instance ref_name]]}]
@@ -75,7 +75,7 @@ foreach clock [measure_setting MEASURE_CLOCKS] {
     }
     dict set measured $name 1
     set port [expr {[dict exists $port_pins $name] ? "port" : "inner"}]
-    puts [format "ARRIVAL %s %.2f %s %s" $clock [expr {($early + $late) / 2.0}] $port $name]
+    puts [format "ARRIVAL %s %.2f %.2f %s %s" $clock $late [expr {($early + $late) / 2.0}] $port $name]
     incr count
   }
   measure_step "$clock: $count register clock pins"
