@@ -7,6 +7,16 @@ create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name s_axi_aclk -period 2000 -waveform {0 1000} [get_ports s_axi_aclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# Pin offset allowance
+# The chip aligns the two clock pins only within its own tolerance, so every
+# path between the domains carries 50 ps more, in both directions because the
+# offset can take either sign. An uncertainty between two clocks replaces each
+# clock's own, so these are the sums (30 + 50 ps and 8 + 50 ps).
+set_clock_uncertainty -setup 80 -from clk -to s_axi_aclk
+set_clock_uncertainty -setup 80 -from s_axi_aclk -to clk
+set_clock_uncertainty -hold 58 -from clk -to s_axi_aclk
+set_clock_uncertainty -hold 58 -from s_axi_aclk -to clk
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -161,19 +161,15 @@ guide. The block balances its two trees itself, and you only need to bring
 the two edges to the pins together.
 
 The top's constraints set both clocks to rise at time 0 at their pins and
-place 30 ps of setup and 8 ps of hold uncertainty on every path, including
-the paths between the domains. These uncertainties are the only
-allowance for the offset between the two pins. An offset of either sign
-takes the same amount from the hold margin of the paths in one direction,
-and the hold check compares one edge of the common source with itself, so
-the source jitter does not enter it. You must therefore bring each rising
-edge of `s_axi_aclk` to its pin within 8 ps of the coinciding edge of `clk`
-at its pin, early or late, across corners and on-chip variation. The 22 ps of
-setup uncertainty that the offset leaves covers the cycle jitter of the
-source. The worst hold path of the top in release-1.2 had +7.0 ps at FF. Any
-margin on the paths between the domains is particular to that layout and is
-not part of the allowance. The port budgets
-leave no room for the offset either, because each is counted within the
+place 30 ps of setup and 8 ps of hold uncertainty on every path. The paths
+between the domains carry an allowance of 50 ps for the offset between the
+two pins on top of that, for setup and hold and in both directions, because
+an offset of either sign takes the same amount from the margin of the paths
+in one direction. The hold check compares one edge of the common source with
+itself, so the source jitter does not enter it. You must bring each rising
+edge of `s_axi_aclk` to its pin within 50 ps of the coinciding edge of `clk`
+at its pin, early or late, across corners and on-chip variation. The port
+budgets leave no room for the offset, because each is counted within the
 domain of its port.
 
 In the shift mode both clocks run at 100 MHz from the same source, with
