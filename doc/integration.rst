@@ -374,6 +374,14 @@ and inverts. Because every chain has an odd length, each output is its input
 inverted. The top's two reset synchronizers and its eight
 slice reset registers (12 flops) are on no chain.
 
+Chains 16 and 17 are stitched by location and pass between flops of `clk`
+and of `s_axi_aclk` in several places. A lock-up latch (``DLLx1``) stands at
+each such change. It is clocked by the launching flop's clock and is
+transparent while that clock is low, so the bit moves on at the falling edge
+and the shift holds for any offset between the two clock pins below half a
+shift cycle. The latches add no stage to the chain lengths above. The list of
+latches is written beside the chain list (``build/top/place/scan_lockups.txt``).
+
 `scan_en` does three things. It selects the scan input of every flop, it
 opens every clock gate through the gate's test enable (SE), and it opens the
 AND gate at each end of every chain. With `scan_en` low the scan outputs are

@@ -207,8 +207,8 @@ $(FLOW_TOP_DIR)/pdn/inputs.sha256: $(FLOW_LIB) flow/gsob_top/setup.tcl flow/gsob
 $(FLOW_TOP_DIR)/pdn/gsob_top.odb: $(FLOW_TOP_DIR)/pdn/inputs.sha256
 	$(call flow_run,gsob_top,$(FLOW_TOP_DIR),pdn,pdn,$(FLOW_TOP_ENV))
 
-$(FLOW_TOP_DIR)/place/inputs.sha256: $(FLOW_LIB) $(FLOW_SPARE_LIB) flow/gsob_top/setup.tcl flow/gsob_top/place.tcl \
-  $(FLOW_TOP_DIR)/pdn/gsob_top.odb $(TOP_SDC) $(FLOW_GRADE) flow-inputs
+$(FLOW_TOP_DIR)/place/inputs.sha256: $(FLOW_LIB) $(FLOW_SPARE_LIB) flow/lib/top_scan.tcl flow/gsob_top/setup.tcl \
+  flow/gsob_top/place.tcl $(FLOW_TOP_DIR)/pdn/gsob_top.odb $(TOP_SDC) $(FLOW_GRADE) flow-inputs
 	$(flow_stamp)
 
 $(FLOW_TOP_DIR)/place/gsob_top.odb: $(FLOW_TOP_DIR)/place/inputs.sha256

@@ -515,8 +515,9 @@ def check_scan(checker, settings, design, masters):
 
 
 def sinks(design, masters, pin_nets, enable, net):
-    """Pins that a net reaches through buffers, inverters and AND gates whose
-    other input is the scan enable, each with whether it passed such a gate."""
+    """Pins that a net reaches through buffers, inverters, latches and AND
+    gates whose other input is the scan enable, each with whether it passed
+    such a gate."""
     found = []
     queue = [(net, False)]
     seen = {net}
@@ -530,15 +531,20 @@ def sinks(design, masters, pin_nets, enable, net):
                 continue
             through = False
             passed = gated
+            output_pin = "Y"
             if component and re.match(r"^(BUF|INV|HB)", component["master"]):
                 through = True
+            elif component and re.match(r"^DLL", component["master"]) and name == "D":
+                # A lock-up latch where the chain changes clock
+                through = True
+                output_pin = "Q"
             elif component and re.match(r"^AND2", component["master"]) and name in ("A", "B"):
                 other = "B" if name == "A" else "A"
                 if source_port(design, masters, pin_nets, (instance, other)) == enable:
                     through = True
                     passed = True
             if through:
-                output = pin_nets.get((instance, "Y"))
+                output = pin_nets.get((instance, output_pin))
                 if output is not None and output not in seen:
                     seen.add(output)
                     queue.append((output, passed))

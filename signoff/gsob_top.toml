@@ -23,6 +23,13 @@ what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "the register block answers every read and write with OKAY, as the interface gives for the AXI4-Lite port"
 
+# Bluster-GSOB integration guide, Clocks: the scan chains cross between clk
+# and s_axi_aclk through lock-up latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each lock-up latch stands where a scan chain passes from a flop of one clock to a flop of the other, clocked by the launching flop's clock and transparent while it is low, so that the shift holds against any offset between the two clock pins"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gsob_top.func.sdc"]

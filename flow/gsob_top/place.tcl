@@ -37,6 +37,10 @@ global_placement -timing_driven -density $place_density -incremental
 flow_step "stitching the scan chains by location"
 flow_stitch_scan $scan_chains $scan_split $scan_column $scan_enable $scan_gate $build_dir/$stage/scan_chains.txt
 
+# Latch each change of clock along the chains
+source [file join $flow_root flow lib top_scan.tcl]
+top_insert_lockups $scan_lockup_master $build_dir/$stage/scan_lockups.txt
+
 if {$stage eq "gpl"} {
   source [file join $flow_root flow lib gpl_checks.tcl]
   flow_save gpl

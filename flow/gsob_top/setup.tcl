@@ -121,6 +121,7 @@ set scan_chains {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]}}
 set scan_split y
 set scan_column 20.0
 set scan_gate AND2x2_ASAP7_75t_R
+set scan_lockup_master DLLx1_ASAP7_75t_R
 
 # Placement
 set place_density 0.60
