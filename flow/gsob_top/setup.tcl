@@ -165,7 +165,11 @@ set axi_clock_port s_axi_aclk
 set trunk_prefix clk_trunk
 set trunk_master BUFx16f_ASAP7_75t_SL
 set trunk_split_master BUFx24_ASAP7_75t_SL
-set trunk_step 85
+# A step of 85 um put three repeaters on the 338 um from the entry to the
+# root. Each stage there took about 34 ps at SS, almost all of it in the
+# buffer, since the wide wire adds little delay. At 115 um the run takes two
+# repeaters, which saves a stage of the late insertion delay.
+set trunk_step 115
 set trunk_entry_x 12
 set trunk_rule clock_trunk
 # The instantiated clock gates where the trunk ends, beside the slices' clock
