@@ -116,7 +116,7 @@ port register gap   the largest distance of a register on a port    50 ps
                     path from the domain's mean midway arrival
 ==================  ==============================================  ==========
 
-The late arrival is 5 to 7% above the midway one on the trees of this design,
+The late arrival is about 9% above the midway one on the trees of this design,
 so the script also prints the latest midway arrival
 (``clock_latest_midway_*``) for comparison with earlier runs.
 
