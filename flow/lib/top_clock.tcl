@@ -308,8 +308,9 @@ proc top_tree_groups {inst leaves} {
 # then delay each earlier group in front of the driver of its net,
 # or in front of the registers where that driver also clocks gates. A group
 # of several registers gets the larger cell at its end. Groups later than the
-# target stay as they are. Returns the buffers added and the greatest gap
-# left above the target.
+# target stay as they are. Every count is of whole buffers that stay short of
+# the target or level, because the latest register sets the insertion delay.
+# Returns the buffers added and the greatest gap left above the target.
 proc top_balance_root {clock root target master strong_master step rounds} {
   global gate_feed_spacing chain_routed_excess chain_rounds
   set block [ord::get_db_block]
@@ -326,7 +327,9 @@ proc top_balance_root {clock root target master strong_master step rounds} {
   # the last round measured and the excess that its wire shows once routed,
   # and its first round lays only half, to measure.
   # Rounded to the nearest buffer at the nominal step, these chains overshot
-  # by up to 35 ps, because a spread buffer delays 24 to 26 ps there.
+  # by up to 35 ps, because a spread buffer delays 24 to 26 ps there. Rounded
+  # so, the east column's root ended 13.5 ps past the target, and its
+  # registers were the latest of the clock.
   set leaves [top_leaves $clock $root]
   set added 0
   set per_buffer $step
@@ -339,7 +342,7 @@ proc top_balance_root {clock root target master strong_master step rounds} {
         set count [expr {$count / 2}]
       }
     } else {
-      set count [expr {round(($target - $latest) / $step)}]
+      set count [expr {int(floor(($target - $latest) / $per_buffer))}]
     }
     if {$count <= 0} {
       break
@@ -360,7 +363,7 @@ proc top_balance_root {clock root target master strong_master step rounds} {
       if {![llength $means]} {
         continue
       }
-      set count [expr {round(($aim - [tcl::mathfunc::max {*}$means]) / $step)}]
+      set count [expr {int(floor(($aim - [tcl::mathfunc::max {*}$means]) / $step))}]
       if {$count > 0} {
         top_delay_pin [lindex [top_root_pins $node] 0] $count $master $prefix
         incr added $count
@@ -378,7 +381,7 @@ proc top_balance_root {clock root target master strong_master step rounds} {
     set changed 0
     dict for {net pair} $leaves {
       lassign $pair flops mean
-      set count [expr {round(($level - $mean) / $step)}]
+      set count [expr {int(floor(($level - $mean) / $step))}]
       if {$count <= 0} {
         continue
       }
