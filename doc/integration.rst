@@ -510,10 +510,10 @@ Open items
 
 These items of release-1.2 bear on integration.
 
-* The clocks use most of their insertion budget inside the block: clk's
-  latest register is at 566.5 ps and `s_axi_aclk`'s at 564.0 ps against
-  600 ps, at SS with the grade (release-1.2). The Liberty views carry these
-  arrivals, so your timing sees them.
+* The clocks use most of their insertion budget inside the block. Read at
+  the late arrival at SS with the grade, clk's latest register is at
+  595.3 ps and `s_axi_aclk`'s at 567.2 ps against 600 ps (offset-1, run 3).
+  The Liberty views carry these arrivals, so your timing sees them.
 * The top's Liberty views carry clock arcs to all 18 scan outputs, also in
   the functional mode. Hold the slices' scan pins, or the scan outputs, at 0
   in your functional mode, as the block's own constraints do, or cut them.

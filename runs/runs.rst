@@ -372,3 +372,21 @@ and compared by its `record` check; it is not edited by hand.
      - 0
      - 0
      - 295,886 die
+   * - `offset-1 <offset-1.rst>`_ (run 1)
+     - top
+     - global route, stopped on congestion
+     - \-
+     - \-
+     - \-
+     - 137% at the east mouth
+     - \-
+     - 295,886 die
+   * - `offset-1 <offset-1.rst>`_ (run 3)
+     - top
+     - routed, sign-off slack and electrical, PASS
+     - +7.9
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 295,886 die
