@@ -161,19 +161,15 @@ guide. The block balances its two trees itself, and you only need to bring
 the two edges to the pins together.
 
 The top's constraints set both clocks to rise at time 0 at their pins and
-place 30 ps of setup and 8 ps of hold uncertainty on every path, including
-the paths between the domains. These uncertainties are the only
-allowance for the offset between the two pins. An offset of either sign
-takes the same amount from the hold margin of the paths in one direction,
-and the hold check compares one edge of the common source with itself, so
-the source jitter does not enter it. You must therefore bring each rising
-edge of `s_axi_aclk` to its pin within 8 ps of the coinciding edge of `clk`
-at its pin, early or late, across corners and on-chip variation. The 22 ps of
-setup uncertainty that the offset leaves covers the cycle jitter of the
-source. The worst hold path of the top in release-1.2 had +7.0 ps at FF. Any
-margin on the paths between the domains is particular to that layout and is
-not part of the allowance. The port budgets
-leave no room for the offset either, because each is counted within the
+place 30 ps of setup and 8 ps of hold uncertainty on every path. The paths
+between the domains carry an allowance of 50 ps for the offset between the
+two pins on top of that, for setup and hold and in both directions, because
+an offset of either sign takes the same amount from the margin of the paths
+in one direction. The hold check compares one edge of the common source with
+itself, so the source jitter does not enter it. You must bring each rising
+edge of `s_axi_aclk` to its pin within 50 ps of the coinciding edge of `clk`
+at its pin, early or late, across corners and on-chip variation. The port
+budgets leave no room for the offset, because each is counted within the
 domain of its port.
 
 In the shift mode both clocks run at 100 MHz from the same source, with
@@ -378,6 +374,14 @@ and inverts. Because every chain has an odd length, each output is its input
 inverted. The top's two reset synchronizers and its eight
 slice reset registers (12 flops) are on no chain.
 
+Chains 16 and 17 are stitched by location and pass between flops of `clk`
+and of `s_axi_aclk` in several places. A lock-up latch (``DLLx1``) stands at
+each such change. It is clocked by the launching flop's clock and is
+transparent while that clock is low, so the bit moves on at the falling edge
+and the shift holds for any offset between the two clock pins below half a
+shift cycle. The latches add no stage to the chain lengths above. The list of
+latches is written beside the chain list (``build/top/place/scan_lockups.txt``).
+
 `scan_en` does three things. It selects the scan input of every flop, it
 opens every clock gate through the gate's test enable (SE), and it opens the
 AND gate at each end of every chain. With `scan_en` low the scan outputs are
@@ -506,10 +510,10 @@ Open items
 
 These items of release-1.2 bear on integration.
 
-* The clocks use most of their insertion budget inside the block: clk's
-  latest register is at 566.5 ps and `s_axi_aclk`'s at 564.0 ps against
-  600 ps, at SS with the grade (release-1.2). The Liberty views carry these
-  arrivals, so your timing sees them.
+* The clocks use most of their insertion budget inside the block. Read at
+  the late arrival at SS with the grade, clk's latest register is at
+  595.3 ps and `s_axi_aclk`'s at 567.2 ps against 600 ps (offset-1, run 3).
+  The Liberty views carry these arrivals, so your timing sees them.
 * The top's Liberty views carry clock arcs to all 18 scan outputs, also in
   the functional mode. Hold the slices' scan pins, or the scan outputs, at 0
   in your functional mode, as the block's own constraints do, or cut them.
