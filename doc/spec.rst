@@ -776,9 +776,23 @@ and count words one edge ahead of the slice's units. Any later change to the
 RTL needs a reason from a report, a review or a failing test, given in its
 commit.
 
-==========================  ================================================
-Change after the freeze     Reason
-==========================  ================================================
-capture registers gated     idle power 15.7% of full load against 15%
-by `u_capture_gate`         (signoff-3, idle-power script)
-==========================  ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change after the freeze
+     - Reason
+   * - capture registers gated by `u_capture_gate`
+     - idle power 15.7% of full load against 15% (signoff-3, idle-power script)
+   * - pull beside a popped empty head only from a stop reported a cycle earlier
+     - a column 0 slice was pulled before its row was in the FIFO (empty head beside the next report, `directed` run)
+   * - one-row wave pulled beside a popped empty head
+     - one idle cycle between one-row waves around an empty wave (`empty` run)
+   * - release assertion on the reported tokens alone
+     - the assertion fired on a legal token sent before the slot's release (`early_token`)
+   * - `WAVE_SLOTS` passed to every slice
+     - the slices kept eight slots in every configuration (`slot_tags` at 12 and 6 slots)
+   * - port valids and readies gated by the synchronized resets, no `out_` load and no AXI write in reset
+     - a reset pulse with no clock edge opened the ports while the logic was in reset (`core_reset` and `axi_reset` runs)
+   * - core `CTRL` loaded only by a write that carries byte 0
+     - a write without byte 0 set `DRAIN_EN` again after an AXI reset alone (`axi_reset` run)

@@ -29,6 +29,7 @@ ci-early:
 
 ci-checks:
 	@echo "ci: the project's own simulations and their self-tests"
+	$(MAKE) -j3 bench-build bench-slots-build
 	$(MAKE) bench
 	$(MAKE) four-state
 	$(MAKE) gatesim-slice-random
