@@ -4,9 +4,10 @@ Verification
 The top-level testbench drives `gsob_top` at its ports alone and scores it
 against a reference model that was written from the Bluster-GSOB
 specification and the Bluster-GSOB interface, not from the RTL. The design is
-instanced once as `dut`. Its `WAVE_SLOTS` comes from the bench's own
-parameter of that name, which is 8 unless the build sets it, and the model
-takes the same value. The bench
+instanced once as `dut`, at its defaults in the build that the sign-off
+runs. The builds at other slot counts set the bench's `WAVE_SLOTS` parameter,
+which the model takes, and the define `BENCH_WAVE_SLOTS`, which passes the
+same size to the design. The bench
 that the sign-off runs never reaches inside it. `make bench` adds one more
 file, the slice watch, which is bound into every slice (see Slices).
 
