@@ -6,8 +6,8 @@ against a reference model that was written from the Bluster-GSOB
 specification and the Bluster-GSOB interface, not from the RTL. The design is
 instanced once as `dut`, at its defaults in the build that the sign-off
 runs. The builds at other slot counts set the bench's `WAVE_SLOTS` parameter,
-which the model takes, and the define `BENCH_WAVE_SLOTS`, which passes the
-same size to the design. The bench
+which the model takes, and the design's define `GSOB_WAVE_SLOTS`, which sets
+the slot count of the top and the slices. The bench
 that the sign-off runs never reaches inside it. `make bench` adds one more
 file, the slice watch, which is bound into every slice (see Slices).
 

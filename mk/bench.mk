@@ -40,7 +40,7 @@ $(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_SOURCES)
 	$(call bench_compile,$(BENCH_DIR))
 
 $(BENCH_DIR)/slots%/obj/V$(BENCH_TOP): $(BENCH_SOURCES)
-	$(call bench_compile,$(BENCH_DIR)/slots$*,-GWAVE_SLOTS=$* +define+BENCH_WAVE_SLOTS=$*)
+	$(call bench_compile,$(BENCH_DIR)/slots$*,-GWAVE_SLOTS=$* +define+GSOB_WAVE_SLOTS=$*)
 
 # Run the runs $(2) of the bench in $(1) from the project root, as the sign-off
 # does, and pass only when each run ends with BENCH PASS. The simulator's own

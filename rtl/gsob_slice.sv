@@ -1,7 +1,14 @@
 // Geometry-shader output buffer slice
 
+// Take the slot count from the configuration
+// The slices are hardened on their own, so their slot count comes from this define, which
+// their own synthesis reads, and never from an override in the level above.
+`ifndef GSOB_WAVE_SLOTS
+`define GSOB_WAVE_SLOTS 8
+`endif
+
 module gsob_slice #(
-    parameter int WAVE_SLOTS = 8,
+    parameter int WAVE_SLOTS = `GSOB_WAVE_SLOTS,
     localparam int SLOT_BITS = $clog2(WAVE_SLOTS),
     localparam int SKIP_BITS = $clog2(WAVE_SLOTS + 1)
 ) (

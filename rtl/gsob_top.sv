@@ -1,7 +1,14 @@
 // Geometry-shader output buffer top
 
+// Take the slot count from the configuration
+// The slices are hardened on their own, so their slot count comes from this define, which
+// their own synthesis reads, and never from an override in the level above.
+`ifndef GSOB_WAVE_SLOTS
+`define GSOB_WAVE_SLOTS 8
+`endif
+
 module gsob_top #(
-  parameter  int WAVE_SLOTS = 8,
+  parameter  int WAVE_SLOTS = `GSOB_WAVE_SLOTS,
   localparam int SW = $clog2(WAVE_SLOTS)
 ) (
   input  logic           clk,
@@ -257,10 +264,14 @@ module gsob_top #(
     .datapath_clk    (datapath_clk)
   );
 
+  // Stop on a slot count that the slices do not share
+  if (WAVE_SLOTS != `GSOB_WAVE_SLOTS) begin : g_slot_count
+    $fatal(1, "WAVE_SLOTS is %0d but the slices have %0d: set the slot count with GSOB_WAVE_SLOTS",
+           WAVE_SLOTS, `GSOB_WAVE_SLOTS);
+  end
+
   // Slices
-  gsob_slice #(
-    .WAVE_SLOTS (WAVE_SLOTS)
-  ) u_slice0 (
+  gsob_slice u_slice0 (
     .clk        (clk),
     .rst        (slice_rst[0]),
     .wr_valid   (core0_wr_valid),
@@ -294,9 +305,7 @@ module gsob_top #(
     .scan_out   (scan_out[1:0])
   );
 
-  gsob_slice #(
-    .WAVE_SLOTS (WAVE_SLOTS)
-  ) u_slice1 (
+  gsob_slice u_slice1 (
     .clk        (clk),
     .rst        (slice_rst[1]),
     .wr_valid   (core1_wr_valid),
@@ -330,9 +339,7 @@ module gsob_top #(
     .scan_out   (scan_out[3:2])
   );
 
-  gsob_slice #(
-    .WAVE_SLOTS (WAVE_SLOTS)
-  ) u_slice2 (
+  gsob_slice u_slice2 (
     .clk        (clk),
     .rst        (slice_rst[2]),
     .wr_valid   (core2_wr_valid),
@@ -366,9 +373,7 @@ module gsob_top #(
     .scan_out   (scan_out[5:4])
   );
 
-  gsob_slice #(
-    .WAVE_SLOTS (WAVE_SLOTS)
-  ) u_slice3 (
+  gsob_slice u_slice3 (
     .clk        (clk),
     .rst        (slice_rst[3]),
     .wr_valid   (core3_wr_valid),
@@ -402,9 +407,7 @@ module gsob_top #(
     .scan_out   (scan_out[7:6])
   );
 
-  gsob_slice #(
-    .WAVE_SLOTS (WAVE_SLOTS)
-  ) u_slice4 (
+  gsob_slice u_slice4 (
     .clk        (clk),
     .rst        (slice_rst[4]),
     .wr_valid   (core4_wr_valid),
@@ -438,9 +441,7 @@ module gsob_top #(
     .scan_out   (scan_out[9:8])
   );
 
-  gsob_slice #(
-    .WAVE_SLOTS (WAVE_SLOTS)
-  ) u_slice5 (
+  gsob_slice u_slice5 (
     .clk        (clk),
     .rst        (slice_rst[5]),
     .wr_valid   (core5_wr_valid),
@@ -474,9 +475,7 @@ module gsob_top #(
     .scan_out   (scan_out[11:10])
   );
 
-  gsob_slice #(
-    .WAVE_SLOTS (WAVE_SLOTS)
-  ) u_slice6 (
+  gsob_slice u_slice6 (
     .clk        (clk),
     .rst        (slice_rst[6]),
     .wr_valid   (core6_wr_valid),
@@ -510,9 +509,7 @@ module gsob_top #(
     .scan_out   (scan_out[13:12])
   );
 
-  gsob_slice #(
-    .WAVE_SLOTS (WAVE_SLOTS)
-  ) u_slice7 (
+  gsob_slice u_slice7 (
     .clk        (clk),
     .rst        (slice_rst[7]),
     .wr_valid   (core7_wr_valid),

@@ -137,15 +137,7 @@ module gsob_tb #(
     logic [17:0]         scan_in;
     wire  [17:0]         scan_out;
 
-    // Size the design only in the builds at other slot counts
-    // The sign-off builds this bench with the design at its defaults, so the override stands
-    // behind a define that only those builds set.
-`ifdef BENCH_WAVE_SLOTS
-`define BENCH_DUT_SIZE #(.WAVE_SLOTS(`BENCH_WAVE_SLOTS))
-`else
-`define BENCH_DUT_SIZE
-`endif
-    gsob_top `BENCH_DUT_SIZE dut (
+    gsob_top dut (
         .clk             (clk),
         .rst_n           (rst_n),
         .s_axi_aclk      (s_axi_aclk),
