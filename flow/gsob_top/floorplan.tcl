@@ -67,6 +67,38 @@ foreach inst $slices {
 # Keep signals off the slices below M7
 flow_cover_macros $macro_blocked_layers
 
+# Cut the centre channel's rows short of its east mouth
+# Every merge row and drain bus turns into the east column there, and the repair
+# buffers that gathered in the last microns of the channel overflowed the global
+# route across the whole height of the mouth.
+set mouth_east [flow_um [expr {$west_width + 4 * $slice_width + 3 * $slice_channel}]]
+set mouth_west [expr {$mouth_east - [flow_um $mouth_keepout]}]
+set mouth_south [flow_um [expr {$outer_gap + $slice_height}]]
+set mouth_north [expr {$mouth_south + [flow_um $centre_channel]}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $mouth_south || [$box yMax] > $mouth_north
+      || [$box xMin] >= $mouth_west || [$box xMax] <= $mouth_east} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  lassign [$row getOrigin] x y
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set step [$row getSpacing]
+  set sites [$row getSiteCount]
+  set west_sites [expr {($mouth_west - $x) / $step}]
+  set east_skip [expr {($mouth_east - $x + $step - 1) / $step}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_west $site $x $y $orient $direction $west_sites $step
+  odb::dbRow_create $block ${name}_east $site [expr {$x + $east_skip * $step}] $y $orient $direction \
+    [expr {$sites - $east_skip}] $step
+  incr cut
+}
+flow_step "cut $cut rows of the centre channel $mouth_keepout um short of its east mouth"
+
 # Cut the rows around the slices and tap them. The rows of the channels
 # between slices are narrower than the tap distance, so their end caps, which
 # are taps too, serve them.

@@ -53,6 +53,9 @@ set column_logic_factor 2.5
 # east column about 80 um wide. At 90 um it was 53 um wide, its logic spilled
 # into the mouth of the centre channel, and global routing overflowed there.
 set column_span 60
+# No cell stands in the last 5.4 um of the centre channel before the east
+# column, where the channel's rows turn into the column
+set mouth_keepout 5.4
 set macro_halo_x 0.54
 # Rows stop this far short of a slice's north and south edges. The row cut
 # keeps the strip's rows between the die edge and a slice at this halo, and
