@@ -447,8 +447,9 @@ Ports and resets
   and must be low, and no transfer may be taken at those edges. This catches
   an output that the pin alone gates, after a pulse with no edge in it.
 * Core readies rise within 16 `clk` cycles of `rst_n` rising. `wr_ready` and
-  `cnt_ready` then stay high. `ord_ready` may be low only while the queue can
-  hold 64 tokens.
+  `cnt_ready` then stay high. `ord_ready` may be low only while the queue may
+  hold 8 x `S` tokens. A refused token with the queue one short of full, which
+  the interface lets hold `ord_ready` low for two cycles, is not run.
 * Each core ready rises the same number of cycles after every release of
   `rst_n` as after the first one, and never before the two cycles of the
   synchronizer. The interface only bounds this delay, and the bench holds it
