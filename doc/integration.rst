@@ -10,8 +10,13 @@ but you do not place a slice yourself.
 
 Both levels pass their whole sign-off runs in release-1.2, the run of
 release 1.2 (commit 677df06), and the sign-off command's release bars, and
-every target of the project's own scripts is met. The items that bear on
-integration are listed under `Open items`_ at the end. Every figure in this guide names the run that
+every target of the project's own scripts is met. The present design
+(repair-1 in the project's runs) repairs the RTL at the top's ports, adds
+the pin offset allowance and the lock-up latches described under Clocks and
+Scan, and lays the top out again. Both levels pass their sign-off runs in
+repair-1, but three targets of the project's own scripts are missed there
+(`Open items`_), so it is not signed off. The slice's layout is that of
+release 1.2. Every figure in this guide names the run that
 produced it. Figures marked release-1.2 come from that run or from the
 project's scripts in it. Figures marked release-1.0 or signoff-3 come from
 earlier runs (commits 55bb50c and 0181d15), where release-1.2 gave none in
@@ -508,12 +513,14 @@ script in release-1.2, which found the same counts as in spares-7.
 Open items
 ----------
 
-These items of release-1.2 bear on integration.
+These items of repair-1 bear on integration.
 
-* The clocks use most of their insertion budget inside the block. Read at
-  the late arrival at SS with the grade, clk's latest register is at
-  595.3 ps and `s_axi_aclk`'s at 567.2 ps against 600 ps (offset-1, run 3).
-  The Liberty views carry these arrivals, so your timing sees them.
+* clk's insertion delay, read at the late derated arrival at SS, is 604.8 ps
+  against 600 ps, and `s_axi_aclk`'s is 575.2 ps (repair-1). The Liberty
+  views carry these arrivals, so your timing sees them.
+* 84.4% of the top's flops stand behind a clock gate against 90%, and the
+  top's trunk-layer share is 89.6% against 90% on one net (repair-1). Both
+  bear on power and on nothing at the pins.
 * The top's Liberty views carry clock arcs to all 18 scan outputs, also in
   the functional mode. Hold the slices' scan pins, or the scan outputs, at 0
   in your functional mode, as the block's own constraints do, or cut them.

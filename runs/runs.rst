@@ -390,3 +390,39 @@ and compared by its `record` check; it is not edited by hand.
      - 0
      - 0
      - 295,886 die
+   * - `repair-1 <repair-1.rst>`_ (rows to the mouth)
+     - top
+     - global route, stopped on congestion
+     - \-
+     - \-
+     - \-
+     - 14 at the east mouth
+     - \-
+     - 295,886 die
+   * - `repair-1 <repair-1.rst>`_ (rows cut 10.8 um short)
+     - top
+     - global route, stopped on setup
+     - -117.8
+     - \-
+     - \-
+     - 0
+     - \-
+     - 295,886 die
+   * - `repair-1 <repair-1.rst>`_
+     - top
+     - whole sign-off, PASS; three scripts missed
+     - +9.4
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 295,886 die
+   * - `repair-1 <repair-1.rst>`_ (trial, third reset stage)
+     - top
+     - global route, stopped on setup
+     - -102.0
+     - \-
+     - +10.2
+     - 0
+     - \-
+     - 295,886 die
