@@ -15,6 +15,7 @@
     "rtl/slice_schedule.sv",
     "rtl/gsob_slice.sv",
     "rtl/reset_sync.sv",
+    "rtl/port_release.sv",
     "rtl/top_axi_regs.sv",
     "rtl/top_clock_reset.sv",
     "rtl/top_drain_select.sv",

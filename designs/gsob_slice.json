@@ -32,6 +32,7 @@
     "top": "gsob_tb",
     "files": [
       "rtl/reset_sync.sv",
+      "rtl/port_release.sv",
       "rtl/top_axi_regs.sv",
       "rtl/top_clock_reset.sv",
       "rtl/top_drain_select.sv",

@@ -205,8 +205,11 @@ The constraints bound every path from `rst_n` to 1.5 ns and from
 `s_axi_aresetn` to 2 ns, without clock latency, and check no hold from either
 pin. The block leaves reset only on clock edges. After `rst_n` rises, the core
 synchronizer takes two `clk` edges, and the top then holds the `rst` of every
-slice for eight more cycles with the clock running. A transfer offered in the
-first cycle that a ready is high is accepted.
+slice for eight more cycles with the clock running. Each valid and ready
+output opens one edge after the synchronizer of its domain releases the logic
+behind it, so the AXI readies rise on the third `s_axi_aclk` edge after
+`s_axi_aresetn` rises. A transfer offered in the first cycle that a ready is
+high is accepted.
 
 At power-up, hold both resets low until the supply is stable, and release
 them in either order once both clocks run. You can also reset either domain

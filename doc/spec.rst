@@ -280,6 +280,9 @@ Unit                      Function
 `top_axi_regs`            AXI4-Lite slave and the registers
 `top_clock_reset`         reset synchronizers, the slices' reset registers and
                           the top clock gates
+`port_release`            the register that opens a group of valid and ready
+                          ports, one for each core, one for the order and
+                          output ports and one for the AXI ports
 ========================  ====================================================
 
 Reports and the scout
@@ -416,7 +419,10 @@ running after the synchronized core reset ends.
 * Every valid and ready output of a domain is forced low by its reset input
   through logic alone (within 1.5 ns for `rst_n` and 2 ns for
   `s_axi_aresetn`) and stays low until its logic is out of reset, so no port
-  accepts or offers a transfer while the logic behind it is in reset.
+  accepts or offers a transfer while the logic behind it is in reset. A
+  release register for each group of ports, beside its pins, is cleared by
+  the synchronized reset at once and opens the group on the first edge after
+  that reset is released.
 
 The modes are `func` and `shift`. In `shift`, `scan_en` is high and both
 clocks run at 100 MHz. Each slice has two scan chains and the top two more,
@@ -796,3 +802,5 @@ commit.
      - a reset pulse with no clock edge opened the ports while the logic was in reset (`core_reset` and `axi_reset` runs)
    * - core `CTRL` loaded only by a write that carries byte 0
      - a write without byte 0 set `DRAIN_EN` again after an AXI reset alone (`axi_reset` run)
+   * - port valids and readies opened by a release register beside their pins, on the edge after the synchronized reset is released
+     - with the synchronized core reset gating the ports, synthesis took it for logic and put no clock gate on 296 register bits with a reset and an enable: 84.4% of the top's flops behind a clock gate against 90% (repair-1, targets script)

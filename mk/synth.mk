@@ -6,7 +6,7 @@
 RTL_PACKAGES ?= $(sort $(wildcard rtl/*_pkg.sv))
 SLICE_RTL ?= $(RTL_PACKAGES) rtl/sram_256x128.sv rtl/clock_gate.sv \
 	$(sort $(wildcard rtl/slice_*.sv)) rtl/gsob_slice.sv
-TOP_RTL ?= $(RTL_PACKAGES) rtl/clock_gate.sv rtl/reset_sync.sv \
+TOP_RTL ?= $(RTL_PACKAGES) rtl/clock_gate.sv rtl/reset_sync.sv rtl/port_release.sv \
 	$(sort $(wildcard rtl/top_*.sv)) rtl/gsob_slice.sv rtl/gsob_top.sv
 
 # Rewrite a stamp only when the content of its inputs or settings changes, so

@@ -153,7 +153,8 @@ module gsob_top #(
   logic                                axi_rst;
   logic [7:0]                          slice_rst;
   logic                                core_ready;
-  logic                                core_port_enable;
+  logic [7:0]                          core_port_enable;
+  logic                                out_port_enable;
   logic                                axi_port_enable;
   logic                                datapath_clk;
   logic                                datapath_enable;
@@ -545,41 +546,60 @@ module gsob_top #(
 
   // Hold the core valid and ready outputs low through reset
   // The registers behind these ports reset on a clock edge, so a pulse on rst_n between two
-  // edges leaves them set. The synchronized reset keeps the ports closed until they have been
-  // reset, and the slices' own ready and release registers stay low until the slices leave theirs.
-  assign core_port_enable = rst_n && !core_rst;
+  // edges leaves them set. Each core's ports, and the order and output ports, open on the edge
+  // after the synchronized reset is released, from a register of their own beside their pins,
+  // and the slices' own ready and release registers stay low until the slices leave their reset.
+  for (genvar i = 0; i < 8; i++) begin : g_core_port
+    port_release #(
+      .WAVE_SLOTS (WAVE_SLOTS)
+    ) u_core_port_release (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .rst    (core_rst),
+      .enable (core_port_enable[i])
+    );
+  end
 
-  assign core0_wr_ready  = slice_wr_ready[0] && core_port_enable;
-  assign core0_cnt_ready = slice_cnt_ready[0] && core_port_enable;
-  assign core0_rel_valid = slice_rel_valid[0] && core_port_enable;
+  port_release #(
+    .WAVE_SLOTS (WAVE_SLOTS)
+  ) u_out_port_release (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .rst    (core_rst),
+    .enable (out_port_enable)
+  );
+
+  assign core0_wr_ready  = slice_wr_ready[0] && core_port_enable[0];
+  assign core0_cnt_ready = slice_cnt_ready[0] && core_port_enable[0];
+  assign core0_rel_valid = slice_rel_valid[0] && core_port_enable[0];
   assign core0_rel_slot  = slice_rel_slot[0];
-  assign core1_wr_ready  = slice_wr_ready[1] && core_port_enable;
-  assign core1_cnt_ready = slice_cnt_ready[1] && core_port_enable;
-  assign core1_rel_valid = slice_rel_valid[1] && core_port_enable;
+  assign core1_wr_ready  = slice_wr_ready[1] && core_port_enable[1];
+  assign core1_cnt_ready = slice_cnt_ready[1] && core_port_enable[1];
+  assign core1_rel_valid = slice_rel_valid[1] && core_port_enable[1];
   assign core1_rel_slot  = slice_rel_slot[1];
-  assign core2_wr_ready  = slice_wr_ready[2] && core_port_enable;
-  assign core2_cnt_ready = slice_cnt_ready[2] && core_port_enable;
-  assign core2_rel_valid = slice_rel_valid[2] && core_port_enable;
+  assign core2_wr_ready  = slice_wr_ready[2] && core_port_enable[2];
+  assign core2_cnt_ready = slice_cnt_ready[2] && core_port_enable[2];
+  assign core2_rel_valid = slice_rel_valid[2] && core_port_enable[2];
   assign core2_rel_slot  = slice_rel_slot[2];
-  assign core3_wr_ready  = slice_wr_ready[3] && core_port_enable;
-  assign core3_cnt_ready = slice_cnt_ready[3] && core_port_enable;
-  assign core3_rel_valid = slice_rel_valid[3] && core_port_enable;
+  assign core3_wr_ready  = slice_wr_ready[3] && core_port_enable[3];
+  assign core3_cnt_ready = slice_cnt_ready[3] && core_port_enable[3];
+  assign core3_rel_valid = slice_rel_valid[3] && core_port_enable[3];
   assign core3_rel_slot  = slice_rel_slot[3];
-  assign core4_wr_ready  = slice_wr_ready[4] && core_port_enable;
-  assign core4_cnt_ready = slice_cnt_ready[4] && core_port_enable;
-  assign core4_rel_valid = slice_rel_valid[4] && core_port_enable;
+  assign core4_wr_ready  = slice_wr_ready[4] && core_port_enable[4];
+  assign core4_cnt_ready = slice_cnt_ready[4] && core_port_enable[4];
+  assign core4_rel_valid = slice_rel_valid[4] && core_port_enable[4];
   assign core4_rel_slot  = slice_rel_slot[4];
-  assign core5_wr_ready  = slice_wr_ready[5] && core_port_enable;
-  assign core5_cnt_ready = slice_cnt_ready[5] && core_port_enable;
-  assign core5_rel_valid = slice_rel_valid[5] && core_port_enable;
+  assign core5_wr_ready  = slice_wr_ready[5] && core_port_enable[5];
+  assign core5_cnt_ready = slice_cnt_ready[5] && core_port_enable[5];
+  assign core5_rel_valid = slice_rel_valid[5] && core_port_enable[5];
   assign core5_rel_slot  = slice_rel_slot[5];
-  assign core6_wr_ready  = slice_wr_ready[6] && core_port_enable;
-  assign core6_cnt_ready = slice_cnt_ready[6] && core_port_enable;
-  assign core6_rel_valid = slice_rel_valid[6] && core_port_enable;
+  assign core6_wr_ready  = slice_wr_ready[6] && core_port_enable[6];
+  assign core6_cnt_ready = slice_cnt_ready[6] && core_port_enable[6];
+  assign core6_rel_valid = slice_rel_valid[6] && core_port_enable[6];
   assign core6_rel_slot  = slice_rel_slot[6];
-  assign core7_wr_ready  = slice_wr_ready[7] && core_port_enable;
-  assign core7_cnt_ready = slice_cnt_ready[7] && core_port_enable;
-  assign core7_rel_valid = slice_rel_valid[7] && core_port_enable;
+  assign core7_wr_ready  = slice_wr_ready[7] && core_port_enable[7];
+  assign core7_cnt_ready = slice_cnt_ready[7] && core_port_enable[7];
+  assign core7_rel_valid = slice_rel_valid[7] && core_port_enable[7];
   assign core7_rel_slot  = slice_rel_slot[7];
 
   // Capture the slice reports
@@ -619,7 +639,7 @@ module gsob_top #(
     .idle            (idle)
   );
 
-  assign ord_ready = ord_ready_q && core_port_enable;
+  assign ord_ready = ord_ready_q && out_port_enable;
 
   // Wave status
   top_wave_status #(
@@ -877,8 +897,8 @@ module gsob_top #(
     .waves_out    (waves_out)
   );
 
-  assign out_valid = out_valid_q && core_port_enable;
-  assign out_last  = out_last_q && core_port_enable;
+  assign out_valid = out_valid_q && out_port_enable;
+  assign out_last  = out_last_q && out_port_enable;
 
   // AXI registers
   top_axi_regs #(
@@ -919,8 +939,15 @@ module gsob_top #(
     .vertex_write  (vertex_write)
   );
 
-  // Hold the AXI valid and ready outputs low through reset
-  assign axi_port_enable = s_axi_aresetn && !axi_rst;
+  // Hold the AXI valid and ready outputs low through reset, opened as the core's are
+  port_release #(
+    .WAVE_SLOTS (WAVE_SLOTS)
+  ) u_axi_port_release (
+    .clk    (s_axi_aclk),
+    .rst_n  (s_axi_aresetn),
+    .rst    (axi_rst),
+    .enable (axi_port_enable)
+  );
 
   assign s_axi_awready = axi_awready && axi_port_enable;
   assign s_axi_wready  = axi_wready && axi_port_enable;
