@@ -89,26 +89,24 @@ flow_extract $build_dir/eco/before.spef
 set port_pins [flow_port_register_pins [list $clock_port $axi_clock_port $scan_enable]]
 flow_report_timing eco before [flow_clock_figures $clock_port $port_pins]
 
-# Repair on the extracted wires. The routed cells stay where they are, and
-# only new and resized cells are legalized.
-set snapshot [flow_eco_snapshot]
-remove_fillers
-global_route -start_incremental
-
-# Take out the second of two buffers in a row that stand within 1 um in the
-# delay chain in front of one of the top's instantiated gates. A chain laid
-# in two rounds can start its second round on the side where the first ended,
-# which leaves a net of 0.1 um that cannot keep its share on the trunk
-# layers. Moving such a buffer instead put the gate's registers 30 to 56 ps
-# later (spares-5 and spares-6).
-set removed 0
+# Find the gates whose registers come out past the clock target once routed
+# The clock stage counts each gate's delay chain in whole buffers on placement
+# estimates, and a routed chain buffer can be slower than its estimate. A gate
+# whose registers come out past the target, as the clock stage sets it, loses
+# whole buffers from the gate's end of its chain until they no longer would.
+set slice_pins [lmap inst [flow_macros] {format %s/%s [$inst getName] $clock_port}]
+set pin_mean [top_mean_arrival $clock_port $slice_pins slow]
+set pin_slew [get_property [get_pins [lindex $slice_pins 0]] slew_max]
+set slice_latency [top_block_clock_latency [dict get $slice_corner_libs slow] $clock_port $pin_slew \
+  $::grade::clock_early $::grade::cell_late]
+set clock_target [expr {$pin_mean + $slice_latency + $slice_clock_margin}]
 set gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [string match $trunk_gate_pattern [$inst getName]]} {
     lappend gates $inst
   }
 }
-foreach gate $gates {
+proc eco_gate_chain {gate} {
   set chain {}
   set iterm [$gate findITerm CLK]
   while {[$iterm getNet] ne "NULL"} {
@@ -123,20 +121,80 @@ foreach gate $gates {
     set chain [linsert $chain 0 $inst]
     set iterm [$inst findITerm A]
   }
+  return $chain
+}
+proc eco_remove_chain_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  $input setDoNotTouch 0
+  $output setDoNotTouch 0
+  foreach load [flow_net_loads $output] {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  $input setDoNotTouch 1
+}
+proc eco_gate_registers {gate} {
+  set groups {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach load [flow_net_loads $net] {
+      set inst [$load getInst]
+      if {[flow_is_repeater $inst]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[flow_is_flop $inst]} {
+        dict lappend groups [$net getName] [$load getName]
+      }
+    }
+  }
+  return $groups
+}
+set trims {}
+foreach gate $gates {
+  set chain [eco_gate_chain $gate]
+  if {[llength $chain] < 2} {
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}[lmap {net pins} [eco_gate_registers $gate] {
+    top_mean_arrival $clock_port $pins slow
+  }]]
+  set over [expr {$latest - $clock_target}]
+  set chain_in [top_mean_arrival $clock_port [list [[lindex $chain 0] getName]/A] slow]
+  set chain_out [top_mean_arrival $clock_port [list [$gate getName]/CLK] slow]
+  set per_buffer [expr {($chain_out - $chain_in) / [llength $chain]}]
+  set count 0
+  if {$over > 0} {
+    set count [expr {min([llength $chain] - 1, int(ceil($over / $per_buffer)))}]
+    dict set trims [$gate getName] $count
+  }
+  flow_step [format "%s: registers %.1f ps past the target, %d chain buffers of %.1f ps, %d to take out" \
+    [$gate getName] $over [llength $chain] $per_buffer $count]
+}
+
+# Repair on the extracted wires. The routed cells stay where they are, and
+# only new and resized cells are legalized.
+set snapshot [flow_eco_snapshot]
+remove_fillers
+global_route -start_incremental
+
+# Take out the second of two buffers in a row that stand within 1 um in the
+# delay chain in front of one of the top's instantiated gates. A chain laid
+# in two rounds can start its second round on the side where the first ended,
+# which leaves a net of 0.1 um that cannot keep its share on the trunk
+# layers. Moving such a buffer instead put the gate's registers 30 to 56 ps
+# later (spares-5 and spares-6).
+set removed 0
+set beside {}
+foreach gate $gates {
+  set chain [eco_gate_chain $gate]
   set previous ""
   foreach inst $chain {
     if {$previous ne "" && abs([[$inst getBBox] xCenter] - [[$previous getBBox] xCenter]) < [flow_um 1.0]} {
-      set input [[$inst findITerm A] getNet]
-      set output [[$inst findITerm Y] getNet]
-      $input setDoNotTouch 0
-      $output setDoNotTouch 0
-      foreach load [flow_net_loads $output] {
-        $load disconnect
-        $load connect $input
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      $input setDoNotTouch 1
+      eco_remove_chain_buffer $inst
+      dict incr beside [$gate getName]
       incr removed
       continue
     }
@@ -145,6 +203,21 @@ foreach gate $gates {
 }
 flow_step "took out $removed delay buffers of the gates' chains that stood beside the one before"
 
+# Take the buffers nearest the gate out of each late chain, counting those
+# that the step above took out
+set trimmed 0
+dict for {name count} $trims {
+  if {[dict exists $beside $name]} {
+    set count [expr {$count - [dict get $beside $name]}]
+  }
+  set gate [[ord::get_db_block] findInst $name]
+  set chain [eco_gate_chain $gate]
+  for {set index 0} {$index < $count} {incr index} {
+    eco_remove_chain_buffer [lindex $chain end-$index]
+    incr trimmed
+  }
+}
+flow_step "took out $trimmed delay buffers of the chains of late gates"
 
 # The scan enable's tree and the scan wires between the slices are repaired
 # too, which the functional constraints hold low everywhere else. Left

@@ -66,9 +66,12 @@ set tap_distance 25
 set row_min_width 0
 
 # Units placed by data flow: name patterns. The wave status goes east with
-# the order queue and the scout, which read it every cycle.
-set east_units {*order_queue* *wave_status* *scout* *drain_select* *vertex_offset* *out_stage*}
-set west_units {*axi_regs* *clock_reset*}
+# the order queue and the scout, which read it every cycle. The release
+# registers of the order and output ports and of the AXI ports stand in the
+# columns beside their pins; those of the core ports are free to stand by
+# their pins along the slices.
+set east_units {*order_queue* *wave_status* *scout* *drain_select* *vertex_offset* *out_stage* *out_port_release*}
+set west_units {*axi_regs* *clock_reset* *axi_port_release*}
 set merge_units {*u_merge%d.*}
 set merge_density 0.5
 
