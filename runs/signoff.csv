@@ -27,16 +27,16 @@ gsob_top,bench_full_start_ns,2301
 gsob_top,bench_idle_end_ns,19613
 gsob_top,bench_idle_start_ns,17413
 gsob_top,bench_stream_idle_cycles,0
-gsob_top,cell_area_um2,5489.28
+gsob_top,cell_area_um2,5616.42
 gsob_top,core_area_um2,294638
 gsob_top,die_area_um2,295886
 gsob_top,excepted_endpoints,72
 gsob_top,exceptions,8
-gsob_top,hold_slack_ns,0.006122
+gsob_top,hold_slack_ns,0.010537
 gsob_top,max_delays_ns,3.5
 gsob_top,period_ns,1
-gsob_top,power_mw,431.008
-gsob_top,setup_slack_ns,0.009391
-gsob_top,synth_cells,19187
-gsob_top,timed_endpoints,23200
-gsob_top,wire_length_um,439966
+gsob_top,power_mw,431.075
+gsob_top,setup_slack_ns,0.012627
+gsob_top,synth_cells,19061
+gsob_top,timed_endpoints,23360
+gsob_top,wire_length_um,442344
