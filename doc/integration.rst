@@ -8,21 +8,16 @@ them. You place `gsob_top` as a macro and connect it at its pins. The views
 of the slice are handed over as well, for timing and checks level by level,
 but you do not place a slice yourself.
 
-Both levels pass their whole sign-off runs in release-1.2, the run of
-release 1.2 (commit 677df06), and the sign-off command's release bars, and
-every target of the project's own scripts is met. The present design
-(repair-1 in the project's runs) repairs the RTL at the top's ports, adds
-the pin offset allowance and the lock-up latches described under Clocks and
-Scan, and lays the top out again. Both levels pass their sign-off runs in
-repair-1, but three targets of the project's own scripts are missed there
-(`Open items`_), so it is not signed off. The slice's layout is that of
-release 1.2. Every figure in this guide names the run that
-produced it. Figures marked release-1.2 come from that run or from the
-project's scripts in it. Figures marked release-1.0 or signoff-3 come from
-earlier runs (commits 55bb50c and 0181d15), where release-1.2 gave none in
-their place; the floorplan, the pins, the power grid and the scan chains are
-the same in all of them. The pin and grid coordinates were read from the
-routed DEFs and the slice abstract.
+The present design (repair-2 in the project's runs, commit 7eabc07) repairs
+the RTL at the top's ports since release 1.2, adds the pin offset allowance
+and the lock-up latches described under Clocks and Scan, and lays the top out
+again. Both levels pass their whole sign-off runs in repair-2, and every
+target of the project's own scripts is met there. The slice's layout is that
+of release 1.2. Every figure in this guide names the run that produced it.
+Figures marked repair-2 come from that run or from the project's scripts in
+it. Figures marked signoff-3 come from an earlier run (commit 0181d15); the
+floorplan, the pins and the power grid are the same in both. The pin and grid coordinates were read
+from the routed DEFs and the slice abstract.
 
 The two levels
 --------------
@@ -154,10 +149,10 @@ path between them as synchronous.
 
 ==============  ===========  ============  =============  ==================
 Clock           Period       Period        Mean arrival   Insertion / skew
-                (`func`)     (`shift`)     (release-1.2)  (release-1.2)
+                (`func`)     (`shift`)     (repair-2)     (repair-2)
 ==============  ===========  ============  =============  ==================
-`clk`           1.0 ns       10 ns         545.0 ps       566.5 / 49.6 ps
-`s_axi_aclk`    2.0 ns       10 ns         528.8 ps       564.0 / 65.1 ps
+`clk`           1.0 ns       10 ns         529.5 ps       595.2 / 45.8 ps
+`s_axi_aclk`    2.0 ns       10 ns         493.4 ps       556.3 / 47.8 ps
 ==============  ===========  ============  =============  ==================
 
 The arrivals are taken from each pin to the registers, flat across both
@@ -250,8 +245,8 @@ every port, `shift`  all but clocks and resets  both          3,000  3,000
 The reset pins have no budget against a clock, as described under Resets.
 
 The block was signed off with a `BUFx4_ASAP7_75t_R` driving every input and
-10 fF on every output. With these budgets the top met setup by +15.4 ps at
-SS and hold by +7.0 ps at FF in release-1.2. When you time the chip with the
+10 fF on every output. With these budgets the top met setup by +12.6 ps at
+SS and hold by +10.5 ps at FF in repair-2. When you time the chip with the
 Liberty views, their arcs carry the real clock arrivals of the block, and
 the budgets then serve to plan your side of each path.
 
@@ -289,13 +284,13 @@ corner (0.70 V), so the currents below are the power over 0.70 V.
 ==================================  ========  =======  ======================
 Load                                Power     Current  Run
 ==================================  ========  =======  ======================
-whole block, as the IR analysis     431.0 mW  616 mA   release-1.2, sign-off
+whole block, as the IR analysis     431.1 mW  616 mA   repair-2, sign-off
 loaded it (estimate)                                   of the top
-of which the 64 SRAMs (estimate)    399.8 mW  571 mA   release-1.2, sign-off
+of which the 64 SRAMs (estimate)    399.8 mW  571 mA   repair-2, sign-off
                                                        of the slice, times 8
-standard cells at full load         38.2 mW   55 mA    release-1.2,
+standard cells at full load         38.3 mW   55 mA    repair-2,
                                                        idle-power
-standard cells idle                 4.5 mW    6.5 mA   release-1.2,
+standard cells idle                 4.6 mW    6.5 mA   repair-2,
                                                        idle-power
 ==================================  ========  =======  ======================
 
@@ -318,14 +313,14 @@ fed only at its ends adds a drop along itself, which no run has computed.
 ==========  ===========================  ===================  ==========
 Level       Share                        Worst drop           Run
 ==========  ===========================  ===================  ==========
-top grid    2.0%                         VDD 1.57% (11.0 mV)  release-1.2
+top grid    2.0%                         VDD 1.57% (11.0 mV)  repair-2
                                          VSS 1.57%
-slice       1.0%                         VDD 0.48% (3.4 mV)   release-1.2
+slice       1.0%                         VDD 0.48% (3.4 mV)   repair-2
                                          VSS 0.44%
 ==========  ===========================  ===================  ==========
 
-Both levels are within their shares in release-1.2. Both figures rest on
-the SRAM power estimate above.
+Both levels are within their shares in repair-2. Both figures rest on the
+SRAM power estimate above.
 
 Routing layers
 --------------
@@ -369,18 +364,19 @@ Chains    Ports                Length      Flops
 ========  ===================  ==========  ====================================
 0 to 15   `scan_in[15:0]`,     1,975 each  the 3,950 flops of each slice, two
           `scan_out[15:0]`                 chains per slice
-16, 17    `scan_in[17:16]`,    2,099 each  4,198 flops of the top
-          `scan_out[17:16]`
+16, 17    `scan_in[17:16]`,    2,099 and   4,199 flops of the top
+          `scan_out[17:16]`    2,100
 ========  ===================  ==========  ====================================
 
 The lengths are those of the chain lists that placement writes
 (``build/slice/place/scan_chains.txt`` and
-``build/top/place/scan_chains.txt``), and they match the scan flops of the
-routed netlists of signoff-3. Loading the longest chain takes 2,099 cycles,
-or 21 us at 100 MHz. Every stage takes the QN output of the stage before it
-and inverts. Because every chain has an odd length, each output is its input
-inverted. The top's two reset synchronizers and its eight
-slice reset registers (12 flops) are on no chain.
+``build/top/place/scan_chains.txt``) in repair-2, and the scan-shift script
+found every scan flop of the placed netlists on them. Loading the longest
+chain takes 2,100 cycles, or 21 us at 100 MHz. Every stage takes the QN
+output of the stage before it and inverts, so the output of a chain of odd
+length is its input inverted, and that of chain 17, of 2,100 stages, is its
+input. The top's two reset synchronizers, its eight slice reset registers
+and its ten port release registers (22 flops) are on no chain.
 
 Chains 16 and 17 are stitched by location and pass between flops of `clk`
 and of `s_axi_aclk` in several places. A lock-up latch (``DLLx1``) stands at
@@ -435,7 +431,7 @@ Keep these limits in mind when you time the chip with them.
   each side at every corner. The slice has a register between every port and
   its SRAMs, and no arc of the views passes through an SRAM. The internal
   slacks of the slice (+12.1 ps setup at SS and +13.1 ps hold at FF in
-  release-1.2) and the flat timing across the levels include the SRAM paths, and
+  repair-2) and the flat timing across the levels include the SRAM paths, and
   those paths are estimates.
 
 Views
@@ -451,18 +447,18 @@ alone. In the table, NAME stands for `gsob_slice` or `gsob_top`.
 ========  ==================  ==================================  =========
 View      Files               Content                             Run
 ========  ==================  ==================================  =========
-GDS       NAME.gds            the filled layout, and in the top   release-1.2
+GDS       NAME.gds            the filled layout, and in the top   repair-2
                               the routed slice's GDS merged
                               whole into each slice cell
-LEF       NAME.lef            abstract with outline, pins,        release-1.2
+LEF       NAME.lef            abstract with outline, pins,        repair-2
                               supply pins and obstructions
-Liberty   NAME_ss.lib,        one corner a session, without the   release-1.2
+Liberty   NAME_ss.lib,        one corner a session, without the   repair-2
           NAME_tt.lib,        port driving cell, with functional
           NAME_ff.lib         and scan arcs
-Verilog   NAME.v,             the netlist without and with the    release-1.2
+Verilog   NAME.v,             the netlist without and with the    repair-2
           NAME_physical.v     physical cells (taps, fill) and
                               their supplies
-SPEF      NAME_slow.spef,     the parasitics of each corner, as   release-1.2
+SPEF      NAME_slow.spef,     the parasitics of each corner, as   repair-2
           NAME_typical.spef,  OpenROAD extracts them with the
           NAME_fast.spef      kit's via resistances
 SDC       NAME.func.sdc,      one standalone file for each mode,  none
@@ -473,8 +469,8 @@ SDC       NAME.func.sdc,      one standalone file for each mode,  none
 manifest  manifest.txt        every view with its size and sum    none
 ========  ==================  ==================================  =========
 
-The last column names the run that built each view. release-1.2 built
-them all into its own build folder, with 26 views listed in its manifest.
+The last column names the run that built each view. repair-2 built them all
+into its own build folder, with 26 views listed in its manifest.
 
 Spare cells
 -----------
@@ -497,33 +493,27 @@ Level               Groups  Regions (groups)
 (256 cells, 0.98%)          sum (1), compactor (2), schedule (3), drain (1),
                             output FIFO (2), pair channels 0 and 1 (1 each)
 `gsob_top`          26      west column: AXI registers (1), reset
-(416 cells, 0.99%)          synchronizers (1); east column: order queue (1),
+(416 cells, 0.96%)          synchronizers (1); east column: order queue (1),
                             wave status (9), scout (1), drain select (1),
                             vertex offset (1), output stage (7); centre
                             channel: merge stages 0 to 3 (1 each)
 ==================  ======  =================================================
 
 The shares count the spares against the level's placed standard cells
-without taps and fill (26,212 in the slice, 42,110 in the top). By cell, a
+without taps and fill (26,212 in the slice, 43,517 in the top). By cell, a
 slice holds 32 `SDFHx1`, 32 `INVx1`, 32 `BUFx2` and 16 of each other cell,
 and the top 52, 52, 52 and 26. The slice's spare flops are on the root
 gate's clock. At the top, the flops of the output stage and the merge stages
 are on the datapath gate's clock, those of the other east column units on
 `clk`, and the west column's on `s_axi_aclk`, but for one flop of the
 synchronizers' group on `clk`. The figures come from the spare inventory
-script in release-1.2, which found the same counts as in spares-7.
+script in repair-2.
 
 Open items
 ----------
 
-These items of repair-1 bear on integration.
+These items bear on integration.
 
-* clk's insertion delay, read at the late derated arrival at SS, is 604.8 ps
-  against 600 ps, and `s_axi_aclk`'s is 575.2 ps (repair-1). The Liberty
-  views carry these arrivals, so your timing sees them.
-* 84.4% of the top's flops stand behind a clock gate against 90%, and the
-  top's trunk-layer share is 89.6% against 90% on one net (repair-1). Both
-  bear on power and on nothing at the pins.
 * The top's Liberty views carry clock arcs to all 18 scan outputs, also in
   the functional mode. Hold the slices' scan pins, or the scan outputs, at 0
   in your functional mode, as the block's own constraints do, or cut them.

@@ -400,7 +400,8 @@ keeps its own copy of the control fields.
 Each reset has a two-flop synchronizer in its own domain, asserted
 asynchronously and released synchronously. Every other flop takes its
 domain's synchronized reset synchronously, except the slices' reset
-registers, which the core reset sets asynchronously. The slices get their
+registers and the port release registers, which the synchronized reset of
+their domain sets or clears asynchronously. The slices get their
 `rst` from a register in the top, held for eight cycles with the clock
 running after the synchronized core reset ends.
 
@@ -471,12 +472,13 @@ die edge, and its inner edge faces the centre channel. Each core's pins stand
 on the die edge directly over its slice's outer pins. The slices sit 2.16 um
 inside the die edge. The rows begin 0.27 um inside it, so that four rows run
 between the die edge and each slice's 0.81 um halo: they hold the buffer of every core
-port, and the gates with which the top holds the core-facing ready and release
-outputs in reset.
+port, and the gates and the release register with which the top holds the
+core-facing ready and release outputs in reset.
 
 The east column holds the order queue, wave status, scout, drain select,
-vertex offset and output stage beside the `ord_` and `out_` pins. The west
-column holds the AXI registers, the reset synchronizers and the clock entry
+vertex offset and output stage beside the `ord_` and `out_` pins, with the
+release register of those ports. The west column holds the AXI registers,
+the AXI ports' release register, the reset synchronizers and the clock entry
 beside the `s_axi_` pins, `clk`, the resets and the scan pins. The merge
 stages stand in the centre channel at their columns.
 
@@ -603,7 +605,13 @@ trunk layers (three such nets kept 0% in spares-3). The top's ECO takes out
 the second buffer of such a pair, which makes the gate's registers one
 buffer earlier, within the bound above. Moving the buffer apart instead, or
 alternating the sides across rounds in the clock stage, moved the gates'
-registers or other paths past their limits (spares-4 to spares-6). Behind
+registers or other paths past their limits (spares-4 to spares-6). The
+counts rest on placement estimates, and a routed buffer of a chain can be
+slower than its estimate, while the gate's local tree can take a level more
+than the others. The top's ECO therefore also times each gate's registers on
+the extracted wires and takes whole buffers off the gate's end of the chain
+while its registers would come out past the target (one buffer off channel
+3's chain in repair-2). Behind
 the gate, the same delay took 111 ps from the gate's enable setup (the drain
 select's credit into the channel 0 gate), which the enable does not have.
 The enables of these gates come from registers of the top, and the flow

@@ -426,3 +426,21 @@ and compared by its `record` check; it is not edited by hand.
      - 0
      - \-
      - 295,886 die
+   * - `repair-2 <repair-2.rst>`_
+     - top
+     - global route, repaired
+     - -79.8
+     - \-
+     - +10.7
+     - 0
+     - \-
+     - 295,886 die
+   * - `repair-2 <repair-2.rst>`_
+     - top
+     - whole sign-off, PASS; every script passes
+     - +12.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 295,886 die
