@@ -157,7 +157,29 @@ idle power                     11.9%           12.0%           11.9%
 The slice's figures equal repair-1's and release 1.2's: setup +12.1 ps,
 hold +13.1 ps, IR drop 0.48%, mutants 86.7% and 90.0% by its own bench.
 
-Not run
--------
+Release bars
+------------
 
-The release bars (`signoff run --release`) were not run on this layout.
+The release bars were applied on the same build of 7eabc07, each level in a
+folder of its own and one run at a time:
+
+::
+
+    signoff run signoff/gsob_top.toml --release --out build/signoff/gsob_top_release
+    signoff run signoff/gsob_slice.toml --release --out build/signoff/gsob_slice_release
+
+The top's run took 2 h 5 min (01:25 to 03:31 UTC on 24 December 2026), the
+first 23 minutes of it beside the continuous integration run of 158f35f in a
+clean clone; the slice's took 12 min (03:31 to 03:43 UTC). Both end SIGNOFF
+PASS, with nothing open, and their `record` check finds every recorded
+figure within its bound of `runs/signoff.csv`:
+
+::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS gsob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS gsob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutant survivors are those of the recorded run and of release 1.2: at
+the top 6 (all) and 97 (control), at the slice 2, 6, 12 and 32 (all) and 95
+and 96 (control) by the slice's own bench, 86.7% and 90.0%.

@@ -444,3 +444,12 @@ and compared by its `record` check; it is not edited by hand.
      - 0
      - 0
      - 295,886 die
+   * - `repair-2 <repair-2.rst>`_
+     - top
+     - whole sign-off, release bars, PASS
+     - +12.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 295,886 die
