@@ -41,8 +41,10 @@ repair_design -slew_margin $eco_slew_margin
 flow_hold_scan_enable $scan_enable
 
 # The clock tree's slew is left to the tree builder, which aims at 40 ps, and
-# a few of its routed wires reach the 50 ps limit
+# a few of its routed wires reach the 50 ps limit. Where the driver has the
+# largest size already, as the port's buffer has, the load moves towards it.
 flow_upsize_clock_drivers $clock_buffers $eco_clock_slew 3
+flow_pull_clock_buffers $clock_buffers $eco_clock_slew
 
 # Repair setup and hold only where they miss, because each change costs a
 # route, and the repairs also touch ends that meet narrowly. A lone resized
@@ -132,10 +134,10 @@ flow_report_timing eco route [flow_clock_figures $clock_name $port_pins]
 # and route the changes. The last pass above routes every net afresh, and in
 # the outer band a few long nets from the capture registers came out up to
 # 9 ps over the 80 ps limit.
-set file [open $build_dir/eco/route_limits.rpt]
-set over [regexp -all -line {VIOLATED} [read $file]]
-close $file
+set over [flow_limit_violations eco route]
+set last route
 if {$over > 0} {
+  set last mend
   flow_step "mending $over limit violations on the routed layout"
   set snapshot [flow_eco_snapshot]
   remove_fillers
@@ -144,6 +146,7 @@ if {$over > 0} {
   repair_design -slew_margin [expr {2 * $eco_slew_margin}]
   flow_hold_scan_enable $scan_enable
   flow_upsize_clock_drivers $clock_buffers $eco_clock_slew 3
+  flow_pull_clock_buffers $clock_buffers $eco_clock_slew
   set locked [flow_eco_lock_unchanged $snapshot]
   detailed_placement
   flow_eco_unlock $locked
@@ -171,4 +174,8 @@ if {[flow_report_trunk $build_dir/eco/$design.def $trunk_layers $build_dir/eco/t
 
 if {$violations > 0} {
   error "the ECO left $violations router violations"
+}
+set over [flow_limit_violations eco $last]
+if {$over > 0} {
+  error "the ECO left $over pins over the slew, load or fanout limits, see $build_dir/eco/${last}_limits.rpt"
 }

@@ -116,13 +116,16 @@ flow_step [format "centre channel %.3f to %.3f um, column taps at %s um" $channe
 set prefix $trunk_prefix
 set trunk [top_build_trunk $clock_port [list \
   [list ${prefix}_entry $trunk_entry_x $pin_y {} $trunk_master] \
-  [list ${prefix}_root $root_x $middle_y ${prefix}_entry $trunk_split_master] \
-  [list ${prefix}_half_west $half_west $middle_y ${prefix}_root $trunk_split_master] \
-  [list ${prefix}_half_east $half_east $middle_y ${prefix}_root $trunk_split_master] \
-  [list ${prefix}_tap0 $column0 $middle_y ${prefix}_half_west $trunk_master] \
-  [list ${prefix}_tap1 $column1 $middle_y ${prefix}_half_west $trunk_master] \
-  [list ${prefix}_tap2 $column2 $middle_y ${prefix}_half_east $trunk_master] \
-  [list ${prefix}_tap3 $column3 $middle_y ${prefix}_half_east $trunk_master]] $trunk_master $trunk_step]
+  [list ${prefix}_root_west $root_x $middle_y ${prefix}_entry $trunk_split_master] \
+  [list ${prefix}_root_east $root_x $middle_y ${prefix}_entry $trunk_split_master] \
+  [list ${prefix}_half_west0 $half_west $middle_y ${prefix}_root_west $trunk_split_master] \
+  [list ${prefix}_half_west1 $half_west $middle_y ${prefix}_root_west $trunk_split_master] \
+  [list ${prefix}_half_east2 $half_east $middle_y ${prefix}_root_east $trunk_split_master] \
+  [list ${prefix}_half_east3 $half_east $middle_y ${prefix}_root_east $trunk_split_master] \
+  [list ${prefix}_tap0 $column0 $middle_y ${prefix}_half_west0 $trunk_master] \
+  [list ${prefix}_tap1 $column1 $middle_y ${prefix}_half_west1 $trunk_master] \
+  [list ${prefix}_tap2 $column2 $middle_y ${prefix}_half_east2 $trunk_master] \
+  [list ${prefix}_tap3 $column3 $middle_y ${prefix}_half_east3 $trunk_master]] $trunk_master $trunk_step]
 
 # Name the group of a sink: the west column, the east column or the stretch
 # of channel nearest a column tap

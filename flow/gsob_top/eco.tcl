@@ -314,3 +314,7 @@ if {[flow_report_trunk $build_dir/eco/$design.def $trunk_layers $build_dir/eco/t
 if {$violations > 0} {
   error "the ECO left $violations router violations"
 }
+set over [flow_limit_violations eco route]
+if {$over > 0} {
+  error "the ECO left $over pins over the slew, load or fanout limits, see $build_dir/eco/route_limits.rpt"
+}

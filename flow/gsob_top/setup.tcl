@@ -163,14 +163,17 @@ set spare_second_clocks {reset_sync clk}
 # are the narrowest wide ones that the width tables of M6 and M7 allow, so
 # that the 50 ps clock slew limit holds with room at the slow corner. SLVT
 # buffers keep its insertion delay near 250 ps, because the slices' own trees
-# take about as much again of the 600 ps limit. The buffers at the two splits
-# drive twice the wire. With BUFx12f and BUFx16f at the splits, two inputs
-# after a split came to 51 and 52 ps.
+# take about as much again of the 600 ps limit. At each split every branch
+# has a buffer of its own, side by side with the other branch's, so that no
+# trunk buffer drives more than one run of wire. The split buffers are of a
+# size whose input takes half the load of a repeater's, so that a pair loads
+# the run in front of it like a single repeater: a run of 108 um then ends at
+# about 47 ps, against 52 to 55 ps with a repeater's size at both.
 set clock_port clk
 set axi_clock_port s_axi_aclk
 set trunk_prefix clk_trunk
 set trunk_master BUFx16f_ASAP7_75t_SL
-set trunk_split_master BUFx24_ASAP7_75t_SL
+set trunk_split_master BUFx12_ASAP7_75t_SL
 # A step of 85 um put three repeaters on the 338 um from the entry to the
 # root. Each stage there took about 34 ps at SS, almost all of it in the
 # buffer, since the wide wire adds little delay. At 115 um the run takes two

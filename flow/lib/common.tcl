@@ -715,10 +715,7 @@ proc flow_report_timing {stage label {clock_figures {}}} {
   if {[info exists ::scan_enable]} {
     set_case_analysis 0 [get_ports $::scan_enable]
   }
-  set file [open $dir/${label}_limits.rpt]
-  set violations [regexp -all -line {VIOLATED} [read $file]]
-  close $file
-  lappend lines [format "%-24s %d" limit_violations $violations]
+  lappend lines [format "%-24s %d" limit_violations [flow_limit_violations $stage $label]]
 
   # Clock tree
   dict for {corner figures} $clock_figures {
@@ -738,6 +735,16 @@ proc flow_report_timing {stage label {clock_figures {}}} {
   foreach line $lines {
     puts "  $line"
   }
+}
+
+# Count the pins over a limit in the report of slew, load and fanout that
+# flow_report_timing wrote for a stage and step
+proc flow_limit_violations {stage label} {
+  global build_dir
+  set file [open $build_dir/$stage/${label}_limits.rpt]
+  set violations [regexp -all -line {VIOLATED} [read $file]]
+  close $file
+  return $violations
 }
 
 # Count the markers in a report of the router's checker, or of the global

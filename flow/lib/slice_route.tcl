@@ -160,7 +160,7 @@ proc flow_eco_snapshot {} {
 }
 
 # Lock every instance that an ECO left as it was, so that legalizing moves
-# only new and resized cells, and free them again
+# only new, resized and moved cells, and free them again
 proc flow_eco_lock_unchanged {snapshot} {
   set locked {}
   set cells [dict get $snapshot cells]
@@ -169,7 +169,7 @@ proc flow_eco_lock_unchanged {snapshot} {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} {
       continue
     }
-    if {[lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -274,4 +274,38 @@ proc flow_upsize_clock_drivers {sizes limit passes} {
     }
   }
   flow_step "gave [dict size $upsized] clock buffers a larger size for slew over $limit ps"
+}
+
+# Move each clock buffer whose input sees more than the limit (ps), and whose
+# driver already has the largest size, halfway towards that driver. The
+# driver's net then ends nearer, and the buffer's own net, which it drives
+# alone, takes the rest of the run. The legalizer puts it on a site later.
+proc flow_pull_clock_buffers {sizes limit} {
+  set largest [lindex $sizes end]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $sizes [[$inst getMaster] getName]] < 0 || [$inst isDoNotTouch]} {
+      continue
+    }
+    set iterm [$inst findITerm A]
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver_term [[$iterm getNet] getFirstOutput]
+    if {$driver_term eq "NULL" || [[[$driver_term getInst] getMaster] getName] ne $largest} {
+      continue
+    }
+    set slew [get_property [get_pins [$inst getName]/A] slew_max]
+    if {$slew <= $limit} {
+      continue
+    }
+    set driver [$driver_term getInst]
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    $inst setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+    flow_step [format "moved clock buffer %s, %.1f ps at its input, halfway towards %s" \
+      [$inst getName] $slew [$driver getName]]
+    incr moved
+  }
+  return $moved
 }

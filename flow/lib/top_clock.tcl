@@ -25,8 +25,10 @@ proc top_output_net {inst} {
 # Build the trunk from a clock port as a tree of buffers. Each node is a list
 # of name, x, y, parent and cell, parents first, and the first node hangs on
 # the port. An edge longer than the step gets repeaters spaced evenly along
-# it, first along x and then along y. Returns a dictionary of node names and
-# the nets that their buffers drive.
+# it, first along x and then along y. A node at the same place as an earlier
+# one with the same parent shares that one's input net and repeaters, so
+# that a split can give each branch a buffer of its own. Returns a
+# dictionary of node names and the nets that their buffers drive.
 proc top_build_trunk {port nodes repeater_master step} {
   set block [ord::get_db_block]
   set port_term [$block findBTerm $port]
@@ -35,9 +37,19 @@ proc top_build_trunk {port nodes repeater_master step} {
   set origin [list [flow_to_um [$box xCenter]] [flow_to_um [$box yCenter]]]
   set driven {}
   set places {}
+  set inputs {}
   set count 0
   foreach node $nodes {
     lassign $node name x y parent master
+    set key [list $parent $x $y]
+    if {[dict exists $inputs $key]} {
+      set inst [top_place_buffer $name $master $x $y]
+      [$inst findITerm A] connect [dict get $inputs $key]
+      dict set driven $name [top_output_net $inst]
+      dict set places $name [list $x $y]
+      incr count
+      continue
+    }
     if {$parent eq ""} {
       set net $port_net
       lassign $origin x0 y0
@@ -63,6 +75,7 @@ proc top_build_trunk {port nodes repeater_master step} {
 
     set inst [top_place_buffer $name $master $x $y]
     [$inst findITerm A] connect $net
+    dict set inputs $key $net
     dict set driven $name [top_output_net $inst]
     dict set places $name [list $x $y]
     incr count
