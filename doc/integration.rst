@@ -8,14 +8,15 @@ them. You place `gsob_top` as a macro and connect it at its pins. The views
 of the slice are handed over as well, for timing and checks level by level,
 but you do not place a slice yourself.
 
-The present design (repair-2 in the project's runs, commit 7eabc07) repairs
+The present design (slew-1 in the project's runs, commit bb19e9b) repairs
 the RTL at the top's ports since release 1.2, adds the pin offset allowance
-and the lock-up latches described under Clocks and Scan, and lays the top out
-again. Both levels pass their whole sign-off runs in repair-2, and every
-target of the project's own scripts is met there. The slice's layout is that
-of release 1.2. Every figure in this guide names the run that produced it.
-Figures marked repair-2 come from that run or from the project's scripts in
-it. Figures marked signoff-3 come from an earlier run (commit 0181d15); the
+and the lock-up latches described under Clocks and Scan, lays the top out
+again, and keeps every clock pin of both levels under the 50 ps clock
+transition limit. Both levels pass their whole sign-off runs in slew-1, and
+every target of the project's own scripts is met there. The slice's layout
+is that of release 1.2 up to its routed ECO, which moves one clock buffer.
+Every figure in this guide names the run that produced it. Figures marked
+slew-1 come from that run or from the project's scripts in it. Figures marked signoff-3 come from an earlier run (commit 0181d15); the
 floorplan, the pins and the power grid are the same in both. The pin and grid coordinates were read
 from the routed DEFs and the slice abstract.
 
@@ -149,10 +150,10 @@ path between them as synchronous.
 
 ==============  ===========  ============  =============  ==================
 Clock           Period       Period        Mean arrival   Insertion / skew
-                (`func`)     (`shift`)     (repair-2)     (repair-2)
+                (`func`)     (`shift`)     (slew-1)       (slew-1)
 ==============  ===========  ============  =============  ==================
-`clk`           1.0 ns       10 ns         529.5 ps       595.2 / 45.8 ps
-`s_axi_aclk`    2.0 ns       10 ns         493.4 ps       556.3 / 47.8 ps
+`clk`           1.0 ns       10 ns         514.8 ps       584.1 / 48.8 ps
+`s_axi_aclk`    2.0 ns       10 ns         490.7 ps       556.3 / 51.5 ps
 ==============  ===========  ============  =============  ==================
 
 The arrivals are taken from each pin to the registers, flat across both
@@ -245,8 +246,8 @@ every port, `shift`  all but clocks and resets  both          3,000  3,000
 The reset pins have no budget against a clock, as described under Resets.
 
 The block was signed off with a `BUFx4_ASAP7_75t_R` driving every input and
-10 fF on every output. With these budgets the top met setup by +12.6 ps at
-SS and hold by +10.5 ps at FF in repair-2. When you time the chip with the
+10 fF on every output. With these budgets the top met setup by +2.4 ps at
+SS and hold by +10.2 ps at FF in slew-1. When you time the chip with the
 Liberty views, their arcs carry the real clock arrivals of the block, and
 the budgets then serve to plan your side of each path.
 
@@ -284,13 +285,13 @@ corner (0.70 V), so the currents below are the power over 0.70 V.
 ==================================  ========  =======  ======================
 Load                                Power     Current  Run
 ==================================  ========  =======  ======================
-whole block, as the IR analysis     431.1 mW  616 mA   repair-2, sign-off
+whole block, as the IR analysis     431.1 mW  616 mA   slew-1, sign-off
 loaded it (estimate)                                   of the top
-of which the 64 SRAMs (estimate)    399.8 mW  571 mA   repair-2, sign-off
+of which the 64 SRAMs (estimate)    399.8 mW  571 mA   slew-1, sign-off
                                                        of the slice, times 8
-standard cells at full load         38.3 mW   55 mA    repair-2,
+standard cells at full load         38.4 mW   55 mA    slew-1,
                                                        idle-power
-standard cells idle                 4.6 mW    6.5 mA   repair-2,
+standard cells idle                 4.5 mW    6.4 mA   slew-1,
                                                        idle-power
 ==================================  ========  =======  ======================
 
@@ -313,13 +314,13 @@ fed only at its ends adds a drop along itself, which no run has computed.
 ==========  ===========================  ===================  ==========
 Level       Share                        Worst drop           Run
 ==========  ===========================  ===================  ==========
-top grid    2.0%                         VDD 1.57% (11.0 mV)  repair-2
+top grid    2.0%                         VDD 1.57% (11.0 mV)  slew-1
                                          VSS 1.57%
-slice       1.0%                         VDD 0.48% (3.4 mV)   repair-2
+slice       1.0%                         VDD 0.56% (3.9 mV)   slew-1
                                          VSS 0.44%
 ==========  ===========================  ===================  ==========
 
-Both levels are within their shares in repair-2. Both figures rest on the
+Both levels are within their shares in slew-1. Both figures rest on the
 SRAM power estimate above.
 
 Routing layers
@@ -370,7 +371,7 @@ Chains    Ports                Length      Flops
 
 The lengths are those of the chain lists that placement writes
 (``build/slice/place/scan_chains.txt`` and
-``build/top/place/scan_chains.txt``) in repair-2, and the scan-shift script
+``build/top/place/scan_chains.txt``) in slew-1, and the scan-shift script
 found every scan flop of the placed netlists on them. Loading the longest
 chain takes 2,100 cycles, or 21 us at 100 MHz. Every stage takes the QN
 output of the stage before it and inverts, so the output of a chain of odd
@@ -430,8 +431,8 @@ Keep these limits in mind when you time the chip with them.
 * The SRAM has only a typical view, which the grade times with 10% more on
   each side at every corner. The slice has a register between every port and
   its SRAMs, and no arc of the views passes through an SRAM. The internal
-  slacks of the slice (+12.1 ps setup at SS and +13.1 ps hold at FF in
-  repair-2) and the flat timing across the levels include the SRAM paths, and
+  slacks of the slice (+13.3 ps setup at SS and +7.2 ps hold at FF in
+  slew-1) and the flat timing across the levels include the SRAM paths, and
   those paths are estimates.
 
 Views
@@ -447,18 +448,18 @@ alone. In the table, NAME stands for `gsob_slice` or `gsob_top`.
 ========  ==================  ==================================  =========
 View      Files               Content                             Run
 ========  ==================  ==================================  =========
-GDS       NAME.gds            the filled layout, and in the top   repair-2
+GDS       NAME.gds            the filled layout, and in the top   slew-1
                               the routed slice's GDS merged
                               whole into each slice cell
-LEF       NAME.lef            abstract with outline, pins,        repair-2
+LEF       NAME.lef            abstract with outline, pins,        slew-1
                               supply pins and obstructions
-Liberty   NAME_ss.lib,        one corner a session, without the   repair-2
+Liberty   NAME_ss.lib,        one corner a session, without the   slew-1
           NAME_tt.lib,        port driving cell, with functional
           NAME_ff.lib         and scan arcs
-Verilog   NAME.v,             the netlist without and with the    repair-2
+Verilog   NAME.v,             the netlist without and with the    slew-1
           NAME_physical.v     physical cells (taps, fill) and
                               their supplies
-SPEF      NAME_slow.spef,     the parasitics of each corner, as   repair-2
+SPEF      NAME_slow.spef,     the parasitics of each corner, as   slew-1
           NAME_typical.spef,  OpenROAD extracts them with the
           NAME_fast.spef      kit's via resistances
 SDC       NAME.func.sdc,      one standalone file for each mode,  none
@@ -469,7 +470,7 @@ SDC       NAME.func.sdc,      one standalone file for each mode,  none
 manifest  manifest.txt        every view with its size and sum    none
 ========  ==================  ==================================  =========
 
-The last column names the run that built each view. repair-2 built them all
+The last column names the run that built each view. slew-1 built them all
 into its own build folder, with 26 views listed in its manifest.
 
 Spare cells
@@ -490,24 +491,24 @@ location and region, to ``build/spares/gsob_slice.txt`` and
 Level               Groups  Regions (groups)
 ==================  ======  =================================================
 `gsob_slice`        16      ingress (1), count store (3), order (1), prefix
-(256 cells, 0.98%)          sum (1), compactor (2), schedule (3), drain (1),
+(256 cells, 0.96%)          sum (1), compactor (2), schedule (3), drain (1),
                             output FIFO (2), pair channels 0 and 1 (1 each)
 `gsob_top`          26      west column: AXI registers (1), reset
-(416 cells, 0.96%)          synchronizers (1); east column: order queue (1),
+(416 cells, 1.00%)          synchronizers (1); east column: order queue (1),
                             wave status (9), scout (1), drain select (1),
                             vertex offset (1), output stage (7); centre
                             channel: merge stages 0 to 3 (1 each)
 ==================  ======  =================================================
 
 The shares count the spares against the level's placed standard cells
-without taps and fill (26,212 in the slice, 43,517 in the top). By cell, a
+without taps and fill (26,579 in the slice, 41,684 in the top). By cell, a
 slice holds 32 `SDFHx1`, 32 `INVx1`, 32 `BUFx2` and 16 of each other cell,
 and the top 52, 52, 52 and 26. The slice's spare flops are on the root
 gate's clock. At the top, the flops of the output stage and the merge stages
 are on the datapath gate's clock, those of the other east column units on
 `clk`, and the west column's on `s_axi_aclk`, but for one flop of the
 synchronizers' group on `clk`. The figures come from the spare inventory
-script in repair-2.
+script in slew-1.
 
 Open items
 ----------

@@ -550,6 +550,16 @@ match the slices' mean arrival, so that registers on port paths sit within
 their arcs, so the top aims its registers at the slices' clock pins plus the
 latency that the slow view gives.
 
+Every clock pin is held to the constraints' clock transition limit of 50 ps
+at SS on the routed wires. The top's trunk buffers stand at most 115 um
+apart, and at the die centre and at each half of the H-tree every branch has
+a buffer of its own beside the other branch's, fed by one wire, so that no
+trunk buffer drives more than one run. The split buffers (`BUFx12`, SLVT)
+have half a repeater's input load, so that a pair loads the run in front of
+it like one repeater. Both levels' routed ECOs stop with an error if any pin
+is left over a slew, load or fanout limit on their own extraction, which is
+made as sign-off's is.
+
 Port budgets count from the mean clock arrival at the registers (see Port
 budgets below), and insertion delay and skew are read at the slow corner with
 the grade's derates.
@@ -637,8 +647,12 @@ halfway to the root gate, whose net also reaches the capture gate of the core
 ports (`u_capture_gate`) and a buffer for the always-on counter of the clock
 control. The whole of that net, its branches included, is routed on M5 and
 M6, so the branches count toward its share. The capture gate's branch has a
-buffer of its own three quarters of the way from the clock pin to the gate,
-since the gate stands among its registers at the outer edge. The counter's
+buffer of its own, which the clock stage puts three quarters of the way
+from the clock pin to the gate, since the gate stands among its registers at
+the outer edge. The port's buffer already has the largest size, so where the
+routed ECO finds over 45 ps at the branch buffer's input, it moves that
+buffer halfway towards the port's buffer, and the port's net then ends near
+the root gate. In the present layout it does so. The counter's
 buffer and the capture gate are delayed in front of their clock pins until
 their registers meet the slice's mean arrival. The slice's trunk ends at the
 root gate and its first branch, so the capture gate, like the finer gates,
