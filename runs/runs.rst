@@ -453,3 +453,48 @@ and compared by its `record` check; it is not edited by hand.
      - 0
      - 0
      - 295,886 die
+   * - `slew-1 <slew-1.rst>`_ (`BUFx24` split pairs)
+     - top
+     - routed ECO, stopped by its limits check (root pair 55.4 ps)
+     - +1.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 295,886 die
+   * - `slew-1 <slew-1.rst>`_ (the same, 0.288 um trunk wires)
+     - top
+     - detailed route, stopped there on clock slew (half pair 54.9 ps)
+     - -86.3
+     - -1,976
+     - +9.0
+     - 0
+     - \-
+     - 295,886 die
+   * - `slew-1 <slew-1.rst>`_
+     - top
+     - global route, repaired
+     - -30.3
+     - \-
+     - +10.7
+     - 0
+     - \-
+     - 295,886 die
+   * - `slew-1 <slew-1.rst>`_
+     - slice
+     - whole sign-off, PASS
+     - +13.3
+     - 0
+     - +7.2
+     - \-
+     - 0
+     - 28,847 die
+   * - `slew-1 <slew-1.rst>`_
+     - top
+     - whole sign-off, PASS; every script passes
+     - +2.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 295,886 die
