@@ -498,3 +498,12 @@ and compared by its `record` check; it is not edited by hand.
      - 0
      - 0
      - 295,886 die
+   * - `slew-1 <slew-1.rst>`_
+     - top
+     - whole sign-off, release bars, PASS
+     - +2.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 295,886 die

@@ -222,4 +222,15 @@ bound of `runs/signoff.csv`:
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS gsob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release-bar run had not been made when this record was written.
+The top's run, with `signoff/gsob_top.toml` and `--out
+build/signoff/gsob_top_release`, took 1 h 49 min (02:55 to 04:44 UTC), the
+first 25 minutes of it beside the continuous integration run of e13af9b in a
+clean clone. It ends SIGNOFF PASS with nothing open, and its `record` check
+finds every recorded figure within its bound:
+
+::
+
+    PASS  ir           2 of 2 items passed, 6389 s
+    PASS  routing      6 of 6 items passed, 6545 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS gsob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
